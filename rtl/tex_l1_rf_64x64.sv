@@ -1,0 +1,30 @@
+module tex_l1_rf_64x64 (
+  input  logic        clk,
+  input  logic        ren,
+  input  logic [5:0]  raddr,
+  output logic [63:0] rdata,
+  input  logic        wen,
+  input  logic [5:0]  waddr,
+  input  logic [63:0] wdata,
+
+  input  logic        bist_en,
+  input  logic        bist_ren,
+  input  logic [5:0]  bist_raddr,
+  input  logic        bist_wen,
+  input  logic [5:0]  bist_waddr,
+  input  logic [63:0] bist_wdata
+);
+
+  fakeregfile_64x64 u_macro (
+    .rclk      (clk),
+    .ren_in    (bist_en ? bist_ren : ren),
+    .raddr_in  (bist_en ? bist_raddr : raddr),
+    .rdata_out (rdata),
+    .wclk      (clk),
+    .wen_in    (bist_en ? bist_wen : wen),
+    .waddr_in  (bist_en ? bist_waddr : waddr),
+    .wdata_in  (bist_en ? bist_wdata : wdata),
+    .wmask_in  ({64{1'b1}})
+  );
+
+endmodule
