@@ -1,0 +1,205 @@
+=============
+Design review
+=============
+
+The plan of ``tex_l1`` was reviewed before design work against the requirements. Each
+finding was shown with a failing case, and each was fixed in the plan or is listed as
+open. A second review covered the refinements made to the plan for the interfaces
+between units (rows S1 to S6). The last column names the test or run that covers each
+row, not its result.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 32 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - BIST started from the TAP during traffic overwrites tags, completion table and
+       return buffers in use. ``trst_n`` during BIST leaves tags valid over test
+       patterns, so later requests hit on data that was never fetched.
+     - Starting BIST takes the core as ``rst_n`` does (ready low, flush, core register
+       accesses ERROR). When BIST ends, by completion or by ``trst_n``, the core
+       initializes again before ready rises.
+     - bench run bist
+   * - R2
+     - serious
+     - Bank 2 has id 0x040 outstanding when ``rst_n`` pulses. About 43 cycles later a
+       new miss reuses the id, and the old fill is written under the new tag and
+       returned. L2 is not reset with the cache.
+     - An epoch bit in ``l2_req_id`` and ``l2_fill_id`` flips at each release of
+       ``rst_n``, and fills of the other epoch are dropped.
+     - bench run reset_core
+   * - R3
+     - serious
+     - Five lines 16 KB apart miss in one set. Four ways take miss entries and the
+       fifth line has no legal victim. A pending way taken anyway receives the old
+       fill under the new tag.
+     - A bank stalls when every way of the set has a miss outstanding.
+     - Murphi message model, bench run misses
+   * - R4
+     - serious
+     - ``trst_n`` low with ``tck`` stopped never resets a TAP built of synchronous
+       reset flops, so it can power up decoding BIST_START.
+     - The TAP controller and instruction register are cleared directly by ``trst_n``
+       and left out of scan. The BIST request crosses through a synchronizer held
+       clear in reset.
+     - four-state Icarus run from power-up, bench run reset_tap
+   * - R5
+     - moderate
+     - ``rst_n`` falls mid-cycle and ``req0_ready``, a synchronous reset flop, stays
+       high to the next edge, so a transfer is taken into logic in reset. The same
+       holds for ``l2_req_valid``. After reset the credits restart at 8 while the
+       filter unit's buffer is still full.
+     - The filter unit is reset by ``rst_n``. The lane restarts at ``RET_CREDITS`` and
+       ignores credit pulses in reset. The gating of ready by the asynchronous reset
+       was later replaced (S4).
+     - bench runs reset_core, reset_ahb, reset_tap
+   * - R6
+     - serious
+     - Five requests to one absent sector fill its four waiters and stall the bank for
+       an L2 round trip. Its queues fill and ready falls, so hit throughput depends on
+       the miss entries.
+     - A full waiter list allocates a further entry with its own L2 read. A bank
+       stalls only with no free entry or no eligible way. The effect of a stall on
+       each lane's ready is specified.
+     - bench run misses
+   * - R7
+     - serious
+     - Wave 3 sends hits A and B one cycle apart. B arrives as A's head advances, is
+       compared with head A only and misses, and its done flag is written after the
+       advance read it as 0, so the wave hangs. A refill read of a node written in the
+       same cycle returns stale contents.
+     - Arrivals are compared with the head and the second node. The new head is awake
+       if its data arrived, in the same cycle too. A table read of a node being
+       written takes the write data.
+     - Murphi cycle model of the lane unit, bench run order
+   * - R8
+     - moderate
+     - An isolated hit to idle bank 6 meets a replay from bank 1 on lane 0's return
+       lane, loses at the station and reaches the filter unit at edge 13.
+     - Fresh hits have priority on the return lane. The bound is specified and
+       measured for a lane with no other return waiting.
+     - bench run latency (``hit_latency_cycles``, goal at most 12)
+   * - R9
+     - moderate
+     - Middle stages kept for some columns only give the banks unequal latency, so
+       hits sent one per cycle collide on the return lane, and with no holding storage
+       the loser is overwritten.
+     - All banks have the same number of stages to the lane unit. Each station has
+       holding storage and a registered stop to its bank.
+     - bench run peak, Murphi message model, RTL assertions at the stations
+   * - R10
+     - moderate
+     - Every macro at its full-rate figure gives 90.8 mW, while the workload's access
+       counts give about 40 mW, so the grid would be sized for power never drawn.
+     - Macro power is the full-rate figure times the access rate, given as an energy
+       per access (4.4 pJ for a data macro at 900 MHz). The kit's power tables are not
+       used. The workload's L2 model answers within 90 cycles.
+     - power run on the final netlist with bench run workload, IR maps at 1.25 times
+       peak
+   * - R11
+     - serious
+     - At about 1.5 W/mm\ :sup:`2` with checkerboard bumps at 50 um, the top's drop is
+       about 2.5% with pad-wide feed points, over a 1.8% share.
+     - The 2.4% at 1 times peak is split as 2.0% for the top and 0.4% for a partition.
+       Feed points span each bump's pad, and M8 and M9 straps are wide and close. The
+       drop is first measured on the first placed top.
+     - signoff run ir at both levels, IR maps at 1.25 times peak
+   * - R12
+     - moderate
+     - Beside the miss port the spine carries about 1,210 east-west wires, 111% of
+       half the M4 and M6 tracks of a 60 um spine.
+     - The spine is 68 um tall and the die about 641 x 262 um.
+     - global route overflow map of the first placed top
+   * - R13
+     - moderate
+     - Setting ``MISS_ENTRIES`` from the synthesized count puts the design about 12%
+       over 192,000 cells as placed, since macro inputs need about five hold buffers
+       each.
+     - Size is set against the count as placed. Synthesis aims near 19,500 cells a
+       partition.
+     - cell count of the first placed runs, both levels
+   * - R14
+     - moderate
+     - A fill register at the middle of the north edge cannot be fed from pins over
+       the partitions, since only vertical M7 crosses them, and 320 pins would have to
+       enter a 12 um channel.
+     - The ``l2_fill_*`` pins are spread over the north row and run down M7 to a fill
+       register in the spine. Only ``l2_req_*`` sits in the channel.
+     - pin placement check in CI, first placed top
+
+The first review also noted that the AHB handshake must reset to the state that blocks
+a new transfer, which the specification states.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 32 22
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - S1
+     - serious
+     - The one-bit epoch accepts stale fills. Bank 3 entry 5 is outstanding in epoch 0
+       and ``rst_n`` pulses twice before L2 answers. The epoch is 0 again, a new miss
+       takes entry 5, and the old fill matches and is written under the new tag. A
+       BIST run cut short by ``trst_n`` does not flip the epoch, so a fill owed from
+       before it matches too.
+     - Open. A fix needs a cold reset common to the cache and L2, which the port list
+       lacks. The interface requires L2 to deliver or drop owed fills before the next
+       release of ``rst_n`` and before a BIST run ends.
+     - none (bench run reset_core covers a single reset)
+   * - S2
+     - serious
+     - A station with one holding register takes bank 1's return into it at edge *t*
+       and raises its stop, which the bank registers only at edge *t* + 1. The bank
+       loads another return at edge *t* + 1, and the station overwrites the held one.
+     - Fixed. Each station has two holding entries per bank and lane, enough for the
+       return loaded while the stop travels.
+     - bench run order, RTL assertions at the stations
+   * - S3
+     - serious
+     - BIST starts while the filter unit holds six sectors and the lane has 2 credits.
+       BIST reloads 8 credits although the filter unit was not reset, its six later
+       pulses bring the lane to 14, and the lane overruns the filter unit's buffer.
+     - Fixed. The credits are reset only by ``rst_n`` and keep counting through BIST.
+       A return cut by BIST before the port gives its credit back.
+     - bench run bist
+   * - S4
+     - serious
+     - ``rst_n`` falls between edges and the plan's asynchronous gating drops
+       ``req0_ready`` and ``l2_req_valid`` at once, inside the setup window of the
+       address unit and L2. One side counts a transfer that the other did not take.
+     - Fixed. Reset assertion is synchronized and all outputs come from ``clk`` flops.
+       Transfers taken up to the edge at which ready falls are flushed.
+     - bench run reset_core, signoff run crossings
+   * - S5
+     - moderate
+     - ``hresetn`` falls while a write to HIT_COUNT is crossing. The slave's address
+       and data registers reset while the core samples them, and the core applies a
+       false setting, for example an invalidation.
+     - Fixed. The crossing's holding registers are outside ``hresetn`` and stay
+       unchanged until the acknowledge of the old request has cleared.
+     - bench run reset_ahb
+   * - S6
+     - serious
+     - Lane 0 takes a hit in each cycle, and all station loads are reserved for fresh
+       hits. A replay from bank 5 held at station 1 never finds a free slot, and its
+       wave stops for as long as the traffic lasts.
+     - Fixed. A return held for 16 cycles raises a bubble request, and the lane's
+       ready then falls in alternate cycles. The owner counter of the time division
+       advances only on unreserved slots, and each station gets one in four of them.
+     - bench run order

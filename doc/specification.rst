@@ -1,0 +1,796 @@
+====================
+tex_l1 specification
+====================
+
+``tex_l1`` is the texture L1 cache of one GPU compute unit. It sits between the
+texture address unit, which sends up to two sector requests per core clock, and the
+texture filter unit, which takes up to two 32-byte sectors per clock on two credited
+return lanes. Returns are ordered within a wave and free across waves, so a wave that
+hits overtakes a wave that missed. Misses go to L2 on a miss port, and L2 answers on a
+256-bit fill port. The design is built in ASAP7 for 900 MHz at SS, 0.63 V and 100 C,
+as eight hardened bank partitions (``tex_l1_bank``) in two rows about a spine of top
+level logic. Registers are reached over AHB-Lite on the fabric clock, and memory BIST
+is started from an IEEE 1149.1 TAP.
+
+Ports, registers and the outcome of requests that meet on one address or resource are
+given in the interface specification. RTL freeze has not been declared. Figures that
+rest on the typical-only SRAM models are marked as estimates.
+
+Function
+========
+
+Each lane (0 and 1) accepts one request per cycle over valid and ready. A request
+carries a 48-bit byte address, a wave number (16 waves) and a 16-bit return tag. The
+cache returns the whole 32-byte sector that holds the address, on the lane that took
+the request, with the request's tag and wave. Within one lane and one wave, sectors
+are returned in the order in which their requests were taken. Between waves, and
+between the two lanes, the order is free.
+
+The cache holds read-only data. A miss fetches one sector from L2, and the fill is
+written into the bank and returned to each request waiting for it. An invalidation
+requested over AHB-Lite clears all sectors. Hit throughput is one sector per lane per
+cycle, 64 bytes per cycle for the two lanes, when the lanes use different banks and
+the filter unit returns credits at the same rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - unit
+     - place
+     - contents
+   * - request input
+     - top, west
+     - per lane input register and one skid entry, allocation of a completion node and
+       a return buffer slot, bank credit counters, ``req*_ready``
+   * - request crossbar
+     - top, spine
+     - both lanes' requests sent east along the spine to all banks and to the lane
+       units
+   * - bank
+     - partition, 8 copies
+     - input queue per lane, tag lookup, miss entries, fill write, replay, output
+       queue, BIST engines for its six macros
+   * - return crossbar
+     - top, spine
+     - two 270-bit return lanes running east, one station per bank column
+   * - lane unit
+     - top, east, 2 copies
+     - completion table, head wakeup, writeback select, return buffer, output
+       register, credit counter
+   * - miss port
+     - top, north
+     - miss queue per bank, round-robin arbiter, ``l2_req_*``
+   * - fill port
+     - top, north and spine
+     - fill register, epoch check, routing of each fill to its bank
+   * - register slave
+     - top, south
+     - AHB-Lite slave on ``hclk``, crossing to the core clock, registers
+   * - test
+     - top, south, and partitions
+     - TAP on ``tck``, BIST controller and engines, scan, clock gates
+
+Address map
+===========
+
+Lines are 64 bytes and hold two 32-byte sectors. Banks are interleaved on the line
+address. Each bank holds 32 sets of 4 ways of 64-byte lines, which is 8 KB, and the
+cache holds 64 KB.
+
+=================  ======  ==========================================
+field              bits    use
+=================  ======  ==========================================
+byte in sector     4:0     ignored, the whole sector is returned
+sector             5       sector in the line
+bank               8:6     one of eight banks
+set                13:9    32 sets per bank
+line tag           47:14   34 bits
+=================  ======  ==========================================
+
+A bank receives a 40-bit address, {line tag, set, sector}. Valid state is kept per
+sector. A miss fetches one sector and never evicts the other sector of its line.
+
+Hit pipeline
+============
+
+The hit latency is counted from the edge at which a request is transferred
+(``req*_valid`` and ``req*_ready`` both high) to the edge at which the filter unit
+first samples ``ret*_valid`` for it. The bound of 12 cycles holds for a hit whose wave
+list is empty, whose bank has no other request and whose lane has no other return
+waiting. Each register below is named by the edge that loads it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 18 44
+
+   * - edge
+     - register
+     - place
+     - work before the edge
+   * - 0
+     - input register
+     - top, west
+     - transfer at the pins
+   * - 1
+     - launch register
+     - top, west
+     - node, next spare node and slot allocated, bank credit taken
+   * - 2
+     - spine middle register
+     - spine, die middle
+     - first half of the spine
+   * - 3
+     - bank input register, lane unit request register
+     - partition, east column
+     - rest of the spine, partition input pin
+   * - 4
+     - tag SRAM address
+     - partition
+     - lane arbitration in the bank, completion table write in the lane unit
+   * - 5
+     - data SRAM address
+     - partition
+     - tag compare over four ways, miss entry lookup, way select
+   * - 6
+     - bank output register
+     - partition
+     - data SRAM read
+   * - 7
+     - station register
+     - spine, bank column
+     - partition output pin, insertion at the station
+   * - 8
+     - arrival register
+     - east column
+     - merge of four stations, rest of the spine east
+   * - 9
+     - return buffer write, done flag
+     - east column
+     - wakeup compare against head and second nodes
+   * - 10
+     - return buffer read address
+     - east column
+     - writeback select, credit grant, head advance
+   * - 11
+     - output register
+     - east column
+     - return buffer read
+   * - 12
+     - (filter unit)
+     - outside
+     - samples ``ret*_valid``
+
+Each partition input feeds a register and each partition output comes from a register.
+Paths between the levels are then wire and clock skew only. All banks have the same
+number of stages to the lane unit, whichever column they are in, and hits sent one per
+cycle on a lane arrive one per cycle and never meet on the return lane. Edges 2 and 7
+are the only spare stages in the bound. They are kept or removed for all banks
+together, and a change that adds a stage elsewhere must remove one of them.
+
+A stage has 1,111 ps less 33 ps of setup uncertainty, 1,078 ps. A macro stage loses
+218 ps of clock to data and 50 ps of setup (typical models derated by 10%, an
+estimate), which leaves 810 ps for logic and wire. The longest wires in one stage are
+the return lane from station 0 to the east column, about 510 um, and each half of the
+request spine, about 300 um.
+
+Ordering
+========
+
+Each lane has 64 return buffer slots and a completion table of 128 nodes. A request is
+taken only while its lane has a free slot. At most 64 requests are then outstanding
+per lane, and a return never lacks a buffer. Slots are allocated when the request is
+launched and not when its data arrives, because a slot that waited for data could
+deadlock behind a wave head whose data had no room.
+
+The completion table holds one list node per request, {next node, slot, return tag}.
+Each wave keeps a spare tail node. After reset node *w* is the spare tail of wave *w*
+and nodes 16 to 127 are free. A request fills its wave's tail node and links a newly
+allocated spare behind it, in one write of the 1R1W table, ``table[node] = {next,
+slot, tag}``. A wave is empty when its head equals its tail. Live nodes (at most 64)
+plus the 16 spare tails never exceed 80, and a free slot therefore implies a free
+node. The node and slot travel with the request through the bank and come back with
+the data.
+
+The head and the node after it (the second) are held in registers for each wave, with
+their slot and tag. On an advance the second becomes the head and a table read refills
+the second, which lets one wave alone return in consecutive cycles. Because the table
+macro returns the old word when a node is read on the edge that writes it, the lane
+unit bypasses the write data to such a read.
+
+Wakeup keeps a done flag per node. Each arrival sets the flag of its node and is
+compared with the head and the second of each wave of its lane. A wave is awake when
+its head's data has arrived. On an advance the new head is awake if its data has
+arrived, including data that arrives in that same cycle.
+
+Writeback select picks one awake wave round-robin in one cycle, takes a credit, starts
+the return buffer read and advances the head. The old head node and its slot then go
+back to the free lists of the request input. Select is not pipelined, since it sets
+the return rate.
+
+Credits follow the filter unit's buffer. The filter unit is reset by ``rst_n`` and its
+buffer is empty after that reset. After ``rst_n`` the lane holds ``RET_CREDITS`` (8)
+credits, spends one per return and gains one per cycle with ``ret*_credit`` high. The
+credit counter is reset by ``rst_n`` alone and ignores credit pulses while ``rst_n``
+holds it. BIST does not reset it, because the filter unit is not reset by BIST and
+keeps returning credits for sectors that it already holds. A return that was granted
+but is cut by BIST before it reaches the output register gives its credit back.
+
+Banks
+=====
+
+A bank serves one data array access per cycle. Its priority is fill write, then
+replay, then new requests, with the two lanes alternating. A hit reads both data SRAMs
+in one cycle, because SRAM 0 holds bytes 15:0 and SRAM 1 holds bytes 31:16 of each
+sector, at word {set, way, sector}. The tags are one ``fakeram_32x46`` per way, at
+word set, holding the 34-bit line tag in bits 33:0. Sector valid bits and pseudo-LRU
+state are flops. Tag state that the pipeline reads and writes within a few cycles
+(sector valid, fill outstanding, replacement) is forwarded between stages.
+
+Each lane has an input queue of ``BANK_IN_DEPTH`` (4) entries in each bank. The
+request input starts with 4 credits per bank and lane, spends one per launch and gains
+one per ``in*_credit`` pulse, sent when a queue entry frees. A hit that is captured in
+the bank input register at edge 3 and is not delayed is presented in the output
+register at edge 6 marked fresh. A request delayed for any reason (queued, lost lane
+arbitration, fill or replay priority, output frozen) and all replays are presented as
+not fresh.
+
+Misses
+------
+
+A miss allocates one of ``MISS_ENTRIES`` miss entries (planned 32, accepted 16 to 48).
+An entry holds {set, way, sector, up to four waiters, sent}, where a waiter is {lane,
+node, slot}. Where the line is absent, the miss also takes a victim way. Replacement
+is pseudo-LRU and never picks a way that has a miss entry outstanding. The new tag is
+written and both sector valid bits of the way are cleared.
+
+A later request to a sector that is already outstanding joins the newest entry for
+that {set, way, sector} as a waiter. When that entry's waiter list is full, the
+request allocates a further entry for the same sector and way, which sends its own L2
+read. A bank stalls only when it has no free entry, or when all four ways of the set
+have a miss outstanding and the line is absent. A stalled bank takes no new request
+from its queues until a fill frees an entry or a way. Fills and replays go on during a
+stall. The effect at the request ports is per lane, as given in the interface
+specification, section Requests.
+
+Each entry sends one request to L2 with ``l2_req_id`` = {epoch, bank, entry}, through
+a miss queue of ``MISS_QUEUE_DEPTH`` (2) entries per bank in the miss port, which
+returns a credit for each request it passes on. The miss port takes the banks
+round-robin.
+
+Fills and replay
+----------------
+
+A fill is accepted in any cycle, without back-pressure. The fill port registers it,
+drops it if its epoch differs from the current one, and sends it to its bank on a
+second register. The bank writes the sector into both data SRAMs, sets the sector
+valid, and then replays each waiter as a hit on the known set and way. The entry is
+freed after its last replay. A fill for an entry that is not waiting is dropped.
+
+The epoch bit flips at each release of ``rst_n``, because L2 is not reset with this
+cache and can still owe fills from before the reset. The epoch flop has no reset. BIST
+does not flip it. A single bit tells fills apart across one reset only, which is an
+open item (see Open items).
+
+Invalidation
+------------
+
+Setting ``CTRL.INVALIDATE`` holds ready low on both lanes, waits until both lanes are
+idle and then 16 cycles more for the banks to drain, pulses ``invalidate`` to all
+banks, and clears the bit. The pulse clears all sector valid bits. Because the lanes
+are idle, no miss entry is in use and no fill is owed when it is sent.
+
+Return lane
+===========
+
+Two return lanes run east along the spine. Each carries 270 bits (data 256, node 7,
+slot 6, valid 1). Station *k* (column 0 to 3, west to east) serves banks *k* in the
+north row and *k* + 4 in the south row. Per lane, a station register (edge 7) holds at
+most one return, and the four station registers are merged into the lane unit's
+arrival register (edge 8). At most one of them is valid. An invalid station register
+holds zeros, so the merge is an OR.
+
+A request launched on a lane at edge *t* reserves that lane's station register load at
+edge *t* + 6, the slot of its fresh hit. Each station delays the lane's spine middle
+valid (edge 2) by four edges to know which loads are reserved. A fresh return goes
+straight into the station register in its reserved slot. Returns that are not fresh
+(replays and delayed hits) and held returns load only into an unreserved slot that
+their station owns by time division. Each station keeps a 2-bit owner counter, reset
+with the core, that advances at each unreserved slot. All stations count alike, and
+one station owns each unreserved slot. The counter must not advance on reserved slots.
+If it did, the bubbles below, which fall on alternate cycles, would meet only two of
+the four owners, and the other two stations would starve. Within a station, the oldest
+waiting return of its two banks goes first.
+
+A return that cannot load waits in one of two holding entries per bank and lane at the
+station. The station raises its registered ``stop`` to the bank when at least one
+holding entry is in use after the edge. The bank registers ``stop`` in ``stop_r``, and
+at an edge where ``stop_r`` is 1 its output register holds its contents and clears its
+fresh bit. The station mirrors ``stop_r`` and takes a return from the bank only when
+``out*_valid`` is high and the mirror is 0. Between the edge that fills the first
+holding entry and the first edge at which the bank holds, the bank can load one more
+return, which takes the second entry. Nothing is overwritten. The bank keeps a small
+output queue per lane for reads in flight when it freezes.
+
+Fresh hits have priority on the return lane, and a lane busy with fresh hits could
+keep a held return off it without limit. A return held for 16 cycles or more raises
+its station's bubble request. The OR over the lane's stations is registered, and while
+it is set the request input holds that lane's ready low on alternate cycles. Each such
+cycle leaves one launch out, which leaves an unreserved slot six edges later, and with
+the owner counter each station gets one in four unreserved slots. The equal-latency
+and single-valid properties hold by construction and are asserted in the RTL.
+
+Memories
+========
+
+Each macro is reached only through a wrapper that holds its BIST multiplexer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 20 8 18 16
+
+   * - use
+     - kit macro
+     - wrapper
+     - count
+     - size (um)
+     - power at full rate
+   * - bank data
+     - ``fakeram_256x128``
+     - ``tex_l1_ram_256x128``
+     - 16
+     - 16.72 x 84.0
+     - 4.0 mW
+   * - bank tags
+     - ``fakeram_32x46``
+     - ``tex_l1_ram_32x46``
+     - 32
+     - 6.08 x 11.2
+     - 0.5 mW
+   * - completion table
+     - ``fakeregfile_128x64``
+     - ``tex_l1_rf_128x64``
+     - 2
+     - 8.36 x 33.6
+     - 1.4 mW
+   * - return buffer
+     - ``fakeregfile_64x64``
+     - ``tex_l1_rf_64x64``
+     - 8
+     - 8.36 x 28.0
+     - 1.0 mW
+
+The single-port macros have one port and the register files one read and one write
+port. All macros read on the clock edge. The fakeram models drive unknown data in each
+cycle after an edge with ``ce`` low, and read data is therefore captured in the cycle
+right after the read edge. A register file read of a word written on the same edge
+returns the old word. The register file models shipped with the kit have wrong ports,
+and the project has its own models.
+
+The macros' Liberty is typical only. Each macro is therefore derated by 10% at all
+corners, and figures that rest on it are estimates. Its power tables are not used.
+Macro power is given to power analysis as an energy per access, the full-rate figure
+divided by the access rate at full rate (the design review, row R10). For a
+single-port macro full rate is one access per cycle at 900 MHz, and a data macro takes
+4.0 mW / 0.9 GHz = 4.4 pJ per access. For a register file full rate is a read and a
+write in each cycle, and each read or write takes half the figure divided by the clock
+frequency.
+
+The sustained workload has both lanes busy, all banks hitting and a fill each cycle,
+so a cycle carries two returns (one hit and one replay), two new tag lookups and one
+fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 38 22
+
+   * - macro
+     - energy per access
+     - accesses per cycle in the workload
+     - power (estimate)
+   * - data, 16
+     - 4.4 pJ
+     - 4 reads for two returns, 2 writes for one fill
+     - 6 x 4.4 pJ x 0.9 GHz = 24.0 mW
+   * - tags, 32
+     - 0.56 pJ
+     - 8 reads for two lookups, 1 write for one victim
+     - 9 x 0.56 pJ x 0.9 GHz = 4.5 mW
+   * - completion table, 2
+     - 0.78 pJ per read or write
+     - 1 write and 1 read per lane
+     - 4 x 0.78 pJ x 0.9 GHz = 2.8 mW
+   * - return buffer, 8
+     - 0.56 pJ per read or write
+     - 4 writes and 4 reads per lane
+     - 16 x 0.56 pJ x 0.9 GHz = 8.0 mW
+
+The macros draw about 39 mW in the workload, against 90.8 mW with each macro at its
+full-rate figure.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - clock
+     - frequency
+     - domain
+   * - ``clk``
+     - 900 MHz (1.111 ns)
+     - everything but the two below
+   * - ``hclk``
+     - 500 MHz (2.0 ns)
+     - AHB-Lite slave, the hclk side of the register crossing
+   * - ``tck``
+     - 50 MHz (20.0 ns)
+     - TAP and its data registers
+
+The three clocks are asynchronous to each other. Single bits cross through
+``tex_l1_sync`` (two flops), and data crosses with a request and acknowledge handshake
+whose data is held stable while it is sampled. Each crossing is bounded by a maximum
+delay of 1.0 ns, the specification's limit, and has no hold check. Setup uncertainty
+is 33 ps and hold uncertainty 8 ps on all three clocks.
+
+Clock gates are instantiated only through ``tex_l1_clock_gate``, on
+``ICGx1_ASAP7_75t_R``, with the test enable tied to ``scan_en``. They gate wide
+registers loaded on an enable (miss entries and their waiters, bank queues, fill data,
+miss queues, holding entries, arrival and output data). Registers on port paths are placed at their pins, because sign-off
+holds their clock arrival close to the mean.
+
+Resets
+======
+
+Only the TAP has an asynchronous reset. Its controller state, instruction register and
+BIST request are cleared directly by ``trst_n``, as IEEE 1149.1 requires, and are left
+out of scan for that reason. All other flops have a synchronous active-low reset or
+none (data registers need none), since ASAP7 scan flops have no asynchronous reset.
+
+``rst_n`` passes through ``tex_l1_reset_sync`` and therefore asserts and releases on
+``clk``. All outputs, ``req*_ready`` and ``l2_req_valid`` included, come from ``clk``
+flops and change only on ``clk``. Transfers taken up to the edge at which ready falls
+are flushed by the reset. The core reset inside is low while the synchronized
+``rst_n`` is low or BIST runs. The credit reset is the synchronized ``rst_n`` alone.
+Partitions receive the synchronized ``rst_n`` as a registered synchronous reset from
+the top and register it once more inside. While its ``bist_run`` input is high, a bank
+holds its request, miss and fill logic as in reset.
+
+``hresetn`` is used as a synchronous reset of the AHB slave without a synchronizer of
+its own. Because AHB-Lite releases it on a rising edge of ``hclk``, the slave is out
+of reset in the first cycle after the release and can take a transfer in it. The
+crossing's address and data holding registers have no reset, and they stay unchanged
+until the core has dropped its acknowledge of the old request. The handshake resets to
+the state that blocks a new transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - reset
+     - effect when asserted alone
+   * - ``rst_n``
+     - Flushes all requests, returns and misses, clears the sector valid bits, miss
+       entries, free lists and credits toward the banks, sets the return credits to 8,
+       resets CTRL, HIT_COUNT, MISS_COUNT and the BIST results, and stops BIST. Fills
+       arriving in reset are dropped. At the release the epoch flips and the core
+       initializes, and ready rises when that ends. The AHB slave runs on, and core
+       register accesses answer ERROR until initialization ends. The TAP runs on.
+   * - ``hresetn``
+     - Resets the AHB slave. The cache runs on with its settings and counts. A core
+       register access that had crossed completes in the core with its own address and
+       data, or not at all.
+   * - ``trst_n``
+     - Resets the TAP to Test-Logic-Reset with IDCODE selected, and clears the BIST
+       request. A BIST run stops early, and the core then initializes as after
+       ``rst_n``, except that the epoch and the return credits are kept. With no BIST
+       running, the cache is not affected.
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - mode
+     - clocks
+     - held
+   * - ``func``
+     - ``clk`` 1.111 ns, ``hclk`` 2.0 ns, ``tck`` 20.0 ns
+     - ``test_mode`` 0, ``scan_en`` 0
+   * - ``shift``
+     - ``clk``, ``hclk`` and ``tck`` at 10 ns, each from its own pin
+     - ``test_mode`` 1, ``scan_en`` 1
+   * - ``capture``
+     - ``clk``, ``hclk`` and ``tck`` at 10 ns, each from its own pin
+     - ``test_mode`` 1, ``scan_en`` 0
+
+In ``shift`` and ``capture`` the three clocks have one waveform and are timed as
+related clocks.
+
+Test
+====
+
+Scan is full except for the TAP flops that ``trst_n`` clears. Each partition has four
+chains and the top joins them into 16 chains between ``scan_in[15:0]`` and
+``scan_out[15:0]``. Top chain 2\ *b* + *h* (*h* = 0, 1) runs from ``scan_in[2b+h]``
+through chains 2\ *h* and 2\ *h* + 1 of bank *b* to ``scan_out[2b+h]``. The flow
+stitches the flops and adds the top's own segments. Bank chains hold ``clk`` flops
+only. In the top the flops of each clock form segments of their own, and a segment of
+another clock joins a chain through a lockup latch.
+
+Memory BIST runs March C- at speed on ``clk``, one operation per cycle, with solid 0
+and solid 1 backgrounds. Each partition has two engines (the data pair, 256 x 128, and
+the four tags, 32 x 46), and the top has two (the completion tables as one group of
+two 128 x 64, and the return buffers as one group of eight 64 x 64). All engines run
+at once. The longest engine, on the data macros, takes 10 x 256 = 2,560 cycles, 2.85
+us.
+
+The TAP has a 4-bit instruction register with IDCODE (selected after reset),
+BIST_START, BIST_STATUS and BYPASS. BIST runs while BIST_START stays loaded after the
+TAP has reached Run-Test/Idle, and its done flag and one fail flag for each of the 58
+macros are read through BIST_STATUS. Codes, data registers and the flag order are in
+the interface specification, section TAP.
+
+Starting BIST takes the core as ``rst_n`` does. Ready falls, requests and misses are
+flushed, and AHB core accesses answer ERROR. When BIST ends, by completion or early,
+the core initializes again before ready rises. The BIST request crosses into ``clk``
+through a synchronizer held clear while ``trst_n`` or ``rst_n`` is asserted, and BIST
+starts at the rise of its output.
+
+Size
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - level
+     - estimate (cells as placed)
+     - limit in sign-off
+   * - ``tex_l1_bank``
+     - 22,000 at 32 miss entries
+     - 44,000
+   * - ``tex_l1`` own logic
+     - 16,000 in the plan, about 22,500 with two holding entries per bank and lane
+     - 32,000
+
+Eight partitions of 22,000 and a top of 16,000 give the 192,000 cells of the
+requirement. The macros' inputs need about five hold buffers each. A bank has 2 x 138
+data macro inputs and 4 x 53 tag inputs, 488 in all, which is about 2,400 buffers, so
+synthesis aims near 19,500 cells a partition. The top's ten macros have 784 inputs,
+about 3,900 buffers.
+
+The return lane's holding storage is larger than the plan counted. The station
+registers are 4 x 2 x 270 = 2,160 flops and the holding entries 8 x 2 x 2 x 270 =
+8,640, which is 10,800 against about 4,300 in the plan, so the top is about 22,500
+cells. Miss entries are the bank's largest item. The first synthesis counts cells, and
+``MISS_ENTRIES`` is then set within 16 to 48 so that the total as placed, with repair
+and hold buffers, comes nearest 192,000. With the top at 22,500 that is about 21,200
+cells a partition.
+
+Floorplan
+=========
+
+The die is about 641 x 262 um (ratio 2.45). Requests enter on the west edge and
+returns leave on the east edge, L2 is on the north edge, and AHB-Lite, TAP, test,
+clock and reset pins are on the south edge. The partitions stand in two rows of four
+with 12 um channels between them, and a 68 um spine runs east and west between the
+rows. The north row is placed in orientation N and the south row mirrored (FS), and
+all partitions then have their pins on the spine edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - item
+     - size
+     - basis
+   * - partition
+     - 135 x 92 um
+     - 22,000 cells x 0.16 um\ :sup:`2` = 3,520 um\ :sup:`2` and 3,081 um\ :sup:`2` of
+       macros, 6,601 um\ :sup:`2` at 54% is 12,224 um\ :sup:`2`. Height 84.0 um of
+       data macro with 4 um of keep-out above and below, 92 um. Width 12,224 / 92 =
+       133 um, rounded to 135 um.
+   * - channel
+     - 12 um
+     - the requirement's largest
+   * - spine
+     - 68 um tall
+     - wire count below
+   * - east column
+     - 50 um wide
+     - two macro columns per lane, 2 x (8.36 + 2 x 2) = 24.7 um with keep-outs, and 25
+       um for select, wakeup and the output registers
+   * - west strip
+     - 15 um wide
+     - request pins and input registers
+   * - north and south strips
+     - 5 um tall
+     - pins and their buffers
+
+The width is 15 + 4 x 135 + 3 x 12 + 50 = 641 um and the height 5 + 92 + 68 + 92 + 5 =
+262 um. The 135 x 92 um outline holds 12,420 um\ :sup:`2`, so the estimate of 22,000
+cells places at 53% and 54% is reached at 22,700 cells. A lane's five macros, split
+three and two between its columns, stand at most 3 x 28.0 = 84 um tall in its 131 um
+half of the east edge.
+
+In a partition the two data SRAMs stand at the far corners with their pins facing
+inward, the four tag SRAMs sit near the spine edge, and the miss entries and output
+queue lie between them and the pins. A partition has 988 signal pins on its 135 um
+spine edge, one per 137 nm, on M3 and M5.
+
+The request input stage sits at the west end of the spine. The ``l2_fill_*`` pins are
+spread along the north edge over the north row and run straight down M7 to the fill
+register in the spine. The ``l2_req_*`` pins (55) and the miss port sit in the channel
+between columns 1 and 2, at the middle of the north edge. The lane units sit with
+their ten macros in the east column, lane 0 in the north half with its returns leaving
+from the north half of the east edge, and lane 1 in the south half. The AHB slave, TAP
+and BIST controller sit at the middle of the south edge.
+
+Partitions route on M1 to M6 and the top on M1 to M7. M7 crosses the partitions north
+to south and carries the fill bus from the north edge. M8 and M9 carry power only.
+
+Spine wiring
+------------
+
+The busiest cut of the spine is beside the miss port, where four banks' miss buses
+join the through traffic.
+
+=========================================  =======
+east-west bus                              wires
+=========================================  =======
+return lanes, 2 x 270                      540
+fill bus (data, entry, a valid per bank)   270
+request lanes, 2 x 84                      168
+miss buses, 4 x 50                         200
+control (credits, stops, BIST, resets)     45
+total                                      1,223
+=========================================  =======
+
+A request lane carries the bank address 40, bank 3, wave 4, tag 16, node 7, next node
+7, slot 6 and valid 1, which is 84 bits. The east-west layers are M4 (48 nm pitch) and
+M6 (64 nm pitch). A 68 um spine has 1,416 M4 and 1,062 M6 tracks, and half of them,
+1,239, are given to these buses, which use 99% of that half. A 60 um spine would give
+1,093 and be 112% full (the design review, row R12). The margin is small, and the
+global route overflow map of the first placed top decides it.
+
+Power grid
+==========
+
+Bumps stand at a 50 um pitch over the whole die, VDD and VSS alternating in a
+checkerboard. The die holds 12 x 5 = 60 bump sites, 30 for each supply. They are given
+to sign-off as feed points on M9 spread over each bump's pad, not as one point. The
+top grid is M9 and M8 straps under the bumps, M7 straps, and a macro grid that joins
+each partition's M6 straps from M7. A partition's grid is M1 rails with M5 and M6
+straps, with its supply pins on M6. M8 and M9 carry nothing else, which allows wide
+and close straps. Strap widths and pitches are set in the flow's power grid step.
+
+Peak power is the testbench's workload with all banks hitting, a fill each cycle and
+both lanes busy. The plan's 240 mW counted the macros at full rate (90.8 mW), which
+leaves about 149 mW of logic. With the macros at their access rates (39 mW), peak is
+about 189 mW, 1.12 W/mm\ :sup:`2` over 0.168 mm\ :sup:`2` (estimate). That is 300 mA
+from 0.63 V, about 10 mA for each VDD bump, which serves 5,000 um\ :sup:`2`.
+
+Static drop is linear in current. The limit of 3% per rail at 1.25 times peak power is
+therefore 3% / 1.25 = 2.4% at the peak that sign-off simulates. The drops of the two
+levels add, and the 2.4% is split as 2.0% for the top (bump to partition pin, and the
+top's own cells) and 0.4% inside a partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 48
+
+   * - level
+     - share
+     - at 0.63 V
+     - basis (estimate)
+   * - top
+     - 2.0%
+     - 12.6 mV
+     - 10 mA per VDD bump, so at most 1.26 ohm from a bump to the partition pins of
+       its 5,000 um\ :sup:`2`
+   * - partition
+     - 0.4%
+     - 2.5 mV
+     - about 21 mW (17 mW of logic, 3.6 mW of macros), 33 mA, so at most 0.077 ohm
+       from the M6 pins to the farthest cell
+   * - sum
+     - 2.4%
+     - 15.1 mV
+     - 3% (18.9 mV) at 1.25 times peak
+
+The design review, row R11, found about 2.5% at the top at 1.5 W/mm\ :sup:`2` with
+pad-wide feed points. Scaled to 1.12 W/mm\ :sup:`2` that is about 1.9% before the
+straps are widened, under the 2.0% share with little margin. The drop is first
+measured on the first placed top. The 512 return bits converge on the east column,
+where the lane units and return buffers draw the most current per area.
+
+Port budgets
+============
+
+A budget is the part of the cycle taken outside the block, counted from the mean clock
+arrival at the port registers, as an input or output delay. The budgets of the data
+interfaces are the requirement's. The budgets of the TAP and test ports are chosen
+here. Each input is driven by ``BUFx2_ASAP7_75t_R`` and each output is loaded with 5
+fF. The budget of each port is listed in the interface specification, section Ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 14 16 36
+
+   * - ports
+     - clock
+     - budget
+     - left inside
+     - basis
+   * - ``req*``
+     - ``clk``
+     - 445 ps
+     - 633 ps
+     - requirement, 1,111 - 33 - 445
+   * - ``ret*``
+     - ``clk``
+     - 500 ps
+     - 578 ps
+     - requirement
+   * - ``l2_*``
+     - ``clk``
+     - 610 ps
+     - 468 ps
+     - requirement
+   * - AHB-Lite, ``hresetn``
+     - ``hclk``
+     - 1,000 ps
+     - 967 ps
+     - requirement, 2,000 - 33 - 1,000
+   * - ``tms``, ``tdi``
+     - ``tck``
+     - 10 ns
+     - 9.97 ns
+     - half a ``tck`` period, the board drives on the falling edge
+   * - ``tdo``
+     - ``tck``
+     - 5 ns
+     - 4.97 ns
+     - launched on the falling edge as IEEE 1149.1 requires, the half period split
+       evenly with the board
+   * - ``trst_n``
+     - ``tck``
+     - 10 ns
+     - 9.97 ns
+     - asserts asynchronously, release timed as recovery
+   * - ``rst_n``
+     - none
+     - 1.0 ns maximum delay
+     - 1.0 ns
+     - asynchronous, bounded to the first synchronizer flop
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - ``clk`` at 10 ns
+     - 5 ns
+     - 4.97 ns
+     - half the 10 ns test clock each way
+   * - ``test_mode``
+     - none
+     - none
+     - none
+     - constant in each mode, set by case analysis
+
+In ``shift`` and ``capture`` all other ports also have half the 10 ns period each way.
+In ``func`` ``scan_in`` has no path and ``scan_out`` has no receiver, so ``scan_out``
+is excluded from timing in that mode with its reason written.
+
+Open items
+==========
+
+The one-bit epoch tells apart the fills of one reset only. A fill owed from two
+``rst_n`` pulses before, or from before a BIST run cut short by ``trst_n``, carries
+the current epoch and is accepted if its miss entry is waiting again, so it is written
+under a new tag. A fix needs a cold reset common to this cache and L2, which the port
+list lacks. Until then the interface requires L2 to deliver or drop all fills owed
+from before a reset before ``rst_n`` is released a second time and before a BIST run
+ends.
+
+RTL freeze has not been declared.
