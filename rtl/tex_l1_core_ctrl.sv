@@ -1,0 +1,199 @@
+module tex_l1_core_ctrl #(
+  parameter int INIT_CYCLES = 8,
+  parameter int DRAIN_CYCLES = 16,
+  parameter int SETTLE_CYCLES = 15
+) (
+  input  logic       clk,
+  input  logic       rst_n,
+
+  output logic       core_rst_n,
+  output logic       credit_rst_n,
+  output logic       epoch,
+  output logic       core_ready,
+  output logic       core_running,
+
+  output logic [7:0] bank_rst_n,
+  output logic [7:0] bist_run,
+  output logic [7:0] bank_invalidate,
+  input  logic [7:0] bank_bist_done,
+  output logic       top_bist_run,
+  input  logic       top_bist_done,
+
+  input  logic       lane0_idle,
+  input  logic       lane1_idle,
+  input  logic       invalidate_start,
+  output logic [2:0] status,
+
+  input  logic       bist_request,
+  output logic       bist_start,
+  output logic       bist_finished
+);
+
+  // reset release on clk
+  logic reset_n;
+
+  tex_l1_reset_sync u_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (reset_n)
+  );
+
+  assign credit_rst_n = reset_n;
+
+  // the epoch has no reset, so that it differs before and after every reset
+  logic reset_seen_n;
+
+  always_ff @(posedge clk) begin
+    reset_seen_n <= reset_n;
+    if (reset_n && !reset_seen_n) begin
+      epoch <= !epoch;
+    end
+  end
+
+  // bank resets
+  logic [7:0] bank_reset_q;
+
+  always_ff @(posedge clk) begin
+    bank_reset_q <= {8{reset_n}};
+  end
+
+  assign bank_rst_n = bank_reset_q;
+
+  // registered inputs
+  logic lanes_idle;
+  logic engines_done;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      lanes_idle <= 1'b0;
+      engines_done <= 1'b0;
+    end else begin
+      lanes_idle <= lane0_idle && lane1_idle;
+      engines_done <= (&bank_bist_done) && top_bist_done;
+    end
+  end
+
+  // bist sequencing
+  localparam int SETTLE_W = $clog2(SETTLE_CYCLES + 1);
+  localparam logic [SETTLE_W-1:0] SETTLE_LAST = SETTLE_W'(SETTLE_CYCLES);
+
+  logic                request_seen;
+  logic                bist_active;
+  logic [SETTLE_W-1:0] settle_count;
+  logic                settled;
+  logic [7:0] bist_run_q;
+
+  assign settled = settle_count == SETTLE_LAST;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      request_seen <= 1'b0;
+      bist_active <= 1'b0;
+      settle_count <= '0;
+      bist_run_q <= '0;
+      top_bist_run <= 1'b0;
+      bist_start <= 1'b0;
+      bist_finished <= 1'b0;
+    end else begin
+      request_seen <= bist_request;
+      bist_start <= 1'b0;
+      bist_finished <= 1'b0;
+
+      if (!bist_active) begin
+        if (bist_request && !request_seen) begin
+          bist_active <= 1'b1;
+          settle_count <= '0;
+          bist_run_q <= '1;
+          top_bist_run <= 1'b1;
+          bist_start <= 1'b1;
+        end
+      end else begin
+        // done flags of an earlier run are ignored until the engines have restarted
+        if (!settled) begin
+          settle_count <= settle_count + 1'b1;
+        end
+        if (!bist_request || (settled && engines_done)) begin
+          bist_active <= 1'b0;
+          bist_run_q <= '0;
+          top_bist_run <= 1'b0;
+          bist_finished <= settled && engines_done;
+        end
+      end
+    end
+  end
+
+  assign bist_run = bist_run_q;
+
+  // core reset and initialization
+  localparam int INIT_W = $clog2(INIT_CYCLES);
+  localparam logic [INIT_W-1:0] INIT_LAST = INIT_W'(INIT_CYCLES - 1);
+
+  logic [INIT_W-1:0] init_count;
+
+  always_ff @(posedge clk) begin
+    core_rst_n <= reset_n && !bist_active;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      init_count <= '0;
+      core_running <= 1'b0;
+    end else if (!core_running) begin
+      init_count <= init_count + 1'b1;
+      if (init_count == INIT_LAST) begin
+        core_running <= 1'b1;
+      end
+    end
+  end
+
+  // invalidation: ready held low, drained, then one pulse to every bank
+  localparam int DRAIN_W = $clog2(DRAIN_CYCLES);
+  localparam logic [DRAIN_W-1:0] DRAIN_LAST = DRAIN_W'(DRAIN_CYCLES - 1);
+
+  logic               invalidating;
+  logic [DRAIN_W-1:0] drain_count;
+  logic [7:0] invalidate_q;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      invalidating <= 1'b0;
+      drain_count <= '0;
+      invalidate_q <= '0;
+    end else begin
+      invalidate_q <= '0;
+      if (!invalidating) begin
+        if (invalidate_start && core_running) begin
+          invalidating <= 1'b1;
+          drain_count <= '0;
+        end
+      end else if (!lanes_idle) begin
+        drain_count <= '0;
+      end else if (drain_count == DRAIN_LAST) begin
+        invalidating <= 1'b0;
+        invalidate_q <= '1;
+      end else begin
+        drain_count <= drain_count + 1'b1;
+      end
+    end
+  end
+
+  assign bank_invalidate = invalidate_q;
+
+  // ready and status
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      core_ready <= 1'b0;
+    end else begin
+      core_ready <= core_running && !invalidating && !invalidate_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      status <= 3'b000;
+    end else begin
+      status <= {bist_active, invalidating, lanes_idle};
+    end
+  end
+
+endmodule
