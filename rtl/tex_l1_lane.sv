@@ -226,7 +226,7 @@ module tex_l1_lane
 
   // writeback select (edge 10)
   assign has_credit = (credits != '0);
-  assign select_enable = has_credit && rst_n;
+  assign select_enable = has_credit && rst_n && credit_rst_n;
   assign spend = select_enable && (|awake);
 
   for (genvar w = 0; w < WAVES; w++) begin : g_payload
@@ -285,8 +285,11 @@ module tex_l1_lane
   assign bist_buffer_rdata = buffer_rdata;
 
   // return stage and slot free (edge 10)
+  // the full reset reaches this stage a cycle before the core reset, so it must
+  // flush here too, or a return granted in that cycle would be refunded after the
+  // credit counter was reloaded
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !credit_rst_n) begin
       stage_valid <= 1'b0;
       free_valid <= 1'b0;
     end else begin
@@ -304,7 +307,7 @@ module tex_l1_lane
 
   // output register (edge 11)
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !credit_rst_n) begin
       ret_valid <= 1'b0;
     end else begin
       ret_valid <= stage_valid;
