@@ -1,0 +1,2394 @@
+`timescale 1ns/1ps
+
+module tex_l1_tb;
+
+  import tex_l1_pkg::*;
+
+  // limits from the interface specification
+  localparam int RESET_EDGES = 5;
+  localparam int READY_RISE_EDGES = 64;
+  localparam int BIST_START_EDGES = 64;
+  localparam int BIST_CYCLES = 2560;
+  localparam int BIST_LOW_RUN = 120;
+  localparam int REPLAY_BOUND = 160;
+  localparam logic [31:0] ID_VALUE = 32'h5431_0001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h17E7_10F3;
+  localparam int BIST_BITS = 59;
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_HITS = 12'h00C;
+  localparam logic [11:0] REG_MISSES = 12'h010;
+
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_BIST_START = 4'b1000;
+  localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+
+  localparam logic [33:0] HOT_TAG = 34'h2_C0DE_1234;
+  localparam logic [33:0] FRESH_TAG = 34'h1_5000_0000;
+
+  localparam int GEN_NONE = 0;
+  localparam int GEN_PEAK = 1;
+  localparam int GEN_WORKLOAD = 2;
+  localparam int GEN_RANDOM = 3;
+  localparam int GEN_STREAM = 4;
+
+  localparam int FILTER_NOW = 0;
+  localparam int FILTER_RANDOM = 1;
+  localparam int FILTER_HOLD = 2;
+
+  // ports
+  logic clk;
+  logic rst_n;
+  logic [1:0] req_valid;
+  logic [1:0] req_ready;
+  logic [1:0][47:0] req_addr;
+  logic [1:0][3:0] req_wave;
+  logic [1:0][15:0] req_tag;
+  logic [1:0] ret_valid;
+  logic [1:0][255:0] ret_data;
+  logic [1:0][15:0] ret_tag;
+  logic [1:0][3:0] ret_wave;
+  logic [1:0] ret_credit;
+  logic l2_req_valid;
+  logic l2_req_ready;
+  logic [47:5] l2_req_addr;
+  logic [9:0] l2_req_id;
+  logic l2_fill_valid;
+  logic [9:0] l2_fill_id;
+  logic [255:0] l2_fill_data;
+  logic hclk;
+  logic hresetn;
+  logic hsel;
+  logic [11:0] haddr;
+  logic [1:0] htrans;
+  logic hwrite;
+  logic [2:0] hsize;
+  logic [31:0] hwdata;
+  logic hready;
+  logic hreadyout;
+  logic hresp;
+  logic [31:0] hrdata;
+  logic tck;
+  logic tms;
+  logic tdi;
+  logic trst_n;
+  logic tdo;
+  logic scan_en;
+  logic test_mode;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  tex_l1 dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .req0_valid   (req_valid[0]),
+    .req0_ready   (req_ready[0]),
+    .req0_addr    (req_addr[0]),
+    .req0_wave    (req_wave[0]),
+    .req0_tag     (req_tag[0]),
+    .req1_valid   (req_valid[1]),
+    .req1_ready   (req_ready[1]),
+    .req1_addr    (req_addr[1]),
+    .req1_wave    (req_wave[1]),
+    .req1_tag     (req_tag[1]),
+    .ret0_valid   (ret_valid[0]),
+    .ret0_data    (ret_data[0]),
+    .ret0_tag     (ret_tag[0]),
+    .ret0_wave    (ret_wave[0]),
+    .ret0_credit  (ret_credit[0]),
+    .ret1_valid   (ret_valid[1]),
+    .ret1_data    (ret_data[1]),
+    .ret1_tag     (ret_tag[1]),
+    .ret1_wave    (ret_wave[1]),
+    .ret1_credit  (ret_credit[1]),
+    .l2_req_valid (l2_req_valid),
+    .l2_req_ready (l2_req_ready),
+    .l2_req_addr  (l2_req_addr),
+    .l2_req_id    (l2_req_id),
+    .l2_fill_valid(l2_fill_valid),
+    .l2_fill_id   (l2_fill_id),
+    .l2_fill_data (l2_fill_data),
+    .hclk         (hclk),
+    .hresetn      (hresetn),
+    .hsel         (hsel),
+    .haddr        (haddr),
+    .htrans       (htrans),
+    .hwrite       (hwrite),
+    .hsize        (hsize),
+    .hwdata       (hwdata),
+    .hready       (hready),
+    .hreadyout    (hreadyout),
+    .hresp        (hresp),
+    .hrdata       (hrdata),
+    .tck          (tck),
+    .tms          (tms),
+    .tdi          (tdi),
+    .trst_n       (trst_n),
+    .tdo          (tdo),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // single slave, so the bus ready is this slave's, except when a test plays another slave
+  bit hready_low;
+  assign hready = hreadyout && !hready_low;
+
+  // nothing acts before the initial block has set the bench up, and no output
+  // is judged before the first reset has acted
+  bit bench_ready = 1'b0;
+  bit judging = 1'b0;
+  bit powered = 1'b0;
+
+  // clocks
+  real clk_period;
+  real clk_high;
+  bit tck_running;
+
+  initial begin
+    clk_period = 1.111;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    clk_high = $floor(clk_period * 500.0 + 0.5) / 1000.0;
+    clk = 1'b0;
+    forever begin
+      #(clk_period - clk_high) clk = 1'b1;
+      #(clk_high) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    hclk = 1'b0;
+    #0.37;
+    forever #1.0 hclk = ~hclk;
+  end
+
+  initial tck = 1'b0;
+
+  always begin
+    if (tck_running) begin
+      #10.0 tck = 1'b1;
+      #10.0 tck = 1'b0;
+    end else begin
+      @(posedge tck_running);
+    end
+  end
+
+  // random numbers, independent of the simulator's generator
+  logic [63:0] random_state;
+
+  function automatic logic [63:0] next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state;
+  endfunction
+
+  function automatic int pick(int range);
+    logic [63:0] value;
+    value = next_random();
+    return int'(value[47:16] % 32'(range));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return pick(100) < percent;
+  endfunction
+
+  // fill data
+  function automatic logic [31:0] pattern_word(logic [42:0] sector, int word);
+    logic [63:0] value;
+    value = {18'(word), 3'b0, sector} ^ 64'h9E37_79B9_7F4A_7C15;
+    value = (value ^ (value >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    value = (value ^ (value >> 27)) * 64'h94D0_49BB_1331_11EB;
+    value = value ^ (value >> 31);
+    return value[31:0];
+  endfunction
+
+  function automatic logic [255:0] sector_data(logic [42:0] sector);
+    logic [255:0] data;
+    for (int word = 0; word < 8; word++)
+      data[32*word +: 32] = pattern_word(sector, word);
+    return data;
+  endfunction
+
+  // addresses
+  int fresh_count;
+
+  function automatic logic [47:0] make_addr(logic [33:0] line_tag, int set, int bank, int sector);
+    return {line_tag, 5'(set), 3'(bank), 1'(sector), 5'(pick(32))};
+  endfunction
+
+  function automatic logic [47:0] hot_addr(int bank, int set, int sector);
+    return make_addr(HOT_TAG, set, bank, sector);
+  endfunction
+
+  function automatic logic [47:0] fresh_addr(int bank, int set, int sector);
+    fresh_count++;
+    return make_addr(FRESH_TAG + 34'(fresh_count), set, bank, sector);
+  endfunction
+
+  function automatic int bank_of(logic [47:0] addr);
+    return int'(addr[8:6]);
+  endfunction
+
+  // failures
+  longint cycle;
+  string test_name;
+
+  function automatic void fail(string message);
+    $display("BENCH FAIL %s: %s (edge %0d, %0.3f ns)", test_name, message, cycle, $realtime);
+    $error("%s", message);
+    $finish;
+  endfunction
+
+  // scoreboard
+  typedef struct {
+    logic [47:0] addr;
+    logic [3:0] wave;
+    logic [15:0] tag;
+    longint edge_number;
+    bit qualify;
+  } track_t;
+
+  track_t pending[2][16][$];
+  int outstanding[2];
+  int bank_outstanding[8];
+  int sector_refs[logic [42:0]];
+  longint transfers[2];
+  longint returns[2];
+  longint last_return_edge[2][16];
+  bit flush_open;
+  int qualified_hits;
+  int latency_max;
+  int latency_min;
+  int watch_wave[2];
+  int watch_count[2];
+  int watch_gaps[2];
+  longint first_access_edge[2];
+
+  function automatic void retire(int lane, track_t entry);
+    logic [42:0] sector;
+    sector = entry.addr[47:5];
+    outstanding[lane]--;
+    bank_outstanding[bank_of(entry.addr)]--;
+    if (sector_refs.exists(sector)) begin
+      sector_refs[sector]--;
+      if (sector_refs[sector] <= 0)
+        sector_refs.delete(sector);
+    end
+  endfunction
+
+  function automatic void flush_all();
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int wave = 0; wave < 16; wave++)
+        pending[lane][wave].delete();
+      outstanding[lane] = 0;
+    end
+    for (int bank = 0; bank < 8; bank++)
+      bank_outstanding[bank] = 0;
+    sector_refs.delete();
+    flush_open = 1'b0;
+  endfunction
+
+  // request driver
+  typedef struct {
+    logic [47:0] addr;
+    logic [3:0] wave;
+    int gap;
+    longint start_edge;
+    bit hit;
+    bit first;
+  } item_t;
+
+  item_t lane_queue[2][$];
+  item_t current[2];
+  bit [1:0] presenting;
+  bit [1:0] accepted;
+  logic [15:0] next_tag[2];
+  int generator[2];
+  int generator_rate;
+  int generated[2];
+  int stream_count;
+  int stream_waves;
+  int stream_skip;
+
+  function automatic void send(int lane, logic [47:0] addr, int wave, int gap = 0, bit hit = 1'b0,
+                               longint start_edge = 0, bit first = 1'b0);
+    item_t item;
+    item.addr = addr;
+    item.wave = 4'(wave);
+    item.gap = gap;
+    item.start_edge = start_edge;
+    item.hit = hit;
+    item.first = first;
+    lane_queue[lane].push_back(item);
+  endfunction
+
+  // the six banks outside one column
+  function automatic int other_bank(int index, int column);
+    int bank;
+    bank = index % 6;
+    if (bank >= column)
+      bank++;
+    if (bank >= column + 4)
+      bank++;
+    return bank;
+  endfunction
+
+  function automatic item_t generate_item(int lane);
+    item_t item;
+    int count;
+    count = generated[lane];
+    generated[lane]++;
+    item.gap = 0;
+    item.start_edge = 0;
+    item.first = 1'b0;
+    item.hit = 1'b0;
+    case (generator[lane])
+      GEN_PEAK: begin
+        item.addr = hot_addr((count + 4 * lane) % 8, (count / 8) % 4, (count / 32) % 2);
+        item.wave = 4'((count + 5 * lane) % 16);
+        item.hit = 1'b1;
+      end
+      GEN_WORKLOAD: begin
+        if (chance(55)) begin
+          item.addr = hot_addr(pick(8), pick(4), pick(2));
+          item.hit = 1'b1;
+        end else begin
+          item.addr = make_addr(FRESH_TAG + 34'h100_0000 + 34'(stream_count / 448), 4 + (stream_count / 8) % 28,
+                                stream_count % 8, (stream_count / 224) % 2);
+          stream_count++;
+        end
+        item.wave = 4'(pick(16));
+      end
+      GEN_RANDOM: begin
+        if (chance(25))
+          item.addr = hot_addr(pick(8), pick(4), pick(2));
+        else
+          item.addr = make_addr(FRESH_TAG + 34'h200_0000 + 34'(pick(6)), 8 + pick(3), pick(8), pick(2));
+        item.wave = 4'(chance(50) ? pick(3) : pick(16));
+        item.gap = chance(generator_rate) ? 0 : pick(4);
+      end
+      default: begin
+        item.addr = hot_addr(count % 8, (count / 8) % 4, (count / 32) % 2);
+        if (stream_skip >= 0)
+          item.addr = hot_addr(other_bank(count, stream_skip), (count / 8) % 4, (count / 32) % 2);
+        item.wave = 4'(16 - stream_waves + count % stream_waves);
+        item.hit = 1'b1;
+      end
+    endcase
+    return item;
+  endfunction
+
+  always @(negedge clk) begin
+    if (bench_ready) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (accepted[lane]) begin
+          accepted[lane] = 1'b0;
+          presenting[lane] = 1'b0;
+        end
+        if (!presenting[lane]) begin
+          if (lane_queue[lane].size() == 0 && generator[lane] != GEN_NONE)
+            lane_queue[lane].push_back(generate_item(lane));
+          if (lane_queue[lane].size() > 0) begin
+            item_t head;
+            head = lane_queue[lane][0];
+            if (head.gap > 0) begin
+              head.gap--;
+              lane_queue[lane][0] = head;
+            end else if (head.start_edge <= cycle + 1) begin
+              current[lane] = head;
+              void'(lane_queue[lane].pop_front());
+              presenting[lane] = 1'b1;
+              req_addr[lane] = head.addr;
+              req_wave[lane] = head.wave;
+              req_tag[lane] = next_tag[lane];
+              next_tag[lane]++;
+            end
+          end
+        end
+        req_valid[lane] = presenting[lane];
+        if (!presenting[lane]) begin
+          req_addr[lane] = 48'(next_random());
+          req_wave[lane] = 4'(pick(16));
+          req_tag[lane] = 16'(pick(65536));
+        end
+      end
+    end
+  end
+
+  // L2 model
+  typedef struct {
+    logic [9:0] id;
+    logic [42:0] sector;
+    longint due;
+    bit held;
+    bit stale;
+  } miss_t;
+
+  miss_t l2_pending[$];
+  bit l2_hold;
+  int l2_latency_min;
+  int l2_latency_max;
+  int l2_ready_percent;
+  longint l2_requests;
+  longint l2_count_base;
+  int l2_bank_requests[8];
+  int l2_sector_requests[logic [42:0]];
+  longint fills_sent;
+  longint fill_edge[logic [42:0]];
+  bit epoch_known;
+  bit epoch_value;
+  bit l2_waiting;
+  logic [47:5] l2_waiting_addr;
+  logic [9:0] l2_waiting_id;
+
+  function automatic void l2_accept();
+    miss_t miss;
+    logic [42:0] sector;
+    sector = l2_req_addr;
+    if (l2_req_id[8:6] != l2_req_addr[8:6])
+      fail($sformatf("l2_req_id %h names bank %0d for address %h of bank %0d", l2_req_id, l2_req_id[8:6],
+                     {l2_req_addr, 5'h0}, l2_req_addr[8:6]));
+    if (epoch_known && l2_req_id[9] != epoch_value)
+      fail($sformatf("l2_req_id %h carries epoch %0d, expected %0d", l2_req_id, l2_req_id[9], epoch_value));
+    if (!epoch_known) begin
+      epoch_known = 1'b1;
+      epoch_value = l2_req_id[9];
+    end
+    if (rst_n && !flush_open && !sector_refs.exists(sector))
+      fail($sformatf("L2 read of sector %h that no outstanding request asked for", {l2_req_addr, 5'h0}));
+    foreach (l2_pending[index])
+      if (!l2_pending[index].stale && l2_pending[index].id == l2_req_id)
+        fail($sformatf("l2_req_id %h requested again before its fill", l2_req_id));
+    miss.id = l2_req_id;
+    miss.sector = sector;
+    miss.held = l2_hold;
+    miss.stale = 1'b0;
+    miss.due = cycle + l2_latency_min + pick(l2_latency_max - l2_latency_min + 1);
+    l2_pending.push_back(miss);
+    l2_requests++;
+    l2_bank_requests[l2_req_id[8:6]]++;
+    if (l2_sector_requests.exists(sector))
+      l2_sector_requests[sector]++;
+    else
+      l2_sector_requests[sector] = 1;
+  endfunction
+
+  function automatic void l2_mark_stale();
+    foreach (l2_pending[index])
+      l2_pending[index].stale = 1'b1;
+  endfunction
+
+  function automatic int l2_bank_owed(int bank);
+    int count;
+    count = 0;
+    foreach (l2_pending[index])
+      if (int'(l2_pending[index].id[8:6]) == bank)
+        count++;
+    return count;
+  endfunction
+
+  function automatic void l2_release_all(longint at_edge);
+    foreach (l2_pending[index]) begin
+      if (l2_pending[index].held) begin
+        l2_pending[index].held = 1'b0;
+        l2_pending[index].due = at_edge;
+      end
+    end
+  endfunction
+
+  function automatic void l2_release_sector(logic [42:0] sector, longint at_edge);
+    foreach (l2_pending[index]) begin
+      if (l2_pending[index].held && l2_pending[index].sector == sector) begin
+        l2_pending[index].held = 1'b0;
+        l2_pending[index].due = at_edge;
+      end
+    end
+  endfunction
+
+  function automatic void l2_release_stale(longint at_edge);
+    foreach (l2_pending[index]) begin
+      if (l2_pending[index].stale) begin
+        l2_pending[index].held = 1'b0;
+        l2_pending[index].due = at_edge;
+      end
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    int chosen;
+    if (bench_ready) begin
+      chosen = -1;
+      foreach (l2_pending[index])
+        if (!l2_pending[index].held && l2_pending[index].due <= cycle + 1)
+          if (chosen < 0 || l2_pending[index].due < l2_pending[chosen].due)
+            chosen = index;
+      if (chosen >= 0) begin
+        l2_fill_valid = 1'b1;
+        l2_fill_id = l2_pending[chosen].id;
+        l2_fill_data = sector_data(l2_pending[chosen].sector);
+        fill_edge[l2_pending[chosen].sector] = cycle + 1;
+        l2_pending.delete(chosen);
+        fills_sent++;
+      end else begin
+        l2_fill_valid = 1'b0;
+        l2_fill_id = 10'(pick(1024));
+        l2_fill_data = {4{next_random()}};
+      end
+      l2_req_ready = chance(l2_ready_percent);
+    end
+  end
+
+  // filter unit model: held counts the returns not yet credited
+  int held[2];
+  int filter_mode[2];
+  int filter_percent;
+  bit credit_noise;
+  int reset_edges;
+  int release_edges;
+
+  always @(negedge clk) begin
+    if (bench_ready)
+      for (int lane = 0; lane < 2; lane++) begin
+        ret_credit[lane] = 1'b0;
+        if (!rst_n) begin
+          if (credit_noise && reset_edges > RESET_EDGES)
+            ret_credit[lane] = chance(50);
+        end else if (held[lane] > 0) begin
+          if (filter_mode[lane] == FILTER_NOW || (filter_mode[lane] == FILTER_RANDOM && chance(filter_percent))) begin
+            ret_credit[lane] = 1'b1;
+            held[lane]--;
+          end
+        end
+      end
+  end
+
+  // core monitor
+  bit [1:0] core_open;
+  longint ready_rise_edge[2];
+  int bist_phase;
+  longint bist_start_edge;
+  longint bist_low_start;
+  longint bist_end_edge;
+  int bist_low_run;
+  bit bist_restart;
+
+  function automatic void on_transfer(int lane);
+    track_t entry;
+    int bank;
+    logic [42:0] sector;
+    entry.addr = req_addr[lane];
+    entry.wave = req_wave[lane];
+    entry.tag = req_tag[lane];
+    entry.edge_number = cycle;
+    bank = bank_of(entry.addr);
+    sector = entry.addr[47:5];
+    entry.qualify = current[lane].hit && !flush_open && bist_phase == 0 && outstanding[lane] == 0 &&
+                    bank_outstanding[bank] == 0 && held[lane] < RET_CREDITS && l2_bank_owed(bank) == 0;
+    if (current[lane].first)
+      first_access_edge[lane] = cycle;
+    pending[lane][entry.wave].push_back(entry);
+    outstanding[lane]++;
+    bank_outstanding[bank]++;
+    if (sector_refs.exists(sector))
+      sector_refs[sector]++;
+    else
+      sector_refs[sector] = 1;
+    transfers[lane]++;
+  endfunction
+
+  function automatic void on_return(int lane);
+    track_t entry;
+    int wave;
+    int latency;
+    wave = int'(ret_wave[lane]);
+    if (pending[lane][wave].size() == 0)
+      fail($sformatf("lane %0d returned tag %h for wave %0d with no request outstanding", lane, ret_tag[lane], wave));
+    entry = pending[lane][wave].pop_front();
+    if (ret_tag[lane] != entry.tag)
+      fail($sformatf("lane %0d wave %0d returned tag %h, expected tag %h (order or tag)", lane, wave, ret_tag[lane],
+                     entry.tag));
+    if (ret_data[lane] !== sector_data(entry.addr[47:5]))
+      fail($sformatf("lane %0d tag %h address %h: data %h, expected %h", lane, entry.tag, entry.addr, ret_data[lane],
+                     sector_data(entry.addr[47:5])));
+    latency = int'(cycle - entry.edge_number);
+    if (entry.qualify) begin
+      qualified_hits++;
+      if (latency > latency_max)
+        latency_max = latency;
+      if (latency < latency_min)
+        latency_min = latency;
+    end
+    if (watch_wave[lane] == wave) begin
+      if (watch_count[lane] > 0 && cycle != last_return_edge[lane][wave] + 1)
+        watch_gaps[lane]++;
+      watch_count[lane]++;
+    end
+    last_return_edge[lane][wave] = cycle;
+    retire(lane, entry);
+    returns[lane]++;
+    held[lane]++;
+    if (held[lane] > RET_CREDITS)
+      fail($sformatf("lane %0d has %0d returns outstanding at the filter unit", lane, held[lane]));
+  endfunction
+
+  always @(posedge clk) begin
+    if (bench_ready) begin
+      cycle = cycle + 1;
+      if (!rst_n) begin
+        reset_edges++;
+        if (reset_edges > RESET_EDGES)
+          judging = 1'b1;
+        release_edges = 0;
+        core_open = 2'b00;
+        held[0] = 0;
+        held[1] = 0;
+        l2_waiting = 1'b0;
+        if (bist_phase != 0) begin
+          bist_phase = 0;
+          flush_all();
+        end
+        if (reset_edges > RESET_EDGES) begin
+          if (req_ready != 2'b00)
+            fail("req_ready high in reset");
+          if (ret_valid != 2'b00)
+            fail("ret_valid high in reset");
+          if (l2_req_valid)
+            fail("l2_req_valid high in reset");
+        end
+        for (int lane = 0; lane < 2; lane++)
+          if (req_valid[lane] && req_ready[lane])
+            accepted[lane] = 1'b1;
+        if (powered && l2_req_valid && l2_req_ready)
+          l2_accept();
+      end else if (judging) begin
+        if (reset_edges > 0) begin
+          l2_mark_stale();
+          if (epoch_known)
+            epoch_value = ~epoch_value;
+          l2_count_base = l2_requests;
+          if (bist_restart) begin
+            bist_restart = 1'b0;
+            bist_phase = 1;
+            bist_start_edge = cycle;
+            bist_low_run = 0;
+            flush_open = 1'b1;
+            core_open = 2'b11;
+          end
+        end
+        reset_edges = 0;
+        release_edges++;
+
+        // ready after reset and BIST
+        for (int lane = 0; lane < 2; lane++) begin
+          if (!core_open[lane]) begin
+            if (ret_valid[lane])
+              fail($sformatf("ret%0d_valid before ready rose after reset", lane));
+            if (req_ready[lane]) begin
+              core_open[lane] = 1'b1;
+              powered = 1'b1;
+              ready_rise_edge[lane] = cycle;
+            end else if (release_edges > READY_RISE_EDGES + 1) begin
+              fail($sformatf("req%0d_ready still low %0d edges after rst_n rose", lane, release_edges));
+            end
+          end
+        end
+        if (core_open != 2'b11 && l2_req_valid)
+          fail("l2_req_valid before ready rose after reset");
+
+        if (bist_phase == 1) begin
+          if (req_ready == 2'b00) begin
+            if (bist_low_run == 0)
+              bist_low_start = cycle;
+            bist_low_run++;
+            if (bist_low_run >= BIST_LOW_RUN) begin
+              bist_phase = 2;
+              if (bist_low_start - bist_start_edge > BIST_START_EDGES)
+                fail($sformatf("ready fell %0d edges after BIST was requested", bist_low_start - bist_start_edge));
+            end
+          end else begin
+            bist_low_run = 0;
+            if (cycle - bist_start_edge > BIST_START_EDGES + BIST_LOW_RUN)
+              fail("ready did not fall after BIST was requested");
+          end
+        end else if (bist_phase == 2) begin
+          if (ret_valid != 2'b00)
+            fail("ret_valid high during BIST");
+          if (l2_req_valid)
+            fail("l2_req_valid high during BIST");
+          if (req_ready != 2'b00) begin
+            bist_phase = 0;
+            bist_end_edge = cycle;
+            flush_all();
+            l2_mark_stale();
+            l2_waiting = 1'b0;
+            for (int lane = 0; lane < 2; lane++)
+              if (req_ready[lane])
+                ready_rise_edge[lane] = cycle;
+          end
+        end
+
+        // transfers and returns
+        for (int lane = 0; lane < 2; lane++) begin
+          if (req_valid[lane] && req_ready[lane]) begin
+            on_transfer(lane);
+            accepted[lane] = 1'b1;
+          end
+          if (ret_valid[lane])
+            on_return(lane);
+        end
+
+        // L2 read port
+        if (l2_waiting) begin
+          if (!l2_req_valid && !flush_open)
+            fail("l2_req_valid withdrawn without a transfer");
+          if (l2_req_valid && (l2_req_addr != l2_waiting_addr || l2_req_id != l2_waiting_id))
+            fail("l2_req_addr or l2_req_id changed while waiting for l2_req_ready");
+        end
+        if (l2_req_valid && l2_req_ready)
+          l2_accept();
+        l2_waiting = l2_req_valid && !l2_req_ready;
+        l2_waiting_addr = l2_req_addr;
+        l2_waiting_id = l2_req_id;
+      end
+    end
+  end
+
+  // AHB-Lite master
+  typedef struct {
+    logic [11:0] addr;
+    bit write;
+    logic [2:0] size;
+    logic [31:0] wdata;
+    logic [31:0] rdata;
+    bit error;
+    bit done;
+  } bus_t;
+
+  bus_t bus[$];
+  bit bus_busy;
+  int bus_reset_edges;
+
+  task automatic bus_drive_idle();
+    hsel = chance(50);
+    htrans = chance(25) ? 2'b01 : 2'b00;
+    haddr = 12'(pick(4096));
+    hwrite = chance(50);
+    hsize = 3'(pick(8));
+  endtask
+
+  task automatic bus_drive_address(int index);
+    hsel = 1'b1;
+    htrans = index > 0 && chance(50) ? 2'b11 : 2'b10;
+    haddr = bus[index].addr;
+    hwrite = bus[index].write;
+    hsize = bus[index].size;
+  endtask
+
+  task automatic bus_run();
+    int address_index;
+    int data_index;
+    int next_index;
+    int waits;
+    bit error_first;
+    address_index = -1;
+    data_index = -1;
+    next_index = 0;
+    waits = 0;
+    error_first = 1'b0;
+    bus_busy = 1'b1;
+    @(negedge hclk);
+    if (bus.size() > 0 && hresetn) begin
+      bus_drive_address(0);
+      address_index = 0;
+      next_index = 1;
+    end
+    while (address_index >= 0 || data_index >= 0) begin
+      @(posedge hclk);
+      if (!hresetn)
+        break;
+      if (hreadyout) begin
+        if (data_index >= 0) begin
+          if (hresp && !error_first)
+            fail("ERROR response without its first cycle");
+          bus[data_index].error = hresp;
+          bus[data_index].rdata = hrdata;
+          bus[data_index].done = 1'b1;
+        end else if (hresp) begin
+          fail("hresp high without a transfer");
+        end
+        error_first = 1'b0;
+        data_index = address_index;
+        address_index = -1;
+        waits = 0;
+      end else begin
+        if (data_index < 0)
+          fail("hreadyout low without a transfer in its data phase");
+        if (error_first)
+          fail("ERROR response longer than two cycles");
+        if (hresp)
+          error_first = 1'b1;
+        waits++;
+        if (waits > 400)
+          fail($sformatf("AHB transfer to %h not completed in 400 cycles", bus[data_index].addr));
+      end
+      @(negedge hclk);
+      if (!hresetn)
+        break;
+      if (address_index < 0) begin
+        if (next_index < bus.size()) begin
+          bus_drive_address(next_index);
+          address_index = next_index;
+          next_index++;
+        end else begin
+          bus_drive_idle();
+        end
+      end
+      if (data_index >= 0 && bus[data_index].write)
+        hwdata = bus[data_index].wdata;
+      else
+        hwdata = next_random() >> 32;
+    end
+    if (!hresetn) begin
+      @(negedge hclk);
+      bus_drive_idle();
+    end
+    bus_busy = 1'b0;
+  endtask
+
+  function automatic void bus_add(bit write, logic [11:0] addr, logic [31:0] wdata = 32'h0, logic [2:0] size = 3'b010);
+    bus_t entry;
+    entry.addr = addr;
+    entry.write = write;
+    entry.size = size;
+    entry.wdata = wdata;
+    entry.rdata = 32'h0;
+    entry.error = 1'b0;
+    entry.done = 1'b0;
+    bus.push_back(entry);
+  endfunction
+
+  task automatic reg_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, input logic [2:0] size = 3'b010);
+    bus.delete();
+    bus_add(write, addr, wdata, size);
+    bus_run();
+    if (!bus[0].done)
+      fail($sformatf("AHB access to %h was not completed", addr));
+    rdata = bus[0].rdata;
+    error = bus[0].error;
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] value);
+    bit error;
+    reg_access(1'b0, addr, 32'h0, value, error);
+    if (error)
+      fail($sformatf("read of %h answered ERROR", addr));
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] value);
+    logic [31:0] rdata;
+    bit error;
+    reg_access(1'b1, addr, value, rdata, error);
+    if (error)
+      fail($sformatf("write of %h answered ERROR", addr));
+  endtask
+
+  task automatic reg_check(input logic [11:0] addr, input logic [31:0] value, input string what);
+    logic [31:0] rdata;
+    reg_read(addr, rdata);
+    if (rdata !== value)
+      fail($sformatf("%s: register %h reads %h, expected %h", what, addr, rdata, value));
+  endtask
+
+  task automatic reg_check_error(input bit write, input logic [11:0] addr, input string what,
+                                 input logic [2:0] size = 3'b010);
+    logic [31:0] rdata;
+    bit error;
+    reg_access(write, addr, 32'hFFFF_FFFF, rdata, error, size);
+    if (!error)
+      fail($sformatf("%s: %s of %h size %0d answered OKAY, expected ERROR", what, write ? "write" : "read", addr,
+                     size));
+  endtask
+
+  // the slave idles with OKAY and no wait state, and in reset too
+  always @(posedge hclk) begin
+    if (bench_ready && judging) begin
+      if (!hresetn) begin
+        bus_reset_edges++;
+        if (bus_reset_edges > 1 && (!hreadyout || hresp))
+          fail("hreadyout low or hresp high while hresetn is low");
+      end else begin
+        bus_reset_edges = 0;
+        if (!bus_busy && (!hreadyout || hresp))
+          fail("hreadyout low or hresp high with no transfer");
+      end
+    end
+  end
+
+  // TAP master: drives on the falling edge, samples tdo on the rising edge
+  task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic tap_idle(int count);
+    bit unused;
+    repeat (count) tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_reset();
+    bit unused;
+    repeat (5) tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_shift(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+    bit bit_out;
+    data_out = 64'h0;
+    for (int index = 0; index < length; index++) begin
+      tap_step(index == length - 1, data_in[index], bit_out);
+      data_out[index] = bit_out;
+    end
+  endtask
+
+  task automatic tap_ir(input logic [3:0] code);
+    bit unused;
+    logic [63:0] captured;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_shift(4, {60'h0, code}, captured);
+    if (captured[3:0] != 4'b0001)
+      fail($sformatf("instruction register captured %b, expected 0001", captured[3:0]));
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+    bit unused;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_shift(length, data_in, data_out);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_check_idcode(input string what);
+    logic [63:0] value;
+    tap_dr(32, 64'h0, value);
+    if (value[31:0] != IDCODE_VALUE)
+      fail($sformatf("%s: IDCODE reads %h, expected %h", what, value[31:0], IDCODE_VALUE));
+  endtask
+
+  task automatic tap_check_bypass(input string what);
+    logic [63:0] value;
+    logic [63:0] pattern;
+    pattern = 64'h0000_0000_0000_A5C3 ^ 64'(pick(256));
+    tap_dr(16, pattern, value);
+    if (value[15:0] != {pattern[14:0], 1'b0})
+      fail($sformatf("%s: BYPASS shifted %h out for %h, expected %h", what, value[15:0], pattern[15:0],
+                     {pattern[14:0], 1'b0}));
+  endtask
+
+  // IDCODE loaded and read through the pause states, and scans that skip
+  // Run-Test/Idle or the shift
+  task automatic tap_check_paused();
+    bit unused;
+    logic [63:0] low_half;
+    logic [63:0] high_half;
+    logic [63:0] captured;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_shift(2, {62'h0, IR_IDCODE[1:0]}, captured);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_shift(2, {62'h0, IR_IDCODE[3:2]}, high_half);
+    if ({high_half[1:0], captured[1:0]} != 4'b0001)
+      fail("instruction register captured a wrong value across Pause-IR");
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_shift(16, 64'h0, low_half);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_shift(16, 64'h0, high_half);
+    if ({high_half[15:0], low_half[15:0]} != IDCODE_VALUE)
+      fail($sformatf("IDCODE read across Pause-DR gave %h", {high_half[15:0], low_half[15:0]}));
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_check_idcode("after scans through the pause states");
+  endtask
+
+  task automatic tap_bist_status(output logic [63:0] status);
+    tap_ir(IR_BIST_STATUS);
+    tap_dr(BIST_BITS, 64'h0, status);
+  endtask
+
+  // waiting
+  task automatic wait_edges(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit lanes_quiet();
+    return lane_queue[0].size() == 0 && lane_queue[1].size() == 0 && presenting == 2'b00 &&
+           generator[0] == GEN_NONE && generator[1] == GEN_NONE;
+  endfunction
+
+  task automatic drain(int limit = 3000);
+    int count;
+    count = 0;
+    while (!(lanes_quiet() && outstanding[0] == 0 && outstanding[1] == 0)) begin
+      @(posedge clk);
+      count++;
+      if (count > limit) begin
+        for (int lane = 0; lane < 2; lane++)
+          for (int wave = 0; wave < 16; wave++)
+            if (pending[lane][wave].size() > 0)
+              $display("lane %0d wave %0d: %0d pending, head tag %h address %h taken at edge %0d", lane, wave,
+                       pending[lane][wave].size(), pending[lane][wave][0].tag, pending[lane][wave][0].addr,
+                       pending[lane][wave][0].edge_number);
+        fail($sformatf("requests not returned within %0d cycles (%0d and %0d outstanding, %0d fills owed)", limit,
+                     outstanding[0], outstanding[1], l2_pending.size()));
+      end
+    end
+  endtask
+
+  task automatic wait_sent(int limit = 2000);
+    int count;
+    count = 0;
+    while (!(lane_queue[0].size() == 0 && lane_queue[1].size() == 0 && presenting == 2'b00)) begin
+      @(posedge clk);
+      count++;
+      if (count > limit)
+        fail("requests not taken in time");
+    end
+  endtask
+
+  task automatic wait_ready(int limit = 200);
+    int count;
+    count = 0;
+    while (core_open != 2'b11 || bist_phase != 0) begin
+      @(posedge clk);
+      count++;
+      if (count > limit)
+        fail("ready did not rise");
+    end
+  endtask
+
+  task automatic wait_l2_sector(logic [42:0] sector, int count, int limit = 200);
+    int edges;
+    edges = 0;
+    while (!(l2_sector_requests.exists(sector) && l2_sector_requests[sector] >= count)) begin
+      @(posedge clk);
+      edges++;
+      if (edges > limit)
+        fail($sformatf("no L2 read for sector %h", {sector, 5'h0}));
+    end
+  endtask
+
+  task automatic wait_l2_owed(int limit = 400);
+    int edges;
+    edges = 0;
+    while (l2_pending.size() > 0) begin
+      @(posedge clk);
+      edges++;
+      if (edges > limit)
+        fail("L2 model still owes fills");
+    end
+  endtask
+
+  function automatic int l2_reads_of(logic [47:0] addr);
+    logic [42:0] sector;
+    sector = addr[47:5];
+    return l2_sector_requests.exists(sector) ? l2_sector_requests[sector] : 0;
+  endfunction
+
+  // load a set of hot sectors, every bank, sets 0 to sets-1, both sectors
+  task automatic warm(int sets);
+    for (int set = 0; set < sets; set++)
+      for (int bank = 0; bank < 8; bank++)
+        for (int sector = 0; sector < 2; sector++)
+          send((bank + sector) % 2, hot_addr(bank, set, sector), (set * 2 + sector) % 16);
+    drain();
+  endtask
+
+  // core reset with an asynchronous fall and rise away from the clock edge
+  task automatic core_reset(int low_cycles);
+    @(posedge clk);
+    #(clk_period * 0.37);
+    rst_n = 1'b0;
+    flush_all();
+    held[0] = 0;
+    held[1] = 0;
+    wait_edges(low_cycles);
+    #(clk_period * 0.21);
+    rst_n = 1'b1;
+  endtask
+
+  // the lane must take exactly the credits it holds: with credits held back,
+  // the number of returns stops at the filter unit's buffer size
+  task automatic credit_probe(int lane, string what);
+    int limit;
+    filter_mode[lane] = FILTER_HOLD;
+    for (int index = 0; index < RET_CREDITS - held[lane] + 4; index++)
+      send(lane, hot_addr(index % 8, 0, 0), 6 + index % 4);
+    limit = 0;
+    while (held[lane] < RET_CREDITS) begin
+      @(posedge clk);
+      limit++;
+      if (limit > 600)
+        fail($sformatf("%s: lane %0d returned %0d and then stopped, so credits were lost", what, lane, held[lane]));
+    end
+    wait_edges(40);
+    filter_mode[lane] = FILTER_NOW;
+    drain();
+  endtask
+
+  // counters against the bench's own count of L2 reads
+  task automatic check_miss_count(string what);
+    logic [31:0] value;
+    reg_read(REG_MISSES, value);
+    if (longint'(value) != l2_requests - l2_count_base)
+      fail($sformatf("%s: MISS_COUNT reads %0d, %0d L2 reads were taken", what, value, l2_requests - l2_count_base));
+  endtask
+
+  // tests
+  // the resets start high and fall, so that the TAP's asynchronous clear sees an edge
+  task automatic power_up();
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    trst_n = 1'b1;
+    #1.0;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    trst_n = 1'b0;
+    tms = 1'b1;
+    tdi = 1'b0;
+    hsel = 1'b0;
+    htrans = 2'b00;
+    haddr = 12'h0;
+    hwrite = 1'b0;
+    hsize = 3'b010;
+    hwdata = 32'h0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 16'h0;
+    wait_edges(12);
+    #(0.3);
+    trst_n = 1'b1;
+    tms = 1'b0;
+    tck_running = 1'b1;
+    @(negedge hclk);
+    hresetn = 1'b1;
+    wait_edges(4);
+    #(clk_period * 0.4);
+    rst_n = 1'b1;
+    wait_ready();
+    l2_count_base = l2_requests;
+  endtask
+
+  task automatic test_latency();
+    longint reads;
+    warm(2);
+    reads = l2_requests;
+    for (int index = 0; index < 32; index++)
+      send(index % 2, hot_addr((index / 2) % 8, (index / 16) % 2, index % 2), index % 16, 20, 1'b1);
+    drain();
+    for (int index = 0; index < 16; index++) begin
+      send(0, hot_addr(index % 8, 1, 0), index, 20, 1'b1);
+      send(1, hot_addr((index + 3) % 8, 0, 1), 15 - index, 20, 1'b1);
+    end
+    drain();
+    for (int index = 0; index < 24; index++)
+      send(index % 2, hot_addr(index % 8, 0, 0), index % 5, index % 3, 1'b1);
+    drain();
+    if (l2_requests != reads)
+      fail("hits of loaded sectors went to L2");
+    if (qualified_hits < 48)
+      fail($sformatf("only %0d hits met the latency conditions", qualified_hits));
+    if (latency_min != latency_max)
+      fail($sformatf("isolated hits took from %0d to %0d cycles, banks or lanes differ", latency_min, latency_max));
+    $display("note %0d isolated hits measured", qualified_hits);
+    $display("FIGURE hit_latency_cycles %0d", latency_max);
+  endtask
+
+  task automatic test_peak();
+    longint reads;
+    longint window_start;
+    longint window_returns;
+    real bytes;
+    warm(4);
+    reads = l2_requests;
+    generator[0] = GEN_PEAK;
+    generator[1] = GEN_PEAK;
+    wait_edges(200);
+    window_start = cycle;
+    window_returns = returns[0] + returns[1];
+    wait_edges(1000);
+    window_returns = returns[0] + returns[1] - window_returns;
+    bytes = 32.0 * real'(window_returns) / real'(cycle - window_start);
+    generator[0] = GEN_NONE;
+    generator[1] = GEN_NONE;
+    drain();
+    if (l2_requests != reads)
+      fail("hits of loaded sectors went to L2");
+    $display("FIGURE hit_bytes_per_cycle %0.2f", bytes);
+  endtask
+
+  task automatic test_workload();
+    longint window_start;
+    longint window_returns;
+    longint window_fills;
+    longint window_reads;
+    l2_latency_min = 20;
+    l2_latency_max = 60;
+    warm(4);
+    generator[0] = GEN_WORKLOAD;
+    generator[1] = GEN_WORKLOAD;
+    wait_edges(300);
+    window_start = cycle;
+    window_returns = returns[0] + returns[1];
+    window_fills = fills_sent;
+    window_reads = l2_requests;
+    $display("FIGURE workload_start_ns %0.3f", $realtime);
+    wait_edges(2000);
+    $display("FIGURE workload_end_ns %0.3f", $realtime);
+    window_returns = returns[0] + returns[1] - window_returns;
+    window_fills = fills_sent - window_fills;
+    window_reads = l2_requests - window_reads;
+    generator[0] = GEN_NONE;
+    generator[1] = GEN_NONE;
+    drain();
+    $display("note workload window: %0.2f returns, %0.2f fills and %0.2f L2 reads per cycle",
+             real'(window_returns) / real'(cycle - window_start), real'(window_fills) / 2000.0,
+             real'(window_reads) / 2000.0);
+    if (window_fills < 1000 || window_returns < 2400)
+      fail("workload did not keep the lanes and the fill port busy");
+    check_miss_count("workload");
+  endtask
+
+  task automatic test_misses();
+    int reads_before[8];
+    logic [47:0] addr;
+    logic [47:0] lines [5];
+    int count;
+    int reads;
+    int low_cycles;
+    longint at_edge;
+
+    warm(4);
+
+    // waiters: up to four per entry, then a further entry with its own read
+    l2_hold = 1'b1;
+    for (int requests = 1; requests <= 9; requests++) begin
+      addr = fresh_addr(requests % 8, 9, requests % 2);
+      for (int index = 0; index < requests; index++)
+        send(index % 2, {addr[47:5], 5'(index)}, index);
+      wait_sent();
+      wait_edges(40);
+      reads = l2_reads_of(addr);
+      if (reads != (requests + 3) / 4)
+        fail($sformatf("%0d requests to one absent sector sent %0d L2 reads, expected %0d", requests, reads,
+                       (requests + 3) / 4));
+    end
+    l2_release_all(cycle + 2);
+    drain();
+
+    // both lanes to one absent sector in one cycle, and to one valid sector
+    for (int index = 0; index < 8; index++)
+      reads_before[index] = l2_bank_requests[index];
+    for (int index = 0; index < 8; index++) begin
+      at_edge = cycle + 4;
+      addr = fresh_addr(index, 10, index % 2);
+      send(0, addr, index, 0, 1'b0, at_edge);
+      send(1, addr, 15 - index, 0, 1'b0, at_edge);
+      send(0, hot_addr(index, 1, 1), index, 0, 1'b0, at_edge + 1);
+      send(1, hot_addr(index, 1, 1), 15 - index, 0, 1'b0, at_edge + 1);
+      wait_sent();
+    end
+    wait_edges(40);
+    for (int index = 0; index < 8; index++)
+      if (l2_bank_requests[index] - reads_before[index] != 1)
+        fail($sformatf("both lanes to one absent sector of bank %0d sent %0d L2 reads", index,
+                       l2_bank_requests[index] - reads_before[index]));
+    l2_release_all(cycle + 2);
+    drain();
+
+    // hit, fill and request in the fill's cycle: sweep a request of the sector
+    // and a hit in the same bank around the fill at the pins
+    for (int offset = -8; offset <= 12; offset++) begin
+      int bank;
+      bank = (offset + 8) % 8;
+      addr = fresh_addr(bank, 11, (offset + 8) % 2);
+      send(0, addr, 1);
+      wait_l2_sector(addr[47:5], 1);
+      at_edge = cycle + 20;
+      l2_release_sector(addr[47:5], at_edge);
+      send(1, addr, 2, 0, 1'b0, at_edge + offset);
+      send(0, hot_addr(bank, 2, 0), 3, 0, 1'b0, at_edge + offset);
+      if (offset % 3 == 0)
+        send(0, addr, 4, 0, 1'b0, at_edge + offset + 1);
+      drain();
+      if (l2_reads_of(addr) != 1)
+        fail($sformatf("a request %0d cycles from its sector's fill sent another L2 read", offset));
+    end
+
+    // two misses to both sectors of one absent line
+    addr = fresh_addr(2, 12, 0);
+    send(0, addr, 1);
+    send(1, {addr[47:6], 1'b1, 5'h3}, 1);
+    wait_sent();
+    wait_edges(40);
+    if (l2_reads_of(addr) != 1 || l2_reads_of({addr[47:6], 1'b1, 5'h0}) != 1)
+      fail("misses to the two sectors of one line did not send one L2 read each");
+    l2_release_all(cycle + 2);
+    drain();
+
+    // five absent lines in one set: the fifth stalls the bank
+    for (int index = 0; index < 5; index++)
+      lines[index] = fresh_addr(3, 7, index % 2);
+    reads = l2_bank_requests[3];
+    for (int index = 0; index < 5; index++)
+      send(0, lines[index], index);
+    wait_sent();
+    wait_edges(60);
+    if (l2_bank_requests[3] - reads != 4)
+      fail($sformatf("five absent lines in one set sent %0d L2 reads, expected 4", l2_bank_requests[3] - reads));
+
+    // the stalled bank holds back lane 0 once its credits are used, and lane 1 runs on
+    for (int index = 0; index < 12; index++)
+      send(0, hot_addr(3, index % 4, index % 2), 8);
+    for (int index = 0; index < 40; index++)
+      send(1, hot_addr(index % 8 == 3 ? 4 : index % 8, index % 4, 0), 9);
+    low_cycles = 0;
+    count = 0;
+    while (lane_queue[1].size() > 0 || presenting[1]) begin
+      @(posedge clk);
+      if (!req_ready[1])
+        low_cycles++;
+      count++;
+      if (count > 400)
+        fail("lane 1 was held by a bank stall that it does not use");
+    end
+    wait_edges(20);
+    if (req_ready[0] || lane_queue[0].size() == 0)
+      fail("lane 0 ready stayed high with its requests queued behind a stalled bank");
+    $display("note lane 1 ready low for %0d of %0d cycles while bank 3 stalled lane 0", low_cycles, count);
+    l2_release_sector(lines[0][47:5], cycle + 2);
+    wait_l2_sector(lines[4][47:5], 1);
+    l2_release_all(cycle + 2);
+    drain();
+
+    // every miss entry of one bank in use
+    reads = l2_bank_requests[5];
+    for (int index = 0; index < 56; index++)
+      send(index % 2, fresh_addr(5, 4 + (index / 2) % 28, index % 2), index % 16);
+    wait_edges(300);
+    count = l2_bank_requests[5] - reads;
+    if (count < 16 || count > 48)
+      fail($sformatf("bank 5 sent %0d L2 reads with every fill held, expected 16 to 48 miss entries", count));
+    $display("note bank 5 holds %0d miss entries", count);
+    l2_release_all(cycle + 2);
+    l2_hold = 1'b0;
+    drain();
+
+    // a stall with the fills answered at random
+    for (int index = 0; index < 40; index++)
+      send(index % 2, fresh_addr(6, 13, index % 2), index % 16, pick(2));
+    drain();
+    check_miss_count("misses");
+  endtask
+
+  task automatic test_order();
+    logic [47:0] addr;
+    logic [47:0] second;
+    longint at_edge;
+    longint fill_at;
+    int wait_max;
+    int ready_low;
+
+    warm(4);
+
+    // one wave alone returns on every cycle, on both lanes
+    watch_wave[0] = 5;
+    watch_wave[1] = 9;
+    for (int index = 0; index < 48; index++) begin
+      send(0, hot_addr(index % 8, (index / 8) % 4, 0), 5);
+      send(1, hot_addr((index + 4) % 8, (index / 8) % 4, 1), 9);
+    end
+    drain();
+    if (watch_count[0] != 48 || watch_count[1] != 48 || watch_gaps[0] != 0 || watch_gaps[1] != 0)
+      fail($sformatf("one wave of back-to-back hits returned with gaps (%0d and %0d)", watch_gaps[0],
+                     watch_gaps[1]));
+    watch_wave[0] = -1;
+    watch_wave[1] = -1;
+
+    // the same with credits coming back at random, so heads advance at all phases
+    filter_mode[0] = FILTER_RANDOM;
+    filter_mode[1] = FILTER_RANDOM;
+    filter_percent = 45;
+    for (int index = 0; index < 64; index++) begin
+      send(0, hot_addr(index % 8, index % 4, 1), 3, pick(2));
+      send(1, hot_addr((index + 1) % 8, index % 4, 0), 3 + index % 2, pick(2));
+    end
+    drain();
+    filter_mode[0] = FILTER_NOW;
+    filter_mode[1] = FILTER_NOW;
+
+    // a wave that hits overtakes a wave that missed
+    l2_hold = 1'b1;
+    addr = fresh_addr(1, 14, 0);
+    send(0, addr, 1);
+    for (int index = 0; index < 16; index++)
+      send(0, hot_addr(index % 8, 2, 0), 2 + index % 4);
+    wait_sent();
+    at_edge = cycle;
+    while (outstanding[0] != 1) begin
+      @(posedge clk);
+      if (cycle - at_edge > 200)
+        fail("hits of other waves were held behind a wave with a miss");
+    end
+    l2_release_all(cycle + 2);
+    l2_hold = 1'b0;
+    drain();
+
+    // head advance races: a miss at the head of a wave, hits behind it arriving
+    // around the cycle in which the miss returns
+    l2_hold = 1'b1;
+    for (int offset = -4; offset <= 14; offset++) begin
+      addr = fresh_addr((offset + 8) % 8, 15, 1);
+      send(0, addr, 3);
+      wait_l2_sector(addr[47:5], 1);
+      at_edge = cycle + 16;
+      l2_release_sector(addr[47:5], at_edge);
+      send(0, hot_addr(offset & 7, 3, 0), 3, 0, 1'b0, at_edge + offset);
+      send(0, hot_addr((offset + 3) & 7, 3, 1), 3);
+      drain();
+    end
+    l2_hold = 1'b0;
+
+    // replays meet a lane full of fresh hits at every station, on both lanes
+    wait_max = 0;
+    for (int scenario = 0; scenario < 6; scenario++) begin
+      int lane;
+      int bank;
+      lane = scenario % 2;
+      bank = scenario < 4 ? (scenario % 4) + 4 * (scenario / 2 % 2) : scenario - 4;
+      l2_hold = 1'b1;
+      addr = fresh_addr(bank, 16 + scenario, 0);
+      second = fresh_addr((bank + 4) % 8, 16 + scenario, 1);
+      for (int index = 0; index < 4; index++)
+        send(lane, addr, index);
+      if (scenario >= 4)
+        for (int index = 0; index < 4; index++)
+          send(lane, second, 4 + index);
+      wait_l2_sector(addr[47:5], 1);
+      if (scenario >= 4)
+        wait_l2_sector(second[47:5], 1);
+      wait_sent();
+      stream_waves = 8;
+      stream_skip = scenario < 4 ? bank % 4 : -1;
+      generator[lane] = GEN_STREAM;
+      wait_edges(30);
+      fill_at = cycle + 2;
+      l2_release_all(fill_at);
+      l2_hold = 1'b0;
+      ready_low = 0;
+      at_edge = cycle;
+      while (pending[lane][0].size() + pending[lane][1].size() + pending[lane][2].size() + pending[lane][3].size() +
+             pending[lane][4].size() + pending[lane][5].size() + pending[lane][6].size() + pending[lane][7].size() > 0) begin
+        @(posedge clk);
+        if (!req_ready[lane])
+          ready_low++;
+        if (cycle - fill_at > REPLAY_BOUND)
+          fail($sformatf("replays of bank %0d on lane %0d not returned %0d cycles after the fill", bank, lane,
+                         REPLAY_BOUND));
+      end
+      for (int wave = 0; wave < 8; wave++)
+        if (last_return_edge[lane][wave] > fill_at && int'(last_return_edge[lane][wave] - fill_at) > wait_max)
+          wait_max = int'(last_return_edge[lane][wave] - fill_at);
+      generator[lane] = GEN_NONE;
+      stream_skip = -1;
+      drain();
+      if (scenario < 4 && ready_low == 0)
+        fail("replays starved by fresh hits of other columns did not bring ready low");
+    end
+    $display("note replays behind fresh hits returned at most %0d cycles after their fill", wait_max);
+    check_miss_count("order");
+  endtask
+
+  // withdraw what is offered, which is safe only while ready is low, and offer
+  // one request per lane to be taken at the first edge with ready high
+  task automatic offer_first(logic [47:0] addr0, logic [47:0] addr1, int wave);
+    if (req_ready != 2'b00)
+      fail("requests withdrawn while ready is high");
+    generator[0] = GEN_NONE;
+    generator[1] = GEN_NONE;
+    lane_queue[0].delete();
+    lane_queue[1].delete();
+    presenting = 2'b00;
+    first_access_edge[0] = -1;
+    first_access_edge[1] = -1;
+    send(0, addr0, wave, 0, 1'b0, 0, 1'b1);
+    send(1, addr1, wave, 0, 1'b0, 0, 1'b1);
+  endtask
+
+  task automatic offer_after_reset(logic [47:0] addr0, logic [47:0] addr1, int wave);
+    while (rst_n || reset_edges <= RESET_EDGES)
+      @(posedge clk);
+    @(negedge clk);
+    offer_first(addr0, addr1, wave);
+  endtask
+
+  task automatic check_first_access(string what);
+    for (int lane = 0; lane < 2; lane++)
+      if (first_access_edge[lane] != ready_rise_edge[lane])
+        fail($sformatf("%s: lane %0d did not take its request at the first edge with ready high", what, lane));
+  endtask
+
+  task automatic test_reset_core();
+    bit old_epoch;
+    int stale;
+    int reused;
+    longint released;
+
+    warm(4);
+
+    // rst_n in mid-traffic with every miss entry of bank 2 waiting on L2 and
+    // the filter unit holding returns
+    l2_hold = 1'b1;
+    filter_mode[0] = FILTER_HOLD;
+    for (int index = 0; index < 60; index++)
+      send(index % 2, fresh_addr(2, 4 + index % 28, index % 2), index % 16);
+    generator_rate = 80;
+    generator[1] = GEN_RANDOM;
+    wait_edges(200);
+    if (!epoch_known)
+      fail("no L2 read before the reset");
+    old_epoch = epoch_value;
+    credit_noise = 1'b1;
+    fork
+      core_reset(24);
+    join_none
+    offer_after_reset(hot_addr(2, 0, 0), hot_addr(5, 1, 1), 0);
+    wait (rst_n == 1'b1);
+    released = cycle;
+    credit_noise = 1'b0;
+    filter_mode[0] = FILTER_NOW;
+    wait_ready();
+    check_first_access("first rst_n");
+    $display("note ready rose %0d edges after rst_n", ready_rise_edge[0] - released);
+
+    // tags were cleared: loaded sectors miss, and new misses in bank 2 reuse the
+    // entries that the stale fills name
+    for (int index = 0; index < 24; index++)
+      send(index % 2, fresh_addr(2, 4 + index % 28, 1), index % 16);
+    wait_sent();
+    wait_edges(40);
+    if (l2_reads_of(hot_addr(2, 0, 0)) < 2 || l2_reads_of(hot_addr(5, 1, 1)) < 2)
+      fail("a sector loaded before rst_n was not read again after it");
+    if (epoch_value == old_epoch)
+      fail("the epoch did not flip");
+    stale = 0;
+    reused = 0;
+    foreach (l2_pending[index]) begin
+      if (l2_pending[index].stale) begin
+        stale++;
+        foreach (l2_pending[other])
+          if (!l2_pending[other].stale && l2_pending[other].id[8:0] == l2_pending[index].id[8:0])
+            reused++;
+      end
+    end
+    if (reused == 0)
+      fail("no miss after the reset reused an entry that a stale fill names");
+    $display("note %0d stale fills delivered after the reset, %0d to entries waiting again", stale, reused);
+    l2_release_stale(cycle + 2);
+    wait_edges(stale + 20);
+    l2_release_all(cycle + 2);
+    l2_hold = 1'b0;
+    drain();
+
+    // the counters and the credits restarted
+    check_miss_count("after rst_n");
+    credit_probe(0, "after rst_n with returns held");
+    credit_probe(1, "after rst_n");
+
+    // a second reset with fills arriving during it, then traffic again
+    generator_rate = 70;
+    generator[0] = GEN_RANDOM;
+    generator[1] = GEN_RANDOM;
+    wait_edges(300);
+    fork
+      core_reset(10);
+    join_none
+    offer_after_reset(hot_addr(1, 1, 0), hot_addr(1, 1, 0), 3);
+    wait_ready();
+    check_first_access("second rst_n");
+    generator[0] = GEN_RANDOM;
+    generator[1] = GEN_RANDOM;
+    wait_edges(300);
+    generator[0] = GEN_NONE;
+    generator[1] = GEN_NONE;
+    drain();
+    check_miss_count("after the second rst_n");
+  endtask
+
+  // a run whose first address phase is driven with the release of hresetn
+  task automatic bus_release_run();
+    int address_index;
+    int data_index;
+    int next_index;
+    int waits;
+    bit error_first;
+    @(negedge hclk);
+    hresetn = 1'b1;
+    bus_busy = 1'b1;
+    bus_drive_address(0);
+    address_index = 0;
+    data_index = -1;
+    next_index = 1;
+    waits = 0;
+    error_first = 1'b0;
+    while (address_index >= 0 || data_index >= 0) begin
+      @(posedge hclk);
+      if (hreadyout) begin
+        if (data_index >= 0) begin
+          if (hresp && !error_first)
+            fail("ERROR response without its first cycle");
+          bus[data_index].error = hresp;
+          bus[data_index].rdata = hrdata;
+          bus[data_index].done = 1'b1;
+        end
+        error_first = 1'b0;
+        data_index = address_index;
+        address_index = -1;
+        waits = 0;
+      end else begin
+        if (data_index < 0)
+          fail("hreadyout low without a transfer in its data phase");
+        if (hresp)
+          error_first = 1'b1;
+        waits++;
+        if (waits > 400)
+          fail("AHB transfer after hresetn not completed");
+      end
+      @(negedge hclk);
+      if (address_index < 0) begin
+        if (next_index < bus.size()) begin
+          bus_drive_address(next_index);
+          address_index = next_index;
+          next_index++;
+        end else begin
+          bus_drive_idle();
+        end
+      end
+    end
+    bus_busy = 1'b0;
+  endtask
+
+  task automatic test_reset_ahb();
+    logic [31:0] value;
+    logic [31:0] hits;
+    logic [31:0] misses;
+
+    warm(2);
+
+    // hresetn alone in mid-traffic, during a run of back-to-back reads
+    generator_rate = 60;
+    generator[0] = GEN_RANDOM;
+    generator[1] = GEN_RANDOM;
+    bus.delete();
+    for (int index = 0; index < 12; index++)
+      bus_add(1'b0, index % 3 == 2 ? REG_STATUS : REG_ID);
+    fork
+      bus_run();
+      begin
+        repeat (5) @(posedge hclk);
+        @(negedge hclk);
+        hresetn = 1'b0;
+      end
+    join
+    foreach (bus[index])
+      if (bus[index].done && !bus[index].error && bus[index].addr == REG_ID && bus[index].rdata != ID_VALUE)
+        fail("ID read wrong before hresetn");
+    repeat (6) @(posedge hclk);
+
+    // reads in the first cycle after hresetn rises
+    bus.delete();
+    bus_add(1'b0, REG_ID);
+    bus_add(1'b0, REG_STATUS);
+    bus_add(1'b0, REG_ID);
+    bus_release_run();
+    if (bus[0].error || bus[0].rdata != ID_VALUE || bus[1].error || bus[2].error || bus[2].rdata != ID_VALUE)
+      fail("reads in the first cycles after hresetn");
+    wait_edges(200);
+    generator[0] = GEN_NONE;
+    generator[1] = GEN_NONE;
+    drain();
+    check_miss_count("after hresetn");
+
+    // hresetn while a core register write waits for its crossing
+    reg_read(REG_MISSES, misses);
+    reg_read(REG_HITS, hits);
+    if (misses == 0 || hits == 0)
+      fail("no L2 reads or hits counted before the hresetn test");
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      bus.delete();
+      bus_add(1'b1, attempt % 2 ? REG_CTRL : REG_HITS, attempt % 2 ? 32'h0 : 32'h1234);
+      fork
+        bus_run();
+        begin
+          repeat (1 + attempt / 2) @(posedge hclk);
+          @(negedge hclk);
+          hresetn = 1'b0;
+        end
+      join
+      repeat (2 + attempt % 3) @(posedge hclk);
+      bus.delete();
+      bus_add(1'b0, REG_MISSES);
+      bus_add(1'b0, REG_ID);
+      bus_release_run();
+      if (bus[0].error || bus[0].rdata != misses)
+        fail($sformatf("MISS_COUNT read right after hresetn gave %h (error %0d), expected %h", bus[0].rdata,
+                       bus[0].error, misses));
+      if (bus[1].error || bus[1].rdata != ID_VALUE)
+        fail("ID read after a core read after hresetn");
+    end
+    reg_read(REG_HITS, value);
+    if (value != 0 && value != hits)
+      fail($sformatf("HIT_COUNT reads %0d after writes cut by hresetn, expected 0 or %0d", value, hits));
+    reg_write(REG_HITS, 32'h0);
+    reg_check(REG_HITS, 32'h0, "HIT_COUNT cleared after hresetn");
+    reg_check(REG_CTRL, 32'h0, "CTRL after hresetn");
+
+    // the cache runs on through hresetn
+    generator[0] = GEN_RANDOM;
+    generator[1] = GEN_RANDOM;
+    wait_edges(200);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    wait_edges(30);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    wait_edges(100);
+    generator[0] = GEN_NONE;
+    generator[1] = GEN_NONE;
+    drain();
+    check_miss_count("after hresetn during traffic");
+  endtask
+
+  task automatic test_reset_tap();
+    logic [63:0] value;
+    bit unused;
+
+    // from power-up: trst_n was held with tck stopped, so IDCODE is selected
+    tap_idle(1);
+    tap_check_idcode("after power-up");
+    tap_ir(IR_BYPASS);
+    tap_check_bypass("BYPASS");
+    tap_ir(4'b0110);
+    tap_check_bypass("unused code 0110");
+    tap_ir(IR_BIST_START);
+    tap_check_bypass("BIST_START data register");
+    tap_ir(IR_IDCODE);
+    tap_check_idcode("after loading IDCODE");
+    tap_ir(IR_BYPASS);
+    tap_reset();
+    tap_check_idcode("after Test-Logic-Reset by tms");
+    tap_check_paused();
+    tap_bist_status(value);
+    if (value[BIST_BITS-1:0] != '0)
+      fail($sformatf("BIST_STATUS reads %h with no BIST run", value[BIST_BITS-1:0]));
+
+    // trst_n alone in mid-traffic, in the middle of a shift
+    warm(2);
+    generator_rate = 70;
+    generator[0] = GEN_RANDOM;
+    generator[1] = GEN_RANDOM;
+    tap_ir(IR_BYPASS);
+    fork
+      begin
+        tap_step(1'b1, 1'b0, unused);
+        tap_step(1'b0, 1'b0, unused);
+        tap_step(1'b0, 1'b0, unused);
+        repeat (10) tap_step(1'b0, 1'b1, unused);
+      end
+      begin
+        repeat (6) @(posedge tck);
+        #3.0;
+        trst_n = 1'b0;
+      end
+    join
+    wait_edges(50);
+    @(negedge tck);
+    tms = 1'b0;
+    trst_n = 1'b1;
+    @(posedge tck);
+    tap_check_idcode("after trst_n in mid-shift");
+    wait_edges(100);
+
+    // trst_n with tck stopped, then IDCODE from the first edges
+    tap_ir(IR_BIST_STATUS);
+    tck_running = 1'b0;
+    #25.0;
+    tms = 1'b1;
+    trst_n = 1'b0;
+    #30.0;
+    trst_n = 1'b1;
+    tms = 1'b0;
+    tck_running = 1'b1;
+    @(posedge tck);
+    tap_check_idcode("after trst_n with tck stopped");
+    generator[0] = GEN_NONE;
+    generator[1] = GEN_NONE;
+    drain();
+    if (bist_phase != 0 || core_open != 2'b11)
+      fail("trst_n with no BIST running disturbed the core");
+    check_miss_count("after trst_n");
+  endtask
+
+  task automatic test_registers();
+    bit error;
+    logic [31:0] value;
+    logic [31:0] ctrl;
+    logic [47:0] addr;
+    longint taken;
+    int polls;
+
+    // identification, back-to-back reads with no wait state
+    bus.delete();
+    for (int index = 0; index < 6; index++)
+      bus_add(1'b0, REG_ID);
+    bus_run();
+    foreach (bus[index])
+      if (bus[index].error || bus[index].rdata != ID_VALUE)
+        fail($sformatf("ID read %0d gave %h", index, bus[index].rdata));
+    reg_write(REG_ID, 32'h0);
+    reg_check(REG_ID, ID_VALUE, "ID after a write");
+
+    // reset values
+    reg_check(REG_CTRL, 32'h0, "CTRL after rst_n");
+    reg_check(REG_STATUS, 32'h1, "STATUS after rst_n");
+    reg_check(REG_HITS, 32'h0, "HIT_COUNT after rst_n");
+    reg_check(REG_MISSES, 32'h0, "MISS_COUNT after rst_n");
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_check(REG_STATUS, 32'h1, "STATUS after a write");
+
+    // counters
+    for (int index = 0; index < 16; index++)
+      send(index % 2, hot_addr(index % 8, index / 8, 0), index);
+    drain();
+    reg_check(REG_MISSES, 32'd16, "MISS_COUNT after 16 misses");
+    reg_check(REG_HITS, 32'd0, "HIT_COUNT after 16 misses");
+    for (int index = 0; index < 16; index++)
+      send((index + 1) % 2, hot_addr(index % 8, index / 8, 0), index);
+    drain();
+    reg_check(REG_HITS, 32'd16, "HIT_COUNT after 16 hits");
+    l2_hold = 1'b1;
+    addr = fresh_addr(4, 20, 1);
+    for (int index = 0; index < 3; index++)
+      send(index % 2, addr, index);
+    wait_sent();
+    wait_edges(30);
+    reg_check(REG_STATUS, 32'h0, "STATUS with requests outstanding");
+    l2_release_all(cycle + 2);
+    l2_hold = 1'b0;
+    drain();
+    reg_check(REG_MISSES, 32'd17, "MISS_COUNT after three requests to one sector");
+    reg_check(REG_HITS, 32'd16, "HIT_COUNT after waiters");
+    send(0, hot_addr(0, 0, 0), 0, 0, 1'b0, cycle + 6);
+    send(1, hot_addr(0, 0, 0), 0, 0, 1'b0, cycle + 6);
+    drain();
+    reg_check(REG_HITS, 32'd18, "HIT_COUNT after both lanes hit one sector in one cycle");
+
+    // error responses, with no effect, and transfers right behind them
+    for (int size = 0; size < 8; size++)
+      if (size != 2)
+        reg_check_error(bit'(size % 2), size % 4 == 1 ? REG_HITS : REG_MISSES, "size", 3'(size));
+    reg_check_error(1'b0, 12'h002, "unaligned");
+    reg_check_error(1'b1, 12'h00D, "unaligned");
+    reg_check_error(1'b1, 12'h006, "unaligned");
+    reg_check_error(1'b0, 12'h013, "unaligned");
+    reg_check_error(1'b0, 12'h014, "unmapped");
+    reg_check_error(1'b1, 12'h018, "unmapped");
+    reg_check_error(1'b0, 12'h100, "unmapped");
+    reg_check_error(1'b1, 12'h800, "unmapped");
+    reg_check_error(1'b0, 12'hFFC, "unmapped");
+    bus.delete();
+    bus_add(1'b0, 12'h020);
+    bus_add(1'b0, REG_ID);
+    bus_add(1'b0, REG_HITS, 32'h0, 3'b001);
+    bus_add(1'b0, REG_STATUS);
+    bus_add(1'b1, REG_CTRL, 32'h1, 3'b000);
+    bus_add(1'b0, REG_ID);
+    bus_add(1'b1, REG_MISSES, 32'h0, 3'b011);
+    bus_add(1'b0, REG_HITS);
+    bus_run();
+    if (!bus[0].error || bus[1].error || bus[1].rdata != ID_VALUE || !bus[2].error || bus[3].error ||
+        bus[3].rdata != 32'h1 || !bus[4].error || bus[5].error || bus[5].rdata != ID_VALUE || !bus[6].error ||
+        bus[7].error || bus[7].rdata != 32'd18)
+      fail("back-to-back transfers around ERROR responses");
+    reg_check(REG_CTRL, 32'h0, "CTRL after a byte write");
+    reg_check(REG_HITS, 32'd18, "HIT_COUNT after writes that answered ERROR");
+    reg_check(REG_MISSES, 32'd17, "MISS_COUNT after writes that answered ERROR");
+
+    // an address phase with hready low belongs to another slave's wait state
+    @(negedge hclk);
+    hready_low = 1'b1;
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = REG_HITS;
+    hwrite = 1'b1;
+    hsize = 3'b010;
+    @(negedge hclk);
+    hready_low = 1'b0;
+    bus_drive_idle();
+    hwdata = 32'h0;
+    repeat (3) @(negedge hclk);
+    reg_check(REG_HITS, 32'd18, "HIT_COUNT after a write offered with hready low");
+
+    reg_write(REG_HITS, 32'hDEAD_BEEF);
+    reg_check(REG_HITS, 32'd0, "HIT_COUNT after a write");
+    reg_check(REG_MISSES, 32'd17, "MISS_COUNT after a write to HIT_COUNT");
+    reg_write(REG_MISSES, 32'h0);
+    reg_check(REG_MISSES, 32'd0, "MISS_COUNT after a write");
+    l2_count_base = l2_requests;
+
+    // invalidation with misses outstanding and traffic offered
+    warm(2);
+    reg_write(REG_CTRL, 32'h0);
+    reg_check(REG_CTRL, 32'h0, "CTRL after a write of 0");
+    l2_hold = 1'b1;
+    for (int index = 0; index < 6; index++)
+      send(index % 2, fresh_addr(index, 21, 0), index);
+    wait_sent();
+    wait_edges(20);
+    reg_write(REG_CTRL, 32'h1);
+    wait_edges(4);
+    if (req_ready != 2'b00)
+      fail("ready high during an invalidation");
+    taken = transfers[0] + transfers[1];
+    for (int index = 0; index < 8; index++)
+      send(index % 2, hot_addr(index, 0, 0), 8 + index);
+    reg_check(REG_CTRL, 32'h1, "CTRL during an invalidation");
+    reg_check(REG_STATUS, 32'h2, "STATUS during an invalidation");
+    reg_write(REG_CTRL, 32'h1);
+    wait_edges(100);
+    if (transfers[0] + transfers[1] != taken)
+      fail("a request was taken while an invalidation waited for outstanding misses");
+    l2_release_all(cycle + 2);
+    l2_hold = 1'b0;
+    drain();
+    polls = 0;
+    do begin
+      reg_read(REG_CTRL, ctrl);
+      polls++;
+      if (polls > 20)
+        fail("CTRL.INVALIDATE did not clear");
+    end while (ctrl != 0);
+    reg_check(REG_STATUS, 32'h1, "STATUS after the invalidation");
+    for (int index = 0; index < 8; index++)
+      if (l2_reads_of(hot_addr(index, 0, 0)) < 2)
+        fail("a request taken after an invalidation hit a sector loaded before it");
+    for (int index = 0; index < 8; index++)
+      send(index % 2, hot_addr(index, 1, 1), index);
+    drain();
+    check_miss_count("after the invalidation");
+
+    // core registers answer ERROR in reset, ID does not
+    fork
+      core_reset(40);
+    join_none
+    wait_edges(6);
+    reg_check_error(1'b0, REG_MISSES, "in reset");
+    reg_check_error(1'b1, REG_CTRL, "in reset");
+    reg_check_error(1'b0, REG_STATUS, "in reset");
+    reg_check(REG_ID, ID_VALUE, "ID in reset");
+    wait (rst_n == 1'b1);
+    reg_access(1'b0, REG_HITS, 32'h0, value, error);
+    if (!error && core_open != 2'b11)
+      fail("a core register read answered OKAY before ready rose after rst_n");
+    wait_ready();
+    wait_edges(4);
+    reg_check(REG_CTRL, 32'h0, "CTRL after rst_n");
+    reg_check(REG_MISSES, 32'h0, "MISS_COUNT after rst_n");
+
+    // a read waiting for its crossing when the reset comes
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      bus.delete();
+      bus_add(1'b0, attempt == 1 ? REG_CTRL : REG_STATUS);
+      fork
+        bus_run();
+        begin
+          @(posedge hclk);
+          #(0.4 * attempt);
+          rst_n = 1'b0;
+          flush_all();
+        end
+      join
+      if (!bus[0].error)
+        fail($sformatf("a core register read waiting when rst_n fell answered OKAY with %h", bus[0].rdata));
+      wait_edges(10);
+      #(clk_period * 0.3);
+      rst_n = 1'b1;
+      wait_ready();
+      wait_edges(4);
+      reg_check(REG_STATUS, 32'h1, "STATUS after rst_n");
+    end
+  endtask
+
+  task automatic start_bist();
+    tap_ir(IR_BIST_START);
+    bist_phase = 1;
+    bist_start_edge = cycle;
+    bist_low_run = 0;
+    flush_open = 1'b1;
+  endtask
+
+  task automatic test_bist();
+    logic [63:0] status;
+    logic [31:0] value;
+    int kept;
+    int reads_before[8];
+    longint started;
+    longint cut;
+
+    warm(4);
+
+    // BIST in mid-traffic, to completion, with lane 0 credits coming back during it
+    // and an invalidation waiting on lane 0 when it starts
+    l2_latency_min = 10;
+    l2_latency_max = 60;
+    generator_rate = 80;
+    generator[0] = GEN_RANDOM;
+    generator[1] = GEN_RANDOM;
+    wait_edges(150);
+    filter_mode[0] = FILTER_HOLD;
+    wait_edges(30);
+    reg_write(REG_CTRL, 32'h1);
+    start_bist();
+    generator[0] = GEN_NONE;
+    generator[1] = GEN_NONE;
+    while (bist_phase == 1)
+      @(posedge clk);
+    started = bist_start_edge;
+    offer_first(hot_addr(3, 2, 0), hot_addr(3, 2, 0), 7);
+    reg_check_error(1'b0, REG_STATUS, "during BIST");
+    reg_check_error(1'b1, REG_CTRL, "during BIST");
+    reg_check(REG_ID, ID_VALUE, "ID during BIST");
+    filter_mode[0] = FILTER_RANDOM;
+    filter_percent = 5;
+    while (bist_phase == 2) begin
+      @(posedge clk);
+      if (cycle - started > BIST_CYCLES + BIST_START_EDGES + READY_RISE_EDGES)
+        fail("BIST did not end");
+    end
+    if (bist_end_edge - started < BIST_CYCLES)
+      fail($sformatf("ready rose %0d edges after BIST was requested, before the %0d cycles of March C-",
+                     bist_end_edge - started, BIST_CYCLES));
+    $display("note ready rose %0d edges after BIST was requested", bist_end_edge - started);
+    filter_mode[0] = FILTER_NOW;
+    wait_ready();
+    check_first_access("after BIST");
+    wait_l2_owed();
+    reg_check(REG_CTRL, 32'h0, "CTRL after BIST");
+    reg_read(REG_MISSES, value);
+    if (longint'(value) < l2_requests - l2_count_base)
+      fail($sformatf("MISS_COUNT reads %0d after BIST, %0d L2 reads were taken since rst_n", value,
+                     l2_requests - l2_count_base));
+    tap_bist_status(status);
+    if (status[BIST_BITS-1:0] != 59'h1)
+      fail($sformatf("BIST_STATUS reads %h after a complete run, expected done and no fail", status[BIST_BITS-1:0]));
+
+    // the core after BIST: tags cleared, credits as the filter unit holds them
+    for (int index = 0; index < 8; index++)
+      reads_before[index] = l2_reads_of(hot_addr(index, 3, 1));
+    credit_probe(0, "after BIST with credits returned during it");
+    credit_probe(1, "after BIST");
+    for (int index = 0; index < 8; index++)
+      send(index % 2, hot_addr(index, 3, 1), index);
+    drain();
+    for (int index = 0; index < 8; index++)
+      if (l2_reads_of(hot_addr(index, 3, 1)) != reads_before[index] + 1)
+        fail("a sector loaded before BIST hit after it");
+
+    // rst_n clears the results
+    core_reset(8);
+    wait_ready();
+    tap_bist_status(status);
+    if (status[BIST_BITS-1:0] != '0)
+      fail($sformatf("BIST_STATUS reads %h after rst_n", status[BIST_BITS-1:0]));
+
+    // a BIST run cut by trst_n, with lane 1 holding returns through it
+    warm(1);
+    generator[0] = GEN_RANDOM;
+    generator[1] = GEN_RANDOM;
+    wait_edges(120);
+    filter_mode[1] = FILTER_HOLD;
+    wait_edges(40);
+    start_bist();
+    generator[0] = GEN_NONE;
+    generator[1] = GEN_NONE;
+    while (bist_phase == 1)
+      @(posedge clk);
+    kept = held[1];
+    wait_edges(300);
+    for (int index = 0; index < 8; index++)
+      reads_before[index] = l2_reads_of(hot_addr(index, 0, index % 2));
+    cut = cycle;
+    trst_n = 1'b0;
+    #35.0;
+    @(negedge tck);
+    trst_n = 1'b1;
+    while (bist_phase == 2) begin
+      @(posedge clk);
+      if (cycle - cut > READY_RISE_EDGES + 8)
+        fail("ready did not rise within 64 cycles after trst_n cut BIST");
+    end
+    $display("note ready rose %0d edges after trst_n cut BIST", cycle - cut);
+    wait_ready();
+    wait_l2_owed();
+    if (held[1] != kept)
+      fail("lane 1 returned sectors during BIST");
+    credit_probe(1, "after a cut BIST with returns held through it");
+    tap_idle(2);
+    tap_bist_status(status);
+    if (status[BIST_BITS-1:0] != '0)
+      fail($sformatf("BIST_STATUS reads %h after a cut run, expected done 0 and no fail", status[BIST_BITS-1:0]));
+    for (int index = 0; index < 8; index++)
+      send(index % 2, hot_addr(index, 0, index % 2), index);
+    drain();
+    for (int index = 0; index < 8; index++)
+      if (l2_reads_of(hot_addr(index, 0, index % 2)) != reads_before[index] + 1)
+        fail("a sector loaded before a cut BIST hit after it");
+    generator[0] = GEN_RANDOM;
+    generator[1] = GEN_RANDOM;
+    wait_edges(300);
+    generator[0] = GEN_NONE;
+    generator[1] = GEN_NONE;
+    drain();
+    reg_read(REG_MISSES, value);
+    if (longint'(value) < l2_requests - l2_count_base)
+      fail($sformatf("MISS_COUNT reads %0d after a cut BIST, %0d L2 reads were taken since rst_n", value,
+                     l2_requests - l2_count_base));
+
+    // BIST ended early by Test-Logic-Reset and by loading BIST_STATUS
+    for (int way = 0; way < 2; way++) begin
+      start_bist();
+      while (bist_phase == 1)
+        @(posedge clk);
+      wait_edges(200);
+      cut = cycle;
+      if (way == 0) begin
+        tap_reset();
+        tap_bist_status(status);
+      end else begin
+        tap_bist_status(status);
+      end
+      while (bist_phase == 2) begin
+        @(posedge clk);
+        if (cycle - cut > 400)
+          fail("ready did not rise after BIST was ended early");
+      end
+      if (status[BIST_BITS-1:0] != '0)
+        fail($sformatf("BIST_STATUS reads %h after an early end, expected done 0 and no fail", status[BIST_BITS-1:0]));
+      wait_ready();
+    end
+
+    // rst_n during BIST clears it, and it starts again with BIST_START still loaded
+    start_bist();
+    while (bist_phase == 1)
+      @(posedge clk);
+    wait_edges(300);
+    bist_restart = 1'b1;
+    core_reset(8);
+    wait_edges(2);
+    if (bist_phase != 1)
+      fail("bench: BIST restart not armed");
+    started = cycle;
+    while (bist_phase != 0) begin
+      @(posedge clk);
+      if (cycle - started > BIST_CYCLES + BIST_START_EDGES + READY_RISE_EDGES + 40)
+        fail("BIST did not run again after rst_n");
+    end
+    if (bist_end_edge - bist_low_start < BIST_CYCLES)
+      fail("BIST after rst_n ended before its March C- run");
+    wait_ready();
+    tap_bist_status(status);
+    if (status[BIST_BITS-1:0] != 59'h1)
+      fail($sformatf("BIST_STATUS reads %h after the run that followed rst_n", status[BIST_BITS-1:0]));
+    send(0, hot_addr(0, 0, 0), 0);
+    send(1, hot_addr(1, 0, 0), 0);
+    drain();
+  endtask
+
+  task automatic test_random();
+    l2_latency_min = 4;
+    l2_latency_max = 80;
+    l2_ready_percent = 70;
+    filter_mode[0] = FILTER_RANDOM;
+    filter_mode[1] = FILTER_RANDOM;
+    filter_percent = 60;
+    generator_rate = 75;
+    warm(4);
+    generator[0] = GEN_RANDOM;
+    generator[1] = GEN_RANDOM;
+    for (int phase = 0; phase < 4; phase++) begin
+      wait_edges(800);
+      if (phase == 1) begin
+        reg_write(REG_CTRL, 32'h1);
+        wait_edges(100);
+      end
+      filter_percent = 20 + pick(80);
+      l2_ready_percent = 30 + pick(71);
+    end
+    generator[0] = GEN_NONE;
+    generator[1] = GEN_NONE;
+    drain();
+    check_miss_count("random");
+    $display("note random traffic: %0d and %0d requests, %0d L2 reads", transfers[0], transfers[1], l2_requests);
+  endtask
+
+  initial begin
+    int seed;
+    real limit;
+    for (int lane = 0; lane < 2; lane++) begin
+      req_valid[lane] = 1'b0;
+      req_addr[lane] = '0;
+      req_wave[lane] = '0;
+      req_tag[lane] = '0;
+      ret_credit[lane] = 1'b0;
+      presenting[lane] = 1'b0;
+      accepted[lane] = 1'b0;
+      next_tag[lane] = 16'(lane * 16'h4000);
+      generator[lane] = GEN_NONE;
+      generated[lane] = 0;
+      held[lane] = 0;
+      filter_mode[lane] = FILTER_NOW;
+      transfers[lane] = 0;
+      returns[lane] = 0;
+      watch_wave[lane] = -1;
+      watch_count[lane] = 0;
+      watch_gaps[lane] = 0;
+      first_access_edge[lane] = -1;
+      ready_rise_edge[lane] = -1;
+      for (int wave = 0; wave < 16; wave++)
+        last_return_edge[lane][wave] = 0;
+    end
+    l2_req_ready = 1'b1;
+    l2_fill_valid = 1'b0;
+    l2_fill_id = '0;
+    l2_fill_data = '0;
+    cycle = 0;
+    fresh_count = 0;
+    stream_count = 0;
+    stream_waves = 8;
+    stream_skip = -1;
+    generator_rate = 70;
+    flush_open = 1'b0;
+    qualified_hits = 0;
+    latency_max = 0;
+    latency_min = 1000;
+    l2_hold = 1'b0;
+    l2_latency_min = 12;
+    l2_latency_max = 40;
+    l2_ready_percent = 100;
+    l2_requests = 0;
+    l2_count_base = 0;
+    for (int bank = 0; bank < 8; bank++)
+      l2_bank_requests[bank] = 0;
+    fills_sent = 0;
+    epoch_known = 1'b0;
+    epoch_value = 1'b0;
+    l2_waiting = 1'b0;
+    filter_percent = 50;
+    credit_noise = 1'b0;
+    reset_edges = 0;
+    release_edges = 0;
+    core_open = 2'b00;
+    bist_phase = 0;
+    bist_low_run = 0;
+    bist_restart = 1'b0;
+    bist_start_edge = 0;
+    bist_low_start = 0;
+    bist_end_edge = 0;
+    bus_busy = 1'b0;
+    bus_reset_edges = 0;
+    hready_low = 1'b0;
+    tck_running = 1'b0;
+    for (int lane = 0; lane < 2; lane++)
+      lane_queue[lane].delete();
+    flush_all();
+    l2_pending.delete();
+    l2_sector_requests.delete();
+    fill_edge.delete();
+    bus.delete();
+    judging = 1'b0;
+    powered = 1'b0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "random";
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 64'h2545_F491_4F6C_DD1D ^ (64'(seed) << 20) ^ 64'(test_name.len());
+    for (int index = 0; index < test_name.len(); index++)
+      random_state = (random_state << 5) ^ (random_state >> 59) ^ 64'(test_name[index]);
+    if (random_state == 0)
+      random_state = 64'h1;
+    bench_ready = 1'b1;
+
+    limit = test_name == "bist" ? 40000.0 : 20000.0;
+    fork
+      begin
+        #(limit);
+        fail($sformatf("watchdog: run not finished after %0.0f ns", limit));
+      end
+    join_none
+
+    power_up();
+    case (test_name)
+      "latency": test_latency();
+      "peak": test_peak();
+      "workload": test_workload();
+      "misses": test_misses();
+      "order": test_order();
+      "reset_core": test_reset_core();
+      "reset_ahb": test_reset_ahb();
+      "reset_tap": test_reset_tap();
+      "registers": test_registers();
+      "bist": test_bist();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain();
+    if (l2_pending.size() > 0)
+      wait_l2_owed();
+    $display("note %0d edges, %0d and %0d requests returned", cycle, returns[0], returns[1]);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
