@@ -1,0 +1,115 @@
+NUM_CORES ?= 4
+PYTHON ?= python3
+SIGNOFF ?= signoff
+OPENROAD ?= openroad
+
+# the platform sets its own list, so ours goes on make's command line; DFFHQx4 has no scan twin
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+BANK_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/tex_l1_bank/config.mk WORK_HOME=$(CURDIR)/build/tex_l1_bank
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/tex_l1/config.mk WORK_HOME=$(CURDIR)/build/tex_l1
+
+BANK_RESULTS = build/tex_l1_bank/results/asap7/tex_l1_bank/base
+TOP_RESULTS = build/tex_l1/results/asap7/tex_l1/base
+BANK_VIEWS = build/tex_l1_bank/views
+
+.PHONY: model plans bank-synth bank-floorplan bank-place bank-views top-synth top-floorplan top-place \
+	early check-floorplan timing-place pictures signoff ci
+
+model:
+	$(MAKE) -C model model
+
+# floorplan numbers and the bump plan
+plans: build/tex_l1_bank/plan/plan.mk build/tex_l1/plan/plan.mk
+
+build/tex_l1_bank/plan/plan.mk: scripts/floorplan.py
+	$(PYTHON) scripts/floorplan.py tex_l1_bank --out build/tex_l1_bank/plan
+
+build/tex_l1/plan/plan.mk: scripts/floorplan.py
+	$(PYTHON) scripts/floorplan.py tex_l1 --out build/tex_l1/plan --bumps signoff/tex_l1.bumps.toml
+
+# partition
+bank-synth: build/tex_l1_bank/plan/plan.mk
+	$(BANK_FLOW) synth
+
+bank-floorplan: bank-synth
+	$(BANK_FLOW) floorplan
+
+bank-place: bank-floorplan
+	$(BANK_FLOW) place
+
+# abstract and timing views of the placed partition, one corner a session
+bank-views: bank-place
+	mkdir -p $(BANK_VIEWS)
+	for corner in slow typical fast; do \
+	  $(BANK_FLOW) run CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+	    VIEWS_SOURCE=$(CURDIR)/$(BANK_RESULTS)/3_place.odb VIEWS_DIR=$(CURDIR)/$(BANK_VIEWS) \
+	    VIEWS_SDC=$(CURDIR)/constraints/tex_l1_bank.sdc || exit 1; \
+	done
+
+# top, with the partition as a hardened block
+top-synth: build/tex_l1/plan/plan.mk bank-views
+	$(TOP_FLOW) synth
+
+top-floorplan: top-synth
+	$(TOP_FLOW) floorplan
+
+top-place: top-floorplan
+	$(TOP_FLOW) place
+
+# constraints and taps at every level, on the placed partition and on the top as far as it is built
+early:
+	$(SIGNOFF) run signoff/tex_l1_bank.toml --early $(BANK_RESULTS)/3_place.odb
+	if [ $(TOP_RESULTS)/3_place.odb -nt $(TOP_RESULTS)/1_2_yosys.v ]; then \
+	  $(SIGNOFF) run signoff/tex_l1.toml --early $(TOP_RESULTS)/3_place.odb; \
+	else \
+	  $(SIGNOFF) run signoff/tex_l1.toml --early $(TOP_RESULTS)/1_2_yosys.v; \
+	fi
+
+# floorplan and scan targets, and the checker's own failure on a bad floorplan
+check-floorplan: build/tex_l1_bank/plan/plan.mk build/tex_l1/plan/plan.mk
+	$(OPENROAD) -python -exit scripts/check_floorplan.py tex_l1_bank $(BANK_RESULTS)/3_place.odb
+	if [ $(TOP_RESULTS)/3_place.odb -nt $(TOP_RESULTS)/1_2_yosys.v ]; then \
+	  $(OPENROAD) -python -exit scripts/check_floorplan.py tex_l1 $(TOP_RESULTS)/3_place.odb; \
+	fi
+	if $(OPENROAD) -python -exit scripts/check_floorplan.py tex_l1_bank tests/cases/bank_bad_floorplan.def; then \
+	  echo "check_floorplan.py passed tests/cases/bank_bad_floorplan.def, which breaks the floorplan"; exit 1; \
+	fi
+
+# slack with placement parasitics at each corner, and cells by threshold flavour, into build/LEVEL/logs
+timing-place:
+	for corner in slow fast; do \
+	  $(BANK_FLOW) run CORNERS=$$corner RUN_LOG_NAME_STEM=timing_place_$$corner \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl REPORT_SOURCE=$(CURDIR)/$(BANK_RESULTS)/3_place.odb \
+	    REPORT_SDC=$(CURDIR)/constraints/tex_l1_bank.sdc || exit 1; \
+	  $(TOP_FLOW) run CORNERS=$$corner RUN_LOG_NAME_STEM=timing_place_$$corner \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl REPORT_SOURCE=$(CURDIR)/$(TOP_RESULTS)/3_place.odb \
+	    REPORT_SDC=$(CURDIR)/constraints/tex_l1.sdc || exit 1; \
+	done
+
+pictures:
+	$(BANK_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/save_picture.tcl RUN_LOG_NAME_STEM=picture \
+	  PICTURE_SOURCE=$(CURDIR)/$(BANK_RESULTS)/3_place.odb PICTURE=$(CURDIR)/runs/tex_l1_bank_place.png
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/save_picture.tcl RUN_LOG_NAME_STEM=picture \
+	  PICTURE_SOURCE=$(CURDIR)/$(TOP_RESULTS)/3_place.odb PICTURE=$(CURDIR)/runs/tex_l1_place.png
+
+# the flow ends at placement, so the layout checks fail on the missing routed databases
+signoff:
+	status=0; \
+	$(SIGNOFF) run signoff/tex_l1_bank.toml || status=1; \
+	$(SIGNOFF) run signoff/tex_l1.toml || status=1; \
+	for level in tex_l1_bank tex_l1; do \
+	  [ -f build/$$level/results/asap7/$$level/base/6_final.odb ] || \
+	    { echo "make signoff: $$level has no routed database, the flow stops at placement"; status=1; }; \
+	done; \
+	exit $$status
+
+ci:
+	$(SIGNOFF) run signoff/tex_l1_bank.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/tex_l1.toml --only lock,design,bench
+	$(MAKE) bank-place
+	$(MAKE) top-synth
+	$(MAKE) early
+	$(MAKE) check-floorplan

@@ -1,0 +1,122 @@
+source /opt/signoff/sdc.tcl
+
+# the flow leaves the test pins free so that shift paths are repaired too
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode in {flow func}} {
+  set periods {clk 1111 hclk 2000 tck 20000}
+  set budgets {requests 445 returns 500 l2 610 ahb 1000 tap_in 10000 tap_out 5000}
+} else {
+  set periods {clk 10000 hclk 10000 tck 10000}
+  set budgets {requests 5000 returns 5000 l2 5000 ahb 5000 tap_in 5000 tap_out 5000}
+}
+
+# clocks
+foreach clock {clk hclk tck} {
+  create_clock -name $clock -period [dict get $periods $clock] [get_ports $clock]
+}
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# crossings between clk, hclk and tck
+foreach {from to} {clk hclk hclk clk clk tck tck clk hclk tck tck hclk} {
+  # the clocks are asynchronous and every crossing passes a two-flop synchronizer or a handshake, so only the data's own delay is bounded
+  set_max_delay 1000 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+  # no edge relation exists across asynchronous clocks, so hold does not apply
+  set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+}
+
+# variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
+
+# test mode
+if {$mode eq "func"} {
+  # scan and memory test are off in functional operation
+  set_case_analysis 0 [get_ports scan_en]
+  # test_mode is tied low on the tester's functional patterns and in the system
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "shift"} {
+  # shift mode holds the scan enable high for the whole load and unload
+  set_case_analysis 1 [get_ports scan_en]
+  # test_mode stays high from the start of a test until its end
+  set_case_analysis 1 [get_ports test_mode]
+} elseif {$mode eq "capture"} {
+  # capture pulses run with the scan enable low
+  set_case_analysis 0 [get_ports scan_en]
+  # test_mode stays high from the start of a test until its end
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# drivers and loads
+if {![info exists ::env(SDC_WITHOUT_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# requests, west
+set core [at_mean_arrival clk]
+set requests [get_ports {req0_valid req0_addr* req0_wave* req0_tag* req1_valid req1_addr* req1_wave* req1_tag*}]
+set_input_delay {*}$core -max [dict get $budgets requests] $requests
+set_input_delay {*}$core -min 0 $requests
+set_output_delay {*}$core -max [dict get $budgets requests] [get_ports {req0_ready req1_ready}]
+set_output_delay {*}$core -min 0 [get_ports {req0_ready req1_ready}]
+
+# returns, east
+set_input_delay {*}$core -max [dict get $budgets returns] [get_ports {ret0_credit ret1_credit}]
+set_input_delay {*}$core -min 0 [get_ports {ret0_credit ret1_credit}]
+set returns [get_ports {ret0_valid ret0_data* ret0_tag* ret0_wave* ret1_valid ret1_data* ret1_tag* ret1_wave*}]
+set_output_delay {*}$core -max [dict get $budgets returns] $returns
+set_output_delay {*}$core -min 0 $returns
+
+# l2 miss and fill, north
+set l2_inputs [get_ports {l2_req_ready l2_fill_valid l2_fill_id* l2_fill_data*}]
+set_input_delay {*}$core -max [dict get $budgets l2] $l2_inputs
+set_input_delay {*}$core -min 0 $l2_inputs
+set l2_outputs [get_ports {l2_req_valid l2_req_addr* l2_req_id*}]
+set_output_delay {*}$core -max [dict get $budgets l2] $l2_outputs
+set_output_delay {*}$core -min 0 $l2_outputs
+
+# scan, half a clk cycle each way; scan_en settles long before a capture, so in the flow its tree gets the whole cycle
+set scan_budget [expr {[dict get $periods clk] / 2}]
+set_input_delay {*}$core -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$core -max [expr {$mode eq "flow" ? 0 : $scan_budget}] [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+if {$mode eq "func"} {
+  # scan_out only carries the last flop of a chain to the tester, which does not sample it in functional operation
+  set_false_path -to [get_ports scan_out*]
+}
+
+# ahb-lite, south
+set fabric [at_mean_arrival hclk]
+set ahb_inputs [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready}]
+set_input_delay {*}$fabric -max [dict get $budgets ahb] $ahb_inputs
+set_input_delay {*}$fabric -min 0 $ahb_inputs
+set_output_delay {*}$fabric -max [dict get $budgets ahb] [get_ports {hreadyout hresp hrdata*}]
+set_output_delay {*}$fabric -min 0 [get_ports {hreadyout hresp hrdata*}]
+
+# tap: the board drives tms and tdi on the falling edge, and tdo leaves on the falling edge
+set tap [at_mean_arrival tck]
+set_input_delay {*}$tap -max [dict get $budgets tap_in] [get_ports {tms tdi}]
+set_input_delay {*}$tap -min 0 [get_ports {tms tdi}]
+set_output_delay {*}$tap -max [dict get $budgets tap_out] [get_ports tdo]
+set_output_delay {*}$tap -min 0 [get_ports tdo]
+
+# asynchronous resets
+# rst_n is asserted asynchronously and reaches the core only through its reset synchronizer
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+# the reset synchronizer's first stage resolves any arrival, so there is no hold relation
+set_false_path -hold -from [get_ports rst_n]
+# trst_n clears the TAP directly, as IEEE 1149.1 requires, and reaches the core through a reset synchronizer;
+# the TAP has registers on both edges of tck, so no edge of tck can time its release
+set_max_delay 1000 -ignore_clock_latency -from [get_ports trst_n]
+# trst_n is released with no relation to tck or clk, so there is no hold or removal relation
+set_false_path -hold -from [get_ports trst_n]

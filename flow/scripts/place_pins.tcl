@@ -1,0 +1,42 @@
+source $::env(FLOORPLAN_PLAN)
+
+set block [ord::get_db_block]
+set free {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  lappend free [$bterm getName]
+}
+
+# each group keeps to its stretch of one edge; a later "*" takes what is left
+foreach group $plan_pins {
+  set names {}
+  foreach name $free {
+    if {[string match [dict get $group pattern] $name]} {
+      lappend names $name
+    }
+  }
+  if {![llength $names]} {
+    utl::error FLW 10 "no pins match [dict get $group pattern]"
+  }
+  set free [lmap name $free {if {$name in $names} continue; set name}]
+
+  set side [dict get $group side]
+  set low [dict get $group low]
+  set high [dict get $group high]
+  # a spread group is cut into equal stretches in bit order, so that the bus fans out along the whole edge
+  if {[dict exists $group spread]} {
+    set names [lsort -dictionary $names]
+    set pieces 16
+    set size [expr {int(ceil([llength $names] / double($pieces)))}]
+    set step [expr {($high - $low) / $pieces}]
+    for {set piece 0} {$piece < $pieces} {incr piece} {
+      set part [lrange $names [expr {$piece * $size}] [expr {($piece + 1) * $size - 1}]]
+      if {![llength $part]} continue
+      set from [expr {$low + $piece * $step}]
+      set to [expr {$from + $step}]
+      set_io_pin_constraint -pin_names $part -region $side:$from-$to
+    }
+  } else {
+    set_io_pin_constraint -pin_names $names -region $side:$low-$high
+  }
+}

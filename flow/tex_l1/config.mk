@@ -1,0 +1,54 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+PLAN_DIR = $(PROJECT_ROOT)/build/tex_l1/plan
+BANK_VIEWS = $(PROJECT_ROOT)/build/tex_l1_bank/views
+
+export DESIGN_NAME = tex_l1
+export PLATFORM = asap7
+
+# sources, with the partition as a hardened block
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/tex_l1_pkg.sv $(filter-out %/tex_l1_pkg.sv %/tex_l1_ram_256x128.sv \
+  %/tex_l1_ram_32x46.sv $(PROJECT_ROOT)/rtl/tex_l1_bank%,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/tex_l1.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+  $(BANK_VIEWS)/tex_l1_bank.lef
+REGISTER_FILE_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_LIBS = $(REGISTER_FILE_LIBS) $(BANK_VIEWS)/tex_l1_bank_slow.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners: synthesis at the slow one, repair at both
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(REGISTER_FILE_LIBS) $(BANK_VIEWS)/tex_l1_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(REGISTER_FILE_LIBS) $(BANK_VIEWS)/tex_l1_bank_fast.lib
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/scripts/layer_rc.tcl
+
+# synthesis
+export ASAP7_USE_VT = LVT RVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# floorplan
+include $(PLAN_DIR)/plan.mk
+export FLOORPLAN_PLAN = $(PLAN_DIR)/plan.tcl
+export BUMP_PLAN = $(PROJECT_ROOT)/signoff/tex_l1.bumps.toml
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/place_macros.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/keepouts.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(PROJECT_ROOT)/flow/tex_l1/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/scan_join.tcl
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/place_pins.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/check_supply.tcl
+export IO_PLACER_V = M7
+export IO_PLACER_H = M6
+
+# routing, with M8 and M9 left to the grid
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,133 @@
+include = ["signoff/tex_l1.limits.toml", "signoff/tex_l1.bumps.toml"]
+design = "designs/tex_l1.json"
+
+[files]
+synth = "build/tex_l1/results/asap7/tex_l1/base/1_2_yosys.v"
+odb = "build/tex_l1/results/asap7/tex_l1/base/6_final.odb"
+gds = "build/tex_l1/results/asap7/tex_l1/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tex_l1.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tex_l1.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/tex_l1.sdc"]
+
+# ports that the requirement leaves to the specification: the TAP on half a tck period, scan on half a clk
+# period, and every port on half the 10 ns test clock in the test modes
+[[timing.port]]
+name = ["tms", "tdi"]
+modes = ["func"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["tdo"]
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[macro]]
+name = "tex_l1_bank"
+lef = "build/tex_l1_bank/views/tex_l1_bank.lef"
+gds = "build/tex_l1_bank/results/asap7/tex_l1_bank/base/6_final.gds"
+lib = { slow = "build/tex_l1_bank/views/tex_l1_bank_slow.lib", typical = "build/tex_l1_bank/views/tex_l1_bank_typical.lib", fast = "build/tex_l1_bank/views/tex_l1_bank_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_32x46"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flip-flops for scan flip-flops after the floorplan and joins the partitions' chains with the top's own segments after the first placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous and reaches the core only through the two flops of its reset synchronizer, which both edges pass"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "in test modes the reset synchronizer's flops are scan flops loaded and captured on clk, and rst_n is held by the tester"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["trst_n"]
+to = ["u_bist_ctrl.u_trst_sync.*"]
+reason = "trst_n reaches the core through its own two-flop reset synchronizer on clk, which holds the BIST request synchronizer clear"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.*"]
+reason = "IEEE 1149.1 has trst_n clear the TAP controller and instruction register asynchronously; the board holds tms high across its release, so the controller stays in Test-Logic-Reset whichever tck edge comes first"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_req"]
+reason = "the BIST request is a level held in the TCK domain and crosses into clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.core_req"]
+reason = "the AHB request is a level handshake from hclk into clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.core_write", "u_ahb_slave.core_addr", "u_ahb_slave.core_wdata"]
+reason = "address, direction and write data are held in hclk registers from before the request rises until the acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_ack", "u_core_ctrl.core_running"]
+reason = "the acknowledge and the core's running state are levels that cross from clk into hclk through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata", "u_regs.core_error"]
+reason = "read data and the error flag are held in clk registers while the acknowledge is high and are sampled in hclk only after it is synchronized"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_ctrl.result_done"]
+reason = "the BIST done flag is a level that crosses from clk into tck through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_ctrl.result_fail"]
+reason = "the fail flags are stable once done is set and are read in tck only through the synchronized done"
