@@ -514,7 +514,8 @@ state and have no effect. All registers are 32 bits wide.
      - Adds each L2 read that a bank sends, further entries included. Any write clears
        it. Wraps at 2\ :sup:`32`.
 
-HIT_COUNT, MISS_COUNT and CTRL are reset by ``rst_n`` and at the start of BIST.
+HIT_COUNT and MISS_COUNT are reset by ``rst_n`` alone, so BIST leaves them unchanged. CTRL
+is reset by ``rst_n`` and at the start of BIST.
 
 .. list-table::
    :header-rows: 1
@@ -676,7 +677,7 @@ Where requests meet
    * - BIST started during traffic
      - Ready falls and requests outstanding are flushed and never returned. L2 reads
        not yet taken are withdrawn, and fills are dropped. Credits are kept. An
-       invalidation in progress ends, and HIT_COUNT and MISS_COUNT are cleared. After
+       invalidation in progress ends. HIT_COUNT and MISS_COUNT keep their values. After
        BIST the core initializes and ready rises.
    * - ``rst_n`` during BIST
      - BIST stops and its results are cleared. If the BIST request is still set, BIST

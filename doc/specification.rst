@@ -294,27 +294,45 @@ A request launched on a lane at edge *t* reserves that lane's station register l
 edge *t* + 6, the slot of its fresh hit. Each station delays the lane's spine middle
 valid (edge 2) by four edges to know which loads are reserved. A fresh return goes
 straight into the station register in its reserved slot. Returns that are not fresh
-(replays and delayed hits) and held returns load only into an unreserved slot that
-their station owns by time division. Each station keeps a 2-bit owner counter, reset
-with the core, that advances at each unreserved slot. All stations count alike, and
-one station owns each unreserved slot. The counter must not advance on reserved slots.
-If it did, the bubbles below, which fall on alternate cycles, would meet only two of
-the four owners, and the other two stations would starve. Within a station, the oldest
-waiting return of its two banks goes first.
+(replays and delayed hits) wait in the bank's output queue of two entries per lane and
+leave only into an unreserved slot that their station owns by time division and has
+granted to their bank. Each station keeps a 2-bit owner counter per lane, reset with
+the core, that advances at each unreserved slot. All stations count alike, and one
+station owns each unreserved slot. The counter must not advance on reserved slots. If
+it did, the bubbles below, which fall on alternate cycles, would meet only two of the
+four owners, and the other two stations would starve.
 
-A return that cannot load waits in one of two holding entries per bank and lane at the
-station. The station raises its registered ``stop`` to the bank when at least one
-holding entry is in use after the edge. The bank registers ``stop`` in ``stop_r``, and
-at an edge where ``stop_r`` is 1 its output register holds its contents and clears its
-fresh bit. The station mirrors ``stop_r`` and takes a return from the bank only when
-``out*_valid`` is high and the mirror is 0. Between the edge that fills the first
-holding entry and the first edge at which the bank holds, the bank can load one more
-return, which takes the second entry. Nothing is overwritten. The bank keeps a small
-output queue per lane for reads in flight when it freezes.
+A grant is decided three edges ahead of its slot, when the reservation is already
+known. For a slot loaded at edge *t*:
+
+=======  ==============================================================================
+edge     event
+=======  ==============================================================================
+t - 5    the spine middle register holds the lane's launch of edge *t* - 6, so the
+         reservation of slot *t* is known
+t - 3    the station's grant register loads, for an owned unreserved slot, one of its
+         two banks whose registered ``out*_pending`` is 1, alternating when both are
+t - 2    the bank's ``grant_r`` loads ``out*_grant``
+t - 1    the bank's output register loads the head of its output queue (fresh = 0)
+t        the station register loads whichever bank presents a valid return
+=======  ==============================================================================
+
+A bank may also send the head of its queue in a slot reserved for itself, when the
+request that reserved it (taken by its input register three edges earlier) missed or
+was delayed and no fresh hit fills the slot. No other bank or station uses that slot,
+and without this, the slots that misses leave empty would be lost to the replays that
+need them. A grant to a bank whose queue has emptied leaves the slot unused. A bank issues a
+non-fresh data read for a lane only while its output queue, counting the reads in
+flight, has room, so a return is never dropped. Fresh hits need no room and overtake
+queued returns, which the lane unit's completion table puts back in wave order. The
+stations hold no return and raise no stop, so no two returns meet on a lane by
+construction. This replaces the plan's holding registers and registered stop, which
+needed two entries of 270 bits per bank and lane (11,088 flip-flops) and put the top
+over its size limit. The change has its own row in the design review.
 
 Fresh hits have priority on the return lane, and a lane busy with fresh hits could
-keep a held return off it without limit. A return held for 16 cycles or more raises
-its station's bubble request. The OR over the lane's stations is registered, and while
+keep a queued return off it without limit. A bank whose ``out*_pending`` has been 1
+for 16 cycles without a grant raises its station's bubble request. The OR over the lane's stations is registered, and while
 it is set the request input holds that lane's ready low on alternate cycles. Each such
 cycle leaves one launch out, which leaves an unreserved slot six edges later, and with
 the owner counter each station gets one in four unreserved slots. The equal-latency

@@ -30,14 +30,16 @@ module tex_l1_bank
   output logic [SECTOR_W-1:0] out0_data,
   output logic [NODE_W-1:0]   out0_node,
   output logic [SLOT_W-1:0]   out0_slot,
-  input  logic                out0_stop,
+  input  logic                out0_grant,
+  output logic                out0_pending,
 
   output logic                out1_valid,
   output logic                out1_fresh,
   output logic [SECTOR_W-1:0] out1_data,
   output logic [NODE_W-1:0]   out1_node,
   output logic [SLOT_W-1:0]   out1_slot,
-  input  logic                out1_stop,
+  input  logic                out1_grant,
+  output logic                out1_pending,
 
   output logic                miss_valid,
   output logic [BADDR_W-1:0]  miss_addr,
@@ -227,7 +229,8 @@ module tex_l1_bank
   logic                       arrival_fresh;
   logic [NODE_W-1:0]          arrival_node;
   logic [SLOT_W-1:0]          arrival_slot;
-  logic [1:0]                 blocked;
+  logic [1:0]                 reserved;
+  logic [1:0]                 room;
 
   tex_l1_bank_pipe u_pipe (
     .clk               (clk),
@@ -239,7 +242,7 @@ module tex_l1_bank
     .head_slot         (head_slot),
     .issue             (issue),
     .commit            (commit),
-    .blocked           (blocked),
+    .room              (room),
     .fill_valid        (fill_valid_r),
     .fill_entry        (fill_entry_r),
     .request_set       (request_set),
@@ -309,6 +312,7 @@ module tex_l1_bank
     .data_ce           (data_ce),
     .data_we           (data_we),
     .data_addr         (data_addr),
+    .reserved          (reserved),
     .arrival_valid     (arrival_valid),
     .arrival_fresh     (arrival_fresh),
     .arrival_node      (arrival_node),
@@ -403,10 +407,23 @@ module tex_l1_bank
   // output registers and queues
   logic [2*DATA_BITS-1:0] data_rdata;
 
+  logic [1:0][2:0] own_delay;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      own_delay <= '0;
+    end else begin
+      own_delay[0] <= {own_delay[0][1:0], in0_valid};
+      own_delay[1] <= {own_delay[1][1:0], in1_valid};
+    end
+  end
+
   tex_l1_bank_output u_output0 (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
+    .reserved      (reserved[0]),
+    .own_slot      (own_delay[0][2]),
     .arrival_valid (arrival_valid[0]),
     .arrival_fresh (arrival_fresh),
     .arrival_data  (data_rdata),
@@ -417,14 +434,17 @@ module tex_l1_bank
     .out_data      (out0_data),
     .out_node      (out0_node),
     .out_slot      (out0_slot),
-    .out_stop      (out0_stop),
-    .blocked       (blocked[0])
+    .out_grant     (out0_grant),
+    .out_pending   (out0_pending),
+    .room          (room[0])
   );
 
   tex_l1_bank_output u_output1 (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
+    .reserved      (reserved[1]),
+    .own_slot      (own_delay[1][2]),
     .arrival_valid (arrival_valid[1]),
     .arrival_fresh (arrival_fresh),
     .arrival_data  (data_rdata),
@@ -435,8 +455,9 @@ module tex_l1_bank
     .out_data      (out1_data),
     .out_node      (out1_node),
     .out_slot      (out1_slot),
-    .out_stop      (out1_stop),
-    .blocked       (blocked[1])
+    .out_grant     (out1_grant),
+    .out_pending   (out1_pending),
+    .room          (room[1])
   );
 
   // memory BIST

@@ -5,6 +5,8 @@ module tex_l1_bank_output
   input  logic                rst_n,
   input  logic                scan_en,
 
+  input  logic                reserved,
+  input  logic                own_slot,
   input  logic                arrival_valid,
   input  logic                arrival_fresh,
   input  logic [SECTOR_W-1:0] arrival_data,
@@ -16,40 +18,46 @@ module tex_l1_bank_output
   output logic [SECTOR_W-1:0] out_data,
   output logic [NODE_W-1:0]   out_node,
   output logic [SLOT_W-1:0]   out_slot,
-  input  logic                out_stop,
+  input  logic                out_grant,
+  output logic                out_pending,
 
-  output logic                blocked
+  output logic                room
 );
 
   localparam int RETURN_W = SECTOR_W + NODE_W + SLOT_W;
+  localparam int DEPTH = 2;
 
-  logic                stop_r;
+  logic                grant_r;
   logic [RETURN_W-1:0] arrival;
+  logic                fresh;
 
   assign arrival = {arrival_data, arrival_node, arrival_slot};
+  assign fresh = arrival_valid && arrival_fresh;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stop_r <= 1'b0;
+      grant_r <= 1'b0;
     end else begin
-      stop_r <= out_stop;
+      grant_r <= out_grant;
     end
   end
 
-  // output queue for reads that were in flight when the output froze
-  logic [RETURN_W-1:0] queue [2];
+  // output queue for every return that is not a fresh hit
+  logic [RETURN_W-1:0] queue [DEPTH];
   logic                write_pointer;
   logic                read_pointer;
   logic [1:0]          count;
+  logic [1:0]          count_next;
   logic                queued;
   logic                push;
   logic                pop;
 
   assign queued = count != 2'd0;
-  assign push = arrival_valid && (stop_r || queued);
-  assign pop = !stop_r && queued;
+  assign push = arrival_valid && !arrival_fresh;
+  assign pop = (grant_r || (own_slot && !fresh)) && queued;
+  assign count_next = count + 2'(push) - 2'(pop);
 
-  for (genvar k = 0; k < 2; k++) begin : g_queue
+  for (genvar k = 0; k < DEPTH; k++) begin : g_queue
     logic queue_clock;
 
     tex_l1_clock_gate u_queue_gate (
@@ -73,19 +81,25 @@ module tex_l1_bank_output
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
       count <= 2'd0;
+      out_pending <= 1'b0;
     end else begin
       write_pointer <= write_pointer ^ push;
       read_pointer <= read_pointer ^ pop;
-      count <= count + 2'(push) - 2'(pop);
+      count <= count_next;
+      out_pending <= count_next != 2'd0;
     end
   end
 
-  // output register, held while the registered stop is set
+  // a read that may return into the queue is issued only if the queue can take it,
+  // counting the read in the tag stage and the one in the data stage
+  assign room = 3'(count) + 3'(push) + 3'(reserved) < 3'(DEPTH);
+
+  // fresh hits load in their own slot, queued returns only in a granted slot
   logic                load;
   logic                load_clock;
   logic [RETURN_W-1:0] out_return;
 
-  assign load = !stop_r && (queued || arrival_valid);
+  assign load = fresh || pop;
 
   tex_l1_clock_gate u_out_gate (
     .clk       (clk),
@@ -95,7 +109,7 @@ module tex_l1_bank_output
   );
 
   always_ff @(posedge load_clock) begin
-    out_return <= queued ? queue[read_pointer] : arrival;
+    out_return <= pop ? queue[read_pointer] : arrival;
   end
 
   assign {out_data, out_node, out_slot} = out_return;
@@ -105,19 +119,17 @@ module tex_l1_bank_output
       out_valid <= 1'b0;
       out_fresh <= 1'b0;
     end else begin
-      if (!stop_r) begin
-        out_valid <= queued || arrival_valid;
-      end
-      out_fresh <= !stop_r && !queued && arrival_valid && arrival_fresh;
+      out_valid <= load;
+      out_fresh <= fresh;
     end
   end
 
-  // the bank issues nothing for this lane until the queue has drained
-  assign blocked = stop_r || queued;
-
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(push && !pop && count == 2'd2));
+      assert (!(grant_r && fresh));
+      assert (!(grant_r && own_slot));
+      assert (!(push && !pop && count == 2'(DEPTH)));
+      assert (32'(count) <= DEPTH);
     end
   end
 

@@ -11,7 +11,7 @@ module tex_l1_bank_pipe
   input  logic [1:0][SLOT_W-1:0]     head_slot,
   output logic [1:0]                 issue,
   output logic [1:0]                 commit,
-  input  logic [1:0]                 blocked,
+  input  logic [1:0]                 room,
 
   input  logic                       fill_valid,
   input  logic [ENTRY_W-1:0]         fill_entry,
@@ -90,6 +90,7 @@ module tex_l1_bank_pipe
   output logic [SET_W+2:0]           data_addr,
 
   // data read in flight
+  output logic [1:0]                 reserved,
   output logic [1:0]                 arrival_valid,
   output logic                       arrival_fresh,
   output logic [NODE_W-1:0]          arrival_node,
@@ -177,15 +178,16 @@ module tex_l1_bank_pipe
   assign replaying = cursor_active;
   assign replay_entry = cursor_entry;
   assign replay_position = cursor_position;
-  assign replay_take = !fill_valid && cursor_active && !blocked[cursor_lane];
+  assign replay_take = !fill_valid && cursor_active && room[cursor_lane];
   assign replay_final = cursor_position == cursor_last;
 
   assign direct_send = alloc_valid && !op_send && miss_credits != '0;
   assign send_room = miss_credits > CREDIT_W'(1) || (miss_credits == CREDIT_W'(1) && !direct_send);
-  assign send_take = !fill_valid && !cursor_active && !tag_write && send_ready && send_room;
+  assign send_take = !fill_valid && !replay_take && !tag_write && send_ready && send_room;
 
   assign request_open = !fill_valid && !replay_take && !send_take && !tag_write && !stalled && !stall_r;
-  assign want = head_valid & ~blocked;
+  // a fresh head needs no room, since a hit from it goes straight to the output register
+  assign want = head_valid & (head_fresh | room);
   // the lane that wins if a request goes; set state for the tag stage is looked up
   // from it before the grant is known
   assign granted_lane = want[1] && (!want[0] || priority_lane);
@@ -348,6 +350,12 @@ module tex_l1_bank_pipe
   end
 
   assign arrival_valid = {arrival && arrival_lane, arrival && !arrival_lane};
+
+  // a read in the tag stage that may return into an output queue
+  logic op_reserve;
+
+  assign op_reserve = op_replay || (op_request && !op_fresh);
+  assign reserved = {op_reserve && op_lane, op_reserve && !op_lane};
 
   // allocation register
   always_ff @(posedge clk) begin

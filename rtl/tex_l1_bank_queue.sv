@@ -106,8 +106,17 @@ module tex_l1_bank_queue
   assign head_fresh = !waiting;
   assign {head_addr, head_node, head_slot} = head_request;
 
+  // checks start after the first reset, since the state is unknown before it
+  logic reset_seen;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (count + COUNT_W'(input_valid) <= COUNT_W'(BANK_IN_DEPTH));
       assert (!issue || head_valid);
       assert (!commit || in_flight);

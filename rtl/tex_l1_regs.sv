@@ -42,6 +42,7 @@ module tex_l1_regs (
   assign write_access = access && core_write;
 
   // counters
+  // the counters run on the full reset alone, so BIST leaves them unchanged
   logic [7:0]  hit_flags;
   logic [7:0]  miss_flags;
   logic [3:0]  hit_step;
@@ -50,7 +51,7 @@ module tex_l1_regs (
   logic [31:0] miss_count;
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!rst_n) begin
       hit_flags <= '0;
       miss_flags <= '0;
       hit_step <= '0;
@@ -64,7 +65,7 @@ module tex_l1_regs (
   end
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!rst_n) begin
       hit_count <= '0;
     end else if (write_access && (core_addr == ADDR_HIT_COUNT)) begin
       hit_count <= '0;
@@ -74,7 +75,7 @@ module tex_l1_regs (
   end
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!rst_n) begin
       miss_count <= '0;
     end else if (write_access && (core_addr == ADDR_MISS_COUNT)) begin
       miss_count <= '0;
