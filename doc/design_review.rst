@@ -93,8 +93,8 @@ First review
      - Middle stages kept for some columns only give the banks unequal latency, so
        hits sent one per cycle collide on the return lane, and with no holding storage
        the loser is overwritten.
-     - All banks have the same number of stages to the lane unit. Each station has
-       holding storage and a registered stop to its bank.
+     - All banks have the same number of stages to the lane unit. Returns that are
+       not fresh wait in the bank and leave only in a slot granted in advance (row C1).
      - bench run peak, Murphi message model, RTL assertions at the stations
    * - R10
      - moderate
@@ -167,8 +167,8 @@ Second review
      - A station with one holding register takes bank 1's return into it at edge *t*
        and raises its stop, which the bank registers only at edge *t* + 1. The bank
        loads another return at edge *t* + 1, and the station overwrites the held one.
-     - Fixed. Each station has two holding entries per bank and lane, enough for the
-       return loaded while the stop travels.
+     - Fixed, first by two holding entries per bank and lane, then by the grant
+       protocol of row C1, under which a station holds no return and raises no stop.
      - bench run order, RTL assertions at the stations
    * - S3
      - serious
@@ -199,7 +199,45 @@ Second review
      - Lane 0 takes a hit in each cycle, and all station loads are reserved for fresh
        hits. A replay from bank 5 held at station 1 never finds a free slot, and its
        wave stops for as long as the traffic lasts.
-     - Fixed. A return held for 16 cycles raises a bubble request, and the lane's
-       ready then falls in alternate cycles. The owner counter of the time division
+     - Fixed. A bank whose queue has waited 16 cycles without a grant raises a bubble
+       request, and the lane's ready then falls in alternate cycles. The owner counter of the time division
        advances only on unreserved slots, and each station gets one in four of them.
      - bench run order
+
+Change after the first placement
+================================
+
+The first placed top showed that the holding entries of row S2 cost 11,088 flip-flops,
+and the top synthesized to 55,041 logic cells against the 48,000 that sign-off allows
+for its planned size of 32,000. The return lane was changed, and the change was
+worked through the cases of rows R8, R9, S2 and S6 again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 32 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - serious
+     - Top at 55,041 logic cells, over the 48,000 allowed, with 11,088 flip-flops in
+       station holding entries.
+     - Returns that are not fresh wait in the bank's output queue (two per lane) and
+       leave only in an unreserved slot that their station grants three edges ahead,
+       or in a slot reserved for their own bank whose fresh hit did not come. No two
+       returns can meet on a lane. The top then synthesizes to about 35,500 logic cells.
+     - top synthesis cell count, bench runs order, peak, latency and workload, RTL
+       assertions at the stations and bank outputs
+   * - C2
+     - moderate
+     - Under the grant protocol, replays may use unreserved slots only. In the workload
+       run misses leave their reserved slots empty, the replays starve, and the bubble
+       caps each lane near half rate (1.01 returns per cycle against 1.60 before, in
+       the testbench's own workload run on the working tree).
+     - A bank may send the head of its queue in its own reserved slot when its fresh
+       hit does not come. The workload run then gives 1.43 returns and 0.69 fills per
+       cycle (sign-off bench run at commit e68288e).
+     - bench run workload

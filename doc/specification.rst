@@ -426,6 +426,12 @@ fill.
 The macros draw about 39 mW in the workload, against 90.8 mW with each macro at its
 full-rate figure.
 
+The testbench's workload run reaches 1.43 returns, 0.69 fills and 0.69 L2 reads per
+cycle (sign-off bench run at commit e68288e), below the two returns and one fill that
+the table assumes. A replay needs a return slot that no fresh hit takes, so misses
+share the lanes' bandwidth with hits. The table is therefore an upper bound, and power
+analysis takes the macros' access counts from the run itself.
+
 Clocks
 ======
 
