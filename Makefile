@@ -108,8 +108,32 @@ signoff:
 
 ci:
 	$(SIGNOFF) run signoff/tex_l1_bank.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/tex_l1.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/tex_l1.toml --only lock,design,bench,mutants
 	$(MAKE) bank-place
 	$(MAKE) top-synth
 	$(MAKE) early
 	$(MAKE) check-floorplan
+
+# global route overflow and static IR drop of the placed top, figures in build/tex_l1/measure, maps in runs/
+MEASURE_SOURCE ?= $(CURDIR)/$(TOP_RESULTS)/3_place.odb
+MEASURE_DIR ?= $(CURDIR)/build/tex_l1/measure
+CONGESTION_PICTURE ?= $(CURDIR)/runs/tex_l1_congestion.png
+IR_PICTURE ?= $(CURDIR)/runs/tex_l1_ir_map.png
+# the slow corner's supply
+IR_SUPPLY = 0.63
+
+.PHONY: top-overflow top-ir
+
+top-overflow:
+	QT_QPA_PLATFORM=offscreen $(TOP_FLOW) run OR_ARGS=-gui RUN_LOG_NAME_STEM=top_overflow \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_overflow.tcl MEASURE_SOURCE=$(MEASURE_SOURCE) \
+	  MEASURE_DIR=$(MEASURE_DIR) CONGESTION_PICTURE=$(CONGESTION_PICTURE)
+
+top-ir:
+	$(PYTHON) scripts/bump_sources.py signoff/tex_l1.bumps.toml $(MEASURE_DIR) --supply $(IR_SUPPLY)
+	$(TOP_FLOW) run CORNERS=slow RUN_LOG_NAME_STEM=top_ir_power \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_ir_power.tcl MEASURE_SOURCE=$(MEASURE_SOURCE) \
+	  MEASURE_SDC=$(basename $(MEASURE_SOURCE)).sdc MEASURE_DIR=$(MEASURE_DIR)
+	QT_QPA_PLATFORM=offscreen $(TOP_FLOW) run OR_ARGS=-gui RUN_LOG_NAME_STEM=top_ir \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_ir.tcl MEASURE_SOURCE=$(MEASURE_SOURCE) \
+	  MEASURE_DIR=$(MEASURE_DIR) IR_SUPPLY=$(IR_SUPPLY) IR_PICTURE=$(IR_PICTURE)

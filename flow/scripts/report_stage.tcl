@@ -12,6 +12,7 @@ report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay max -fields {fanout cap slew}
 report_checks -path_delay max -from [all_registers] -to [all_registers] -fields {fanout cap slew}
 
 # cells by kind and threshold flavour, taps and fill aside
