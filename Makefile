@@ -107,7 +107,7 @@ signoff:
 	exit $$status
 
 ci:
-	$(SIGNOFF) run signoff/tex_l1_bank.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/tex_l1_bank.toml --only lock,design,bench,mutants
 	$(SIGNOFF) run signoff/tex_l1.toml --only lock,design,bench,mutants
 	$(MAKE) bank-place
 	$(MAKE) top-synth
