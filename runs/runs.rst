@@ -5,8 +5,9 @@ Runs
 Each row is one flow run of a level, named by the stage it reached and the commit it
 was built from. Slack is at placement, with placement parasitics and ideal clocks, from
 ``make timing-place`` (``flow/scripts/report_stage.tcl``). Setup is at the slow corner
-and hold at the fast corner, before any hold repair. Overflow and DRC counts need global
-and detailed routing, which no run has reached yet. The macros' Liberty is typical only
+and hold at the fast corner, before any hold repair. The top's overflow is from a
+global route of the placed top (``make top-overflow``). DRC counts need detailed
+routing, which no run has reached yet. The macros' Liberty is typical only
 and derated by 10%, so every slack here is an estimate.
 
 .. list-table::
@@ -60,7 +61,7 @@ and derated by 10%, so every slack here is an estimate.
      - +38.9
      - 0
      - +13.0
-     - not routed
+     - 0 (global route)
      - not routed
      - 45,317 (6,960 um2)
 
@@ -69,4 +70,6 @@ Records of the runs that decided something:
 - ``top_place_p1.rst``: the first placed top, over its size limit, which led to the grant
   protocol on the return lane.
 - ``place_p2.rst``: both levels placed with the grant protocol, the current state.
-- ``mutants.rst``: the first mutant run of the testbench.
+- ``top_measure_p2.rst``: the spine's global-route overflow and the top's static IR
+  drop on placement P2.
+- ``mutants.rst``: the first mutant runs of the testbench.

@@ -31,7 +31,8 @@ Slack that rests on the typical-only SRAM models is an estimate.
 | channels between partitions | at most 12 um | 11.976 um | `scripts/floorplan.py` |
 | partition size | 22,000 cells, limit 44,000 | 21,486 placed at 32 miss entries | run P2 |
 | top size | 16,000 cells, limit 48,000 synthesized logic | 39,819 synthesized, 45,317 placed | run P2 |
-| static IR drop at 1.25 times peak | at most 3% per rail | not measured yet | |
+| static IR drop at 1.25 times peak | at most 3% per rail, 2.5% for the top | 2.38% VDD, 2.05% VSS at the top, partition share not measured | run P2, `runs/top_measure_p2.rst` |
+| spine routing | no overflow | 0 at global route, busiest M4 cut 96.5% | run P2, `runs/top_measure_p2.rst` |
 | scan | full scan, 16 chains | 4 chains a partition, 16 at the top, stitched at placement | run P2 |
 | sign-off | SIGNOFF PASS at both levels | not run whole; bench, design and lock pass | `signoff/pending` |
 
