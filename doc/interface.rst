@@ -311,9 +311,9 @@ TAP
    * - ``trst_n``
      - 1
      - in
-     - ``tck``
-     - 10 ns, release
-     - TAP reset, active low, asserts asynchronously
+     - none
+     - 1.0 ns maximum delay
+     - TAP reset, active low, asserts and releases asynchronously
    * - ``tdo``
      - 1
      - out

@@ -782,10 +782,11 @@ fF. The budget of each port is listed in the interface specification, section Po
      - launched on the falling edge as IEEE 1149.1 requires, the half period split
        evenly with the board
    * - ``trst_n``
-     - ``tck``
-     - 10 ns
-     - 9.97 ns
-     - asserts asynchronously, release timed as recovery
+     - none
+     - 1.0 ns maximum delay
+     - 1.0 ns
+     - asynchronous both ways, because the TAP has registers on both ``tck`` edges and a
+       release timed as recovery on ``tck`` cannot be met against both
    * - ``rst_n``
      - none
      - 1.0 ns maximum delay
