@@ -461,7 +461,7 @@ is 33 ps and hold uncertainty 8 ps on all three clocks.
 Clock gates are instantiated only through ``tex_l1_clock_gate``, on
 ``ICGx1_ASAP7_75t_R``, with the test enable tied to ``scan_en``. They gate wide
 registers loaded on an enable (miss entries and their waiters, bank queues, fill data,
-miss queues, holding entries, arrival and output data). Registers on port paths are placed at their pins, because sign-off
+miss queues, arrival and output data). Registers on port paths are placed at their pins, because sign-off
 holds their clock arrival close to the mean.
 
 Resets
@@ -578,8 +578,8 @@ Size
      - 22,000 at 32 miss entries
      - 44,000
    * - ``tex_l1`` own logic
-     - 16,000 in the plan, about 22,500 with two holding entries per bank and lane
-     - 32,000
+     - 16,000 in the plan
+     - 32,000 (synthesis may hold 1.5 times that)
 
 Eight partitions of 22,000 and a top of 16,000 give the 192,000 cells of the
 requirement. The macros' inputs need about five hold buffers each. A bank has 2 x 138
@@ -587,13 +587,17 @@ data macro inputs and 4 x 53 tag inputs, 488 in all, which is about 2,400 buffer
 synthesis aims near 19,500 cells a partition. The top's ten macros have 784 inputs,
 about 3,900 buffers.
 
-The return lane's holding storage is larger than the plan counted. The station
-registers are 4 x 2 x 270 = 2,160 flops and the holding entries 8 x 2 x 2 x 270 =
-8,640, which is 10,800 against about 4,300 in the plan, so the top is about 22,500
-cells. Miss entries are the bank's largest item. The first synthesis counts cells, and
-``MISS_ENTRIES`` is then set within 16 to 48 so that the total as placed, with repair
-and hold buffers, comes nearest 192,000. With the top at 22,500 that is about 21,200
-cells a partition.
+Miss entries are the bank's largest item. ``MISS_ENTRIES`` is set within 16 to 48 so
+that the partition as placed comes nearest 22,000. At the planned 32 the partition
+synthesizes to 21,132 cells and places at 21,486 before the clock tree (placement run
+P2, commit e68288e), so the parameter stays at 32.
+
+The top is larger than the plan counted. It synthesizes to 39,819 cells and places at
+45,317 (run P2), mainly because the two lane units take about 19,000 cells and the two
+request inputs about 4,400. The design then holds about 217,000 cells as placed before
+the clock tree, 13% over the requirement's 192,000. This is an open item of the size
+budget. The plan's holding registers on the return lane were replaced by grants (the
+design review, row C1), which removed 11,088 flip-flops from the top.
 
 Floorplan
 =========
