@@ -267,6 +267,8 @@ module tex_l1_tb;
   int watch_wave[2];
   int watch_count[2];
   int watch_gaps[2];
+  int select_lane;
+  int select_order[$];
   longint first_access_edge[2];
 
   function automatic void retire(int lane, track_t entry);
@@ -437,6 +439,7 @@ module tex_l1_tb;
   longint l2_requests;
   longint l2_count_base;
   int l2_bank_requests[8];
+  int l2_bank_order[$];
   int l2_sector_requests[logic [42:0]];
   longint fills_sent;
   longint fill_edge[logic [42:0]];
@@ -472,6 +475,7 @@ module tex_l1_tb;
     l2_pending.push_back(miss);
     l2_requests++;
     l2_bank_requests[l2_req_id[8:6]]++;
+    l2_bank_order.push_back(int'(l2_req_id[8:6]));
     if (l2_sector_requests.exists(sector))
       l2_sector_requests[sector]++;
     else
@@ -629,6 +633,8 @@ module tex_l1_tb;
       watch_count[lane]++;
     end
     last_return_edge[lane][wave] = cycle;
+    if (lane == select_lane)
+      select_order.push_back(wave);
     retire(lane, entry);
     returns[lane]++;
     held[lane]++;
@@ -1175,6 +1181,172 @@ module tex_l1_tb;
       fail($sformatf("%s: MISS_COUNT reads %0d, %0d L2 reads were taken", what, value, l2_requests - l2_count_base));
   endtask
 
+  // four lines of one sector in each set of every bank, outstanding together so that
+  // they take the four ways, hit again; the other sectors are then loaded in set order,
+  // so that a valid bit set by the fill of another set shows as a hit with wrong data
+  task automatic check_sets();
+    logic [47:0] lines [$];
+    longint reads;
+    longint at_edge;
+    int first;
+    l2_hold = 1'b1;
+    for (int batch = 0; batch < 16; batch++) begin
+      first = lines.size();
+      for (int set = 2 * batch; set < 2 * batch + 2; set++)
+        for (int line = 0; line < 4; line++)
+          for (int bank = 0; bank < 8; bank++) begin
+            lines.push_back(fresh_addr(bank, set, 0));
+            send(line % 2, lines[lines.size() - 1], lines.size() % 16);
+          end
+      wait_sent();
+      for (int index = first; index < lines.size(); index++)
+        wait_l2_sector(lines[index][47:5], 1, 400);
+      l2_release_all(cycle + 2);
+      drain();
+    end
+    l2_hold = 1'b0;
+    reads = l2_requests;
+    foreach (lines[index])
+      send((index / 8 + 1) % 2, {lines[index][47:5], 5'(index)}, (index + 5) % 16);
+    drain();
+    if (l2_requests != reads)
+      fail($sformatf("%0d loaded sectors of four lines per set missed again", l2_requests - reads));
+    foreach (lines[index])
+      send((index / 8) % 2, {lines[index][47:6], 1'b1, 5'(index)}, (index + 9) % 16);
+    drain(6000);
+    foreach (lines[index])
+      if (l2_reads_of({lines[index][47:6], 1'b1, 5'h0}) != 1)
+        fail($sformatf("sector %h of a line with one sector loaded sent %0d L2 reads, expected 1",
+                       {lines[index][47:6], 1'b1, 5'h0}, l2_reads_of({lines[index][47:6], 1'b1, 5'h0})));
+
+    // a line replaced in sets 24 and 27, each followed on the next cycle by a hit in
+    // the neighbouring set; four rounds take the victim through the four ways
+    for (int round = 0; round < 4; round++) begin
+      at_edge = cycle + 4;
+      for (int bank = 0; bank < 8; bank++) begin
+        send(0, fresh_addr(bank, 24, 0), bank, 0, 1'b0, at_edge);
+        send(0, {lines[(25 * 4) * 8 + bank][47:5], 5'h3}, 8 + bank);
+        send(1, fresh_addr((bank + 4) % 8, 27, 1), bank, 0, 1'b0, at_edge);
+        send(1, {lines[(26 * 4) * 8 + (bank + 4) % 8][47:5], 5'h3}, 8 + bank);
+      end
+      drain();
+    end
+    for (int bank = 0; bank < 8; bank++)
+      if (l2_reads_of(lines[(25 * 4) * 8 + bank]) != 1 || l2_reads_of(lines[(26 * 4) * 8 + bank]) != 1)
+        fail($sformatf("bank %0d: a hit right behind a line replaced in the next set went to L2", bank));
+
+    // one new line per set in each round, with no other fill in its set before it is
+    // requested again; four rounds take the victim through the four ways, first with
+    // sector 0 and then with sector 1
+    for (int round = 0; round < 8; round++) begin
+      lines.delete();
+      for (int set = 0; set < 32; set++)
+        for (int bank = 0; bank < 8; bank++) begin
+          lines.push_back(fresh_addr(bank, set, round / 4));
+          send(bank % 2, lines[lines.size() - 1], set % 16);
+        end
+      drain(4000);
+      reads = l2_requests;
+      foreach (lines[index])
+        send((index + 1) % 2, {lines[index][47:5], 5'(index)}, (index + 3) % 16);
+      drain();
+      if (l2_requests != reads)
+        fail($sformatf("round %0d: %0d sectors of replaced lines missed again after their fill", round,
+                       l2_requests - reads));
+    end
+  endtask
+
+  // every miss entry of a bank with a waiter, allocated while L2 takes no read, so
+  // that the entries wait to be sent; with both lanes idle, ready stays high while
+  // the replays drain
+  task automatic check_entries(int bank, int sectors);
+    logic [47:0] lines [$];
+    int edges;
+    l2_hold = 1'b1;
+    l2_ready_percent = 0;
+    for (int index = 0; index < sectors; index++) begin
+      lines.push_back(fresh_addr(bank, index % 32, index % 2));
+      send(0, lines[index], index % 16);
+      send(1, {lines[index][47:5], 5'h11}, (index + 7) % 16);
+    end
+    wait_sent(4000);
+    wait_edges(20);
+    l2_ready_percent = 100;
+    foreach (lines[index])
+      wait_l2_sector(lines[index][47:5], 1, 400);
+    wait_edges(20);
+    foreach (lines[index])
+      if (l2_reads_of(lines[index]) != 1)
+        fail($sformatf("bank %0d: two requests to sector %h sent %0d L2 reads", bank, lines[index],
+                       l2_reads_of(lines[index])));
+    l2_release_all(cycle + 2);
+    l2_hold = 1'b0;
+    edges = 0;
+    while (outstanding[0] + outstanding[1] > 0) begin
+      @(posedge clk);
+      if (req_ready != 2'b11)
+        fail($sformatf("bank %0d: ready fell with both lanes idle while replays drained", bank));
+      edges++;
+      if (edges > 2000)
+        fail($sformatf("bank %0d: waiters of every entry not returned", bank));
+    end
+  endtask
+
+  // with every bank's miss queue full, the miss port takes the banks round-robin
+  task automatic check_miss_order();
+    int first;
+    int seen;
+    l2_ready_percent = 0;
+    for (int index = 0; index < 32; index++)
+      send(index % 2, fresh_addr(index % 8, 26 + index / 8, index % 2), index % 16);
+    wait_sent();
+    wait_edges(40);
+    first = l2_bank_order.size();
+    l2_ready_percent = 100;
+    while (l2_bank_order.size() < first + 16)
+      @(posedge clk);
+    for (int round = 0; round < 2; round++) begin
+      seen = 0;
+      for (int index = 0; index < 8; index++)
+        seen |= 1 << l2_bank_order[first + 8 * round + index];
+      if (seen != 8'hFF)
+        fail($sformatf("L2 reads %0d to %0d with every miss queue full came from banks %b, not once from each",
+                       8 * round, 8 * round + 7, 8'(seen)));
+    end
+    drain();
+  endtask
+
+  // writeback select takes the awake waves of a lane round-robin: with returns held,
+  // one request in each of the 16 waves, then credits
+  task automatic check_select(int lane);
+    int limit;
+    filter_mode[lane] = FILTER_HOLD;
+    for (int index = held[lane]; index < RET_CREDITS; index++)
+      send(lane, hot_addr(index % 8, 1, lane), 0);
+    limit = 0;
+    while (held[lane] < RET_CREDITS) begin
+      @(posedge clk);
+      limit++;
+      if (limit > 400)
+        fail("returns did not use up the credits");
+    end
+    for (int index = 0; index < 16; index++)
+      send(lane, hot_addr(index % 8, 2 + index % 2, 1 - lane), (index * 7) % 16);
+    wait_sent();
+    wait_edges(40);
+    select_order.delete();
+    select_lane = lane;
+    filter_mode[lane] = FILTER_NOW;
+    drain();
+    select_lane = -1;
+    if (select_order.size() != 16)
+      fail($sformatf("lane %0d returned %0d of 16 waves", lane, select_order.size()));
+    for (int index = 1; index < 16; index++)
+      if (select_order[index] != (select_order[index - 1] + 1) % 16)
+        fail($sformatf("lane %0d returned wave %0d after wave %0d with every wave awake", lane, select_order[index],
+                       select_order[index - 1]));
+  endtask
+
   // tests
   // the resets start high and fall, so that the TAP's asynchronous clear sees an edge
   task automatic power_up();
@@ -1225,6 +1397,21 @@ module tex_l1_tb;
     for (int index = 0; index < 24; index++)
       send(index % 2, hot_addr(index % 8, 0, 0), index % 5, index % 3, 1'b1);
     drain();
+
+    // four hits in a row to one bank launch on its four credits without a wait and
+    // return on consecutive edges
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int index = 0; index < 4; index++) begin
+        send(0, hot_addr(bank, index % 2, index / 2), 8 + index);
+        send(1, hot_addr((bank + 4) % 8, (index + 1) % 2, index / 2), 8 + index);
+      end
+      drain();
+      for (int lane = 0; lane < 2; lane++)
+        for (int index = 1; index < 4; index++)
+          if (last_return_edge[lane][8 + index] != last_return_edge[lane][8] + index)
+            fail($sformatf("lane %0d: four hits in a row to bank %0d did not return on consecutive edges", lane,
+                           lane == 0 ? bank : (bank + 4) % 8));
+    end
     if (l2_requests != reads)
       fail("hits of loaded sectors went to L2");
     if (qualified_hits < 48)
@@ -1297,6 +1484,7 @@ module tex_l1_tb;
     int count;
     int reads;
     int low_cycles;
+    int entries;
     longint at_edge;
 
     warm(4);
@@ -1411,6 +1599,7 @@ module tex_l1_tb;
     if (count < 16 || count > 48)
       fail($sformatf("bank 5 sent %0d L2 reads with every fill held, expected 16 to 48 miss entries", count));
     $display("note bank 5 holds %0d miss entries", count);
+    entries = count;
     l2_release_all(cycle + 2);
     l2_hold = 1'b0;
     drain();
@@ -1419,6 +1608,12 @@ module tex_l1_tb;
     for (int index = 0; index < 40; index++)
       send(index % 2, fresh_addr(6, 13, index % 2), index % 16, pick(2));
     drain();
+
+    // set state, replacement, every miss entry, and the miss port's order
+    check_sets();
+    for (int bank = 0; bank < 8; bank++)
+      check_entries(bank, entries);
+    check_miss_order();
     check_miss_count("misses");
   endtask
 
@@ -1429,6 +1624,7 @@ module tex_l1_tb;
     longint fill_at;
     int wait_max;
     int ready_low;
+    int starved_bank[10] = '{0, 1, 6, 7, 0, 0, 3, 2, 5, 4};
 
     warm(4);
 
@@ -1492,25 +1688,27 @@ module tex_l1_tb;
 
     // replays meet a lane full of fresh hits at every station, on both lanes
     wait_max = 0;
-    for (int scenario = 0; scenario < 6; scenario++) begin
+    for (int scenario = 0; scenario < 10; scenario++) begin
       int lane;
       int bank;
+      bit pair;
       lane = scenario % 2;
-      bank = scenario < 4 ? (scenario % 4) + 4 * (scenario / 2 % 2) : scenario - 4;
+      pair = scenario == 4 || scenario == 5;
+      bank = pair ? scenario - 4 : starved_bank[scenario];
       l2_hold = 1'b1;
       addr = fresh_addr(bank, 16 + scenario, 0);
       second = fresh_addr((bank + 4) % 8, 16 + scenario, 1);
       for (int index = 0; index < 4; index++)
         send(lane, addr, index);
-      if (scenario >= 4)
+      if (pair)
         for (int index = 0; index < 4; index++)
           send(lane, second, 4 + index);
       wait_l2_sector(addr[47:5], 1);
-      if (scenario >= 4)
+      if (pair)
         wait_l2_sector(second[47:5], 1);
       wait_sent();
       stream_waves = 8;
-      stream_skip = scenario < 4 ? bank % 4 : -1;
+      stream_skip = pair ? -1 : bank % 4;
       generator[lane] = GEN_STREAM;
       wait_edges(30);
       fill_at = cycle + 2;
@@ -1533,10 +1731,14 @@ module tex_l1_tb;
       generator[lane] = GEN_NONE;
       stream_skip = -1;
       drain();
-      if (scenario < 4 && ready_low == 0)
+      if (!pair && ready_low == 0)
         fail("replays starved by fresh hits of other columns did not bring ready low");
     end
     $display("note replays behind fresh hits returned at most %0d cycles after their fill", wait_max);
+
+    // writeback select order with every wave awake
+    check_select(0);
+    check_select(1);
     check_miss_count("order");
   endtask
 
@@ -1809,6 +2011,7 @@ module tex_l1_tb;
     tap_check_idcode("after power-up");
     tap_ir(IR_BYPASS);
     tap_check_bypass("BYPASS");
+    tap_check_bypass("BYPASS captured again");
     tap_ir(4'b0110);
     tap_check_bypass("unused code 0110");
     tap_ir(IR_BIST_START);
@@ -2316,6 +2519,7 @@ module tex_l1_tb;
     l2_latency_min = 12;
     l2_latency_max = 40;
     l2_ready_percent = 100;
+    select_lane = -1;
     l2_requests = 0;
     l2_count_base = 0;
     for (int bank = 0; bank < 8; bank++)
@@ -2360,7 +2564,7 @@ module tex_l1_tb;
       random_state = 64'h1;
     bench_ready = 1'b1;
 
-    limit = test_name == "bist" ? 40000.0 : 20000.0;
+    limit = test_name == "bist" || test_name == "misses" ? 40000.0 : 20000.0;
     fork
       begin
         #(limit);
