@@ -1,0 +1,50 @@
+=======
+Mutants
+=======
+
+The sign-off command draws 30 mutants over all modules and 20 more in control logic,
+for each level, and a mutant is caught when a testbench run fails or hangs. The bars
+are 26 of 30 and 14 of 20. The partition's draw is judged with the same testbench,
+which tests the partitions where they stand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and bench
+     - all
+     - control
+   * - top, bench of e68288e
+     - 22 of 30
+     - 12 of 20
+   * - top, bench of cb26561
+     - 28 of 30
+     - 20 of 20
+   * - partition, bench of e68288e
+     - 20 of 30
+     - 9 of 20
+   * - partition, bench of cb26561
+     - 26 of 30
+     - 11 of 20
+
+The first run at the top left sixteen survivors. They showed gaps in the testbench
+rather than in the design: four hits in a row to one bank were never sent on its four
+credits, starved replays were tried in one column only, the round-robin order of
+writeback select and of the miss port was never checked, BYPASS was never scanned
+twice, and set state, replacement and waiters were exercised in a few sets only. The
+bench of cb26561 adds those checks, and its eleven runs take 14.3 s together.
+
+Two survivors of the top's draw remain and are taken as unobservable at the ports:
+
+- ``tex_l1_bist_engine.sv:56``, a bank engine's compare held in reset. With fault-free
+  macro models every read matches, so BIST_STATUS is the same. Showing it needs a
+  faulty macro, which the bench cannot create without reaching into the design.
+- ``tex_l1_reset_sync.sv:11``, the BIST request synchronizer's clear by ``trst_n``.
+  ``trst_n`` also clears the TAP's request directly, and the request cannot rise again
+  within the synchronizer's two ``clk`` cycles, so the clear changes no output.
+
+The partition's draw still misses its control bar. Its survivors point at the
+clearing of a way's sector valid bits on allocation (``tex_l1_bank_sets.sv:140`` to
+``143``), the pseudo-LRU state after reset and on hits (``tex_l1_bank_sets.sv:152`` and
+``153``), waiter positions (``tex_l1_bank_entries.sv:203`` and ``238``), the fill slot
+after reset (``tex_l1_bank_pipe.sv:234``) and a BIST engine's write phase
+(``tex_l1_bist_engine.sv:41``). The row stays open in ``signoff/pending``.
