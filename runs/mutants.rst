@@ -25,6 +25,12 @@ which tests the partitions where they stand.
    * - partition, bench of cb26561
      - 26 of 30
      - 11 of 20
+   * - partition, final bench of this record's commit
+     - 29 of 30
+     - 17 of 20
+   * - top, final bench of this record's commit
+     - 28 of 30
+     - 20 of 20
 
 The first run at the top left sixteen survivors. They showed gaps in the testbench
 rather than in the design: four hits in a row to one bank were never sent on its four
@@ -42,9 +48,22 @@ Two survivors of the top's draw remain and are taken as unobservable at the port
   ``trst_n`` also clears the TAP's request directly, and the request cannot rise again
   within the synchronizer's two ``clk`` cycles, so the clear changes no output.
 
-The partition's draw still misses its control bar. Its survivors point at the
-clearing of a way's sector valid bits on allocation (``tex_l1_bank_sets.sv:140`` to
-``143``), the pseudo-LRU state after reset and on hits (``tex_l1_bank_sets.sv:152`` and
-``153``), waiter positions (``tex_l1_bank_entries.sv:203`` and ``238``), the fill slot
-after reset (``tex_l1_bank_pipe.sv:234``) and a BIST engine's write phase
-(``tex_l1_bist_engine.sv:41``). The row stays open in ``signoff/pending``.
+The partition's draw missed its control bar at cb26561. Its survivors pointed at the
+clearing of a way's sector valid bits on allocation, the replacement state touched on
+hits, and the waiter positions of an entry. The final bench requests the other sector
+of every newly allocated line in every set of every bank (it must miss once), gives
+chosen entries a full list of four waiters, and checks that the line hit last in a
+set survives the next allocation, which holds for any pseudo-LRU. Four survivors of
+the partition's draw remain:
+
+- ``tex_l1_bank_sets.sv:152``, the pseudo-LRU state's reset. After ``rst_n`` every
+  sector is invalid, and each allocation touches its way, so every tree bit is
+  rewritten before the first choice. The specification leaves the order free.
+- ``tex_l1_bank_pipe.sv:234``, the fill slot's reset. It follows the fill input, which
+  is cleared at the first reset edge, and ``rst_n`` is held at least four cycles.
+- ``tex_l1_bist_engine.sv:41``, a tag engine's write phase. On a fault-free macro the
+  extra write stores the value that the next write stores anyway, so only a faulty
+  macro shows it.
+- ``tex_l1_bank_output.sv:57``, a bank that waits for a grant instead of using its own
+  unused slot. It changes only the timing of returns that are not fresh, which the
+  specification does not bound. No test was found in the time.

@@ -1253,6 +1253,56 @@ module tex_l1_tb;
       if (l2_requests != reads)
         fail($sformatf("round %0d: %0d sectors of replaced lines missed again after their fill", round,
                        l2_requests - reads));
+
+      // the victim had both sectors valid, so the new line's other sector must miss
+      foreach (lines[index])
+        send(index % 2, {lines[index][47:6], !lines[index][5], 5'(index)}, (index + 6) % 16);
+      drain(4000);
+      foreach (lines[index])
+        if (l2_reads_of({lines[index][47:6], !lines[index][5], 5'h0}) != 1)
+          fail($sformatf("round %0d: the other sector of new line %h sent %0d L2 reads, expected 1", round,
+                         lines[index], l2_reads_of({lines[index][47:6], !lines[index][5], 5'h0})));
+    end
+  endtask
+
+  // the line hit last in a set is never the next victim, whatever the other sets touch
+  task automatic check_recent(int bank);
+    logic [47:0] lines [32][4];
+    logic [47:0] addr;
+    logic [31:0] ctrl;
+    int polls;
+
+    // empty sets take ways 0 to 3 in the order of their misses, so one lane loads them
+    reg_write(REG_CTRL, 32'h1);
+    polls = 0;
+    do begin
+      reg_read(REG_CTRL, ctrl);
+      polls++;
+      if (polls > 20)
+        fail("CTRL.INVALIDATE did not clear");
+    end while (ctrl != 0);
+    for (int set = 0; set < 32; set++)
+      for (int way = 0; way < 4; way++) begin
+        lines[set][way] = fresh_addr(bank, set, way % 2);
+        send(0, lines[set][way], set % 16);
+      end
+    drain(4000);
+
+    // hit way 0, touch ways 1 and 3 of the neighbouring set, then replace a line
+    for (int set = 0; set < 32; set++) begin
+      send(set % 2, {lines[set][0][47:5], 5'h7}, 1);
+      drain();
+      send(0, {lines[set ^ 1][1][47:5], 5'h9}, 2);
+      drain();
+      send(1, {lines[set ^ 1][3][47:5], 5'hB}, 3);
+      drain();
+      addr = fresh_addr(bank, set, 0);
+      send(0, addr, 4);
+      drain();
+      send(1, {lines[set][0][47:5], 5'hD}, 5);
+      drain();
+      if (l2_reads_of(lines[set][0]) != 1)
+        fail($sformatf("bank %0d set %0d: the line hit last was replaced by the next miss", bank, set));
     end
   endtask
 
@@ -1265,10 +1315,19 @@ module tex_l1_tb;
     l2_hold = 1'b1;
     l2_ready_percent = 0;
     for (int index = 0; index < sectors; index++) begin
-      lines.push_back(fresh_addr(bank, index % 32, index % 2));
+      lines.push_back(fresh_addr(bank, index % 32, (index + bank + 1) % 2));
       send(0, lines[index], index % 16);
       send(1, {lines[index][47:5], 5'h11}, (index + 7) % 16);
     end
+    wait_sent(4000);
+
+    // full waiter lists, newest entry first, so that each is written while the older
+    // entries still hold two waiters
+    for (int index = sectors - 1; index >= 0; index--)
+      if (index % 4 == 0 || index % 8 == 3) begin
+        send(index % 2, {lines[index][47:5], 5'h13}, (index + 3) % 16);
+        send((index + 1) % 2, {lines[index][47:5], 5'h15}, (index + 11) % 16);
+      end
     wait_sent(4000);
     wait_edges(20);
     l2_ready_percent = 100;
@@ -1615,6 +1674,7 @@ module tex_l1_tb;
       check_entries(bank, entries);
     check_miss_order();
     check_miss_count("misses");
+    check_recent(0);
   endtask
 
   task automatic test_order();
