@@ -11,7 +11,8 @@ AHB-Lite, and memory BIST is started from an IEEE 1149.1 TAP.
 ![placed top](runs/tex_l1_place_small.png)
 
 The design is not signed off. The flow stops after detailed placement at both levels,
-RTL freeze has not been declared, and every open item stands in `signoff/pending`.
+RTL freeze has not been declared, the Murphi protocol models are not written, and every
+open item of the sign-off stands in `signoff/pending`.
 
 ## Targets
 
@@ -34,6 +35,7 @@ Slack that rests on the typical-only SRAM models is an estimate.
 | static IR drop at 1.25 times peak | at most 3% per rail, 2.5% for the top | 2.38% VDD, 2.05% VSS at the top, partition share not measured | run P2, `runs/top_measure_p2.rst` |
 | spine routing | no overflow | 0 at global route, busiest M4 cut 96.5% | run P2, `runs/top_measure_p2.rst` |
 | scan | full scan, 16 chains | 4 chains a partition, 16 at the top, stitched at placement | run P2 |
+| mutants caught | 26 of 30 and 14 of 20 | 28 and 20 (top), 29 and 17 (partition), commit fd9fd63 | `runs/mutants.rst` |
 | sign-off | SIGNOFF PASS at both levels | not run whole; bench, design and lock pass | `signoff/pending` |
 
 ## Tools
@@ -46,13 +48,13 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, Python 3 and rumur (for
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off checks
-`lock`, `design` and `bench` at both levels, mutants at the top, the partition's flow
+`lock`, `design`, `bench` and `mutants` at both levels, the partition's flow
 through placement, the top's synthesis, the early sign-off run of each level, and
 `scripts/check_floorplan.py` against the floorplan and scan targets.
 
 | target | does |
 |---|---|
-| `make model` | builds and runs the Murphi models in `model/` |
+| `make model` | builds and runs the Murphi models in `model/`; none is committed yet, so it fails |
 | `make bank-place`, `make top-place` | runs a level through synthesis, floorplan and placement under `build/` |
 | `make bank-views` | writes the partition's abstract and its timing views, one corner a session |
 | `make timing-place` | reports slack and cell flavours of both placed levels |
@@ -69,7 +71,7 @@ through placement, the top's synthesis, the early sign-off run of each level, an
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, and models of the register-file macros |
 | `tb/` | the top-level testbench, which also tests the partitions where they stand |
-| `model/` | the Python reference model and the Murphi protocol models |
+| `model/` | the Python reference model; the Murphi protocol models of the specification are not written yet |
 | `doc/` | specification, interface specification and design review |
 | `constraints/` | one SDC per level, with the mode chosen when it is read |
 | `flow/`, `scripts/` | flow settings and hooks by stage, floorplan and bump plan generator, floorplan check |
