@@ -146,8 +146,9 @@ module tex_l1_req_in
       slot_used <= '0;
       node_used <= {{(NODES - WAVES){1'b0}}, {WAVES{1'b1}}};
     end else begin
-      slot_used <= (slot_used | (SLOTS'(launch) << slot_alloc)) & ~(SLOTS'(free_valid) << free_slot);
-      node_used <= (node_used | (NODES'(launch) << node_alloc)) & ~(NODES'(free_valid) << free_node);
+      // the freed bit is selected only with free_valid, since free_slot and free_node hold no reset
+      slot_used <= (slot_used | (SLOTS'(launch) << slot_alloc)) & ~(free_valid ? SLOTS'(1) << free_slot : SLOTS'(0));
+      node_used <= (node_used | (NODES'(launch) << node_alloc)) & ~(free_valid ? NODES'(1) << free_node : NODES'(0));
     end
   end
 
