@@ -25,15 +25,17 @@ def fail(what):
     print(f"FAIL {what}")
 
 
-def load(path):
+def load(path, lefs=()):
     db = odb.dbDatabase.create()
     if path.suffix == ".odb":
         odb.read_db(db, str(path))
     else:
         odb.read_lef(db, str(PLATFORM / "lef" / "asap7_tech_1x_201209.lef"))
-        for name in ("asap7sc7p5t_28_R_1x_220121a", "fakeram_256x128", "fakeram_32x46",
-                     "fakeregfile_128x64", "fakeregfile_64x64"):
+        for name in ("asap7sc7p5t_28_R_1x_220121a", "asap7sc7p5t_28_L_1x_220121a", "asap7sc7p5t_28_SL_1x_220121a",
+                     "fakeram_256x128", "fakeram_32x46", "fakeregfile_128x64", "fakeregfile_64x64"):
             odb.read_lef(db, str(PLATFORM / "lef" / f"{name}.lef"))
+        for lef in lefs:
+            odb.read_lef(db, str(lef))
         odb.read_def(db.getTech(), str(path))
     return db.getChip().getBlock()
 
@@ -62,11 +64,20 @@ def check_outline(block, plan):
     return core
 
 
-def check_utilization(block, plan, core):
-    cells = sum(inst.getMaster().getArea() for inst in block.getInsts())
+def physical_only(master):
+    return master.getType() in ("CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL") or master.getType().startswith("ENDCAP")
+
+
+def utilization(block, core):
+    # taps and fill carry no logic, and fill would count every free site of a finished layout
+    cells = sum(inst.getMaster().getArea() for inst in block.getInsts() if not physical_only(inst.getMaster()))
     area = (core[2] - core[0]) * (core[3] - core[1])
-    used = microns(block, microns(block, cells)) / area
-    print(f"utilization {100 * used:.1f}% of the core, cells and macros")
+    return microns(block, microns(block, cells)) / area
+
+
+def check_utilization(block, plan, core):
+    used = utilization(block, core)
+    print(f"utilization {100 * used:.1f}% of the core, cells and macros without taps and fill")
     target = plan.get("utilization")
     if target is not None and abs(used - target) > UTILIZATION_BAND:
         fail(f"utilization: {100 * used:.1f}%, the plan's {100 * target:.0f}% +- {100 * UTILIZATION_BAND:.0f}")
@@ -172,6 +183,43 @@ def check_pins(block, plan, die):
                 fail(f"pins: {name} at ({x0}, {y0}) is off its stretch {side} {low}-{high}")
         if group.get("spread") and along and max(along) - min(along) < 0.8 * (high - low):
             fail(f"pins: {group['pattern']} spans {max(along) - min(along):.1f} um of the {high - low:.1f} um it should spread over")
+
+
+def partition_rows(block):
+    # partitions by row, south first, each row from west to east, as boxes in microns
+    rows = {}
+    for inst in block.getInsts():
+        if inst.getMaster().getName() == "tex_l1_bank":
+            box = box_of(block, inst.getBBox())
+            rows.setdefault(box[1], []).append((inst.getName(), box))
+    return [sorted(rows[y], key=lambda item: item[1][0]) for y in sorted(rows)]
+
+
+def partition_gaps(block):
+    rows = partition_rows(block)
+    channels = [(west, east, round(east_box[0] - west_box[2], 4))
+                for row in rows for (west, west_box), (east, east_box) in zip(row, row[1:])]
+    spine = None
+    if len(rows) == 2:
+        spine = round(min(box[1] for _, box in rows[1]) - max(box[3] for _, box in rows[0]), 4)
+    return rows, channels, spine
+
+
+def check_channels(block, plan):
+    rows, channels, spine = partition_gaps(block)
+    shape = [len(row) for row in rows]
+    if shape != [floorplan.COLUMNS, floorplan.COLUMNS]:
+        fail(f"channels: partitions stand in rows of {shape}, the plan's two rows of {floorplan.COLUMNS}")
+    for west, east, gap in channels:
+        if gap > floorplan.CHANNEL or gap < 0:
+            fail(f"channels: {gap:.3f} um between {west} and {east}, the specification's limit {floorplan.CHANNEL} um")
+    planned = round(plan["spine"][1] - plan["spine"][0], 4)
+    if spine is None or abs(spine - planned) > 0.1:
+        fail(f"channels: spine {spine} um tall, the plan's {planned} um")
+    if channels:
+        gaps = [gap for *_, gap in channels]
+        print(f"channels: {min(gaps):.3f} to {max(gaps):.3f} um over {len(gaps)}, spine {spine} um")
+    return channels, spine
 
 
 def check_layers(block, level):
@@ -306,6 +354,8 @@ def main():
     macros = check_macros(block, plan)
     check_keepouts(block, macros, plan["halo"])
     check_pins(block, plan, plan["die"])
+    if level == "tex_l1":
+        check_channels(block, plan)
     check_layers(block, level)
     check_chains(block, level)
 
@@ -315,4 +365,5 @@ def main():
     print("check_floorplan: pass")
 
 
-main()
+if __name__ == "__main__":
+    main()
