@@ -14,7 +14,8 @@ BANK_RESULTS = build/tex_l1_bank/results/asap7/tex_l1_bank/base
 TOP_RESULTS = build/tex_l1/results/asap7/tex_l1/base
 BANK_VIEWS = build/tex_l1_bank/views
 
-.PHONY: model plans bank-synth bank-floorplan bank-place bank-views top-synth top-floorplan top-place \
+.PHONY: model plans bank-synth bank-floorplan bank-place bank-cts bank-route bank-eco bank-final bank-views \
+	top-synth top-floorplan top-place top-cts top-route top-eco top-final handoff \
 	early check-floorplan timing-place pictures signoff ci
 
 model:
@@ -39,13 +40,27 @@ bank-floorplan: bank-synth
 bank-place: bank-floorplan
 	$(BANK_FLOW) place
 
-# abstract and timing views of the placed partition, one corner a session
-bank-views: bank-place
+bank-cts: bank-place
+	$(BANK_FLOW) cts
+
+bank-route: bank-cts
+	$(BANK_FLOW) route
+
+# repairs what the routed database still misses, and leaves it alone when nothing does
+bank-eco: bank-route
+	$(BANK_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+bank-final: bank-eco
+	$(BANK_FLOW) finish
+
+# abstract and timing views of the routed partition, one corner a session; CI's early top takes the placed one's
+VIEWS_STAGE ?= 6_final
+bank-views: $(if $(filter 3_place,$(VIEWS_STAGE)),bank-place,bank-final)
 	mkdir -p $(BANK_VIEWS)
 	for corner in slow typical fast; do \
 	  $(BANK_FLOW) run CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner \
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
-	    VIEWS_SOURCE=$(CURDIR)/$(BANK_RESULTS)/3_place.odb VIEWS_DIR=$(CURDIR)/$(BANK_VIEWS) \
+	    VIEWS_SOURCE=$(CURDIR)/$(BANK_RESULTS)/$(VIEWS_STAGE).odb VIEWS_DIR=$(CURDIR)/$(BANK_VIEWS) \
 	    VIEWS_SDC=$(CURDIR)/constraints/tex_l1_bank.sdc || exit 1; \
 	done
 
@@ -58,6 +73,30 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	$(TOP_FLOW) place
+
+top-cts: top-place
+	$(TOP_FLOW) cts
+
+top-route: top-cts
+	$(TOP_FLOW) route
+
+top-eco: top-route
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+top-final: top-eco
+	$(TOP_FLOW) finish
+
+# what chip integration takes: GDS, abstract, Liberty, netlist, parasitics and constraints of each level
+HANDOFF = build/handoff
+handoff: bank-views top-final
+	mkdir -p $(HANDOFF)/tex_l1_bank $(HANDOFF)/tex_l1
+	cp $(BANK_RESULTS)/6_final.gds $(BANK_RESULTS)/6_final.v $(BANK_VIEWS)/*.lef $(BANK_VIEWS)/*.lib \
+	  constraints/tex_l1_bank.sdc $(HANDOFF)/tex_l1_bank/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v constraints/tex_l1.sdc $(HANDOFF)/tex_l1/
+	$(BANK_FLOW) run RUN_LOG_NAME_STEM=spef RUN_SCRIPT=$(CURDIR)/flow/scripts/write_spef.tcl \
+	  SPEF_SOURCE=$(CURDIR)/$(BANK_RESULTS)/6_final.odb SPEF_OUT=$(CURDIR)/$(HANDOFF)/tex_l1_bank/tex_l1_bank.spef
+	$(TOP_FLOW) run RUN_LOG_NAME_STEM=spef RUN_SCRIPT=$(CURDIR)/flow/scripts/write_spef.tcl \
+	  SPEF_SOURCE=$(CURDIR)/$(TOP_RESULTS)/6_final.odb SPEF_OUT=$(CURDIR)/$(HANDOFF)/tex_l1/tex_l1.spef
 
 # constraints and taps at every level, on the placed partition and on the top as far as it is built
 early:
@@ -110,7 +149,7 @@ ci:
 	$(SIGNOFF) run signoff/tex_l1_bank.toml --only lock,design,bench,mutants
 	$(SIGNOFF) run signoff/tex_l1.toml --only lock,design,bench,mutants
 	$(MAKE) bank-place
-	$(MAKE) top-synth
+	$(MAKE) top-synth VIEWS_STAGE=3_place
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
@@ -137,3 +176,5 @@ top-ir:
 	QT_QPA_PLATFORM=offscreen $(TOP_FLOW) run OR_ARGS=-gui RUN_LOG_NAME_STEM=top_ir \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_ir.tcl MEASURE_SOURCE=$(MEASURE_SOURCE) \
 	  MEASURE_DIR=$(MEASURE_DIR) IR_SUPPLY=$(IR_SUPPLY) IR_PICTURE=$(IR_PICTURE)
+
+include $(wildcard mk/*.mk)

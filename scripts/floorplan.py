@@ -6,8 +6,11 @@ import pathlib
 # asap7 grids
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.270
+M3_PITCH = 0.036
 M5_PITCH = 0.048
 M4_PITCH = 0.048
+# the partitions' vertical pins lie on M3 and M5 tracks, so copies stand on a common multiple of both pitches
+PIN_GRID = 0.144
 MARGIN = 4 * ROW_HEIGHT
 
 # sizes from the specification, section Floorplan
@@ -92,9 +95,9 @@ def top_plan(bank):
     bank_width = bank["die"][2]
     bank_height = bank["die"][3]
 
-    # column pitch on the M5 track grid, so that every copy's pins lie on the top's tracks
-    column_pitch = down(bank_width + CHANNEL, M5_PITCH)
-    first_x = down(WEST_STRIP, M5_PITCH)
+    # column pitch on the M3 and M5 track grids, so that every copy's pins lie on the top's tracks
+    column_pitch = down(bank_width + CHANNEL, PIN_GRID)
+    first_x = down(WEST_STRIP, PIN_GRID)
     south_y = EDGE_STRIP
     north_y = round(south_y + bank_height + SPINE, 4)
     columns_end = round(first_x + (COLUMNS - 1) * column_pitch + bank_width, 4)

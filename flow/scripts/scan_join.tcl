@@ -1,19 +1,36 @@
+source [file join [file dirname [info script]] clock_port.tcl]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-# the top's scan flops in a serpentine over columns, west to east
+# the top's scan flops by clock, each in a serpentine over columns, west to east
 set band 10.0
-set flops {}
+set flops {clk {} hclk {}}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set clock [::clock_port [[$inst findITerm CLK] getNet]]
+  if {![dict exists $flops $clock]} {
+    utl::error FLW 33 "scan flop [$inst getName] is clocked by '$clock', which has no chain"
+  }
   lassign [$inst getLocation] x y
   set column [expr {int($x / ($band * $units))}]
   set key [expr {$column % 2 ? -$y : $y}]
-  lappend flops [list $column $key $inst]
+  dict lappend flops $clock [list $column $key $inst]
 }
-set flops [lsort -integer -index 0 [lsort -integer -index 1 $flops]]
+dict for {clock list} $flops {
+  dict set flops $clock [lsort -integer -index 0 [lsort -integer -index 1 $list]]
+}
 
-# top chain 2b+h enters partition b at its scan input 2h; chains are served west to east by their partition's column
+proc ::chain_flops {previous list} {
+  foreach flop $list {
+    set inst [lindex $flop 2]
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  return $previous
+}
+
+# chains 0 to 14 enter a partition, chain 2b+h at partition b's scan input 2h, bank 7 taking 14 at its input 0;
+# they are served west to east by their partition's column
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "tex_l1_bank" && [regexp {(\d+)} [$inst getName] -> number]} {
@@ -21,28 +38,43 @@ foreach inst [$block getInsts] {
   }
 }
 set chains {}
-for {set chain 0} {$chain < 16} {incr chain} {
+for {set chain 0} {$chain < 15} {incr chain} {
   set bank [dict get $banks [expr {$chain / 2}]]
-  lappend chains [list [lindex [$bank getLocation] 0] $chain $bank]
+  set input [expr {$chain == 14 ? 0 : 2 * ($chain % 2)}]
+  lappend chains [list [lindex [$bank getLocation] 0] $chain $bank $input]
 }
 set chains [lsort -integer -index 0 [lsort -integer -index 1 $chains]]
 
-# each chain takes its share of the top's flops ahead of its partition
-set count [llength $flops]
+# each takes its share of the top's clk flops ahead of its partition
+set list [dict get $flops clk]
+set count [llength $list]
 set order 0
 foreach entry $chains {
-  lassign $entry -> chain bank
-  set first [expr {$order * $count / 16}]
-  set last [expr {($order + 1) * $count / 16 - 1}]
-  set pin [$bank findITerm "scan_in\[[expr {2 * ($chain % 2)}]\]"]
+  lassign $entry -> chain bank input
+  set first [expr {$order * $count / 15}]
+  set last [expr {($order + 1) * $count / 15 - 1}]
+  set pin [$bank findITerm "scan_in\[$input\]"]
   set previous [$pin getNet]
   $pin disconnect
-  foreach flop [lrange $flops $first $last] {
-    set inst [lindex $flop 2]
-    [$inst findITerm SI] connect $previous
-    set previous [[$inst findITerm QN] getNet]
-  }
-  $pin connect $previous
+  $pin connect [::chain_flops $previous [lrange $list $first $last]]
   incr order
 }
-utl::info FLW 32 "$count scan flops of the top joined ahead of the partitions' chains in 16 chains"
+
+# chain 15 holds the hclk flops alone; it must not end on a synchronizer's first stage, which would pass a
+# metastable value straight to the tester
+set list [dict get $flops hclk]
+if {[llength $list]} {
+  for {set index [expr {[llength $list] - 1}]} {$index > 0} {incr index -1} {
+    if {![string match *stage1* [[lindex $list $index 2] getName]]} break
+  }
+  set list [concat [lreplace $list $index $index] [list [lindex $list $index]]]
+  if {[string match *stage1* [[lindex $list end 2] getName]]} {
+    utl::error FLW 34 "chain 15 still ends on a synchronizer's first stage"
+  }
+  set port [$block findBTerm "scan_out\[15\]"]
+  set previous [$port getNet]
+  $port disconnect
+  set tail [::chain_flops $previous $list]
+  $port connect $tail
+}
+utl::info FLW 32 "$count clk scan flops of the top joined ahead of the partitions' chains in chains 0 to 14, [llength $list] hclk scan flops in chain 15"

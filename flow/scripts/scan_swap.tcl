@@ -7,41 +7,18 @@ if {$enable_port eq "NULL" || [$enable_port getNet] eq "NULL"} {
 }
 set scan_enable [$enable_port getNet]
 
-# the port that clocks a flop, through clock gates and buffers
-proc clock_port {net} {
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$driver findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
-      set net [[$driver findITerm A] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
+source [file join [file dirname [info script]] clock_port.tcl]
 
-# chains run on clk alone, so only its positive-edge flops without set or reset get their scan twins
+# positive-edge flops without set or reset on the scan clocks get their scan twins; the TAP's tck flops stay out,
+# since trst_n clears them asynchronously and the tester drives tck itself
+set scan_clocks $::env(SCAN_CLOCKS)
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match DFF* $master]} continue
-  set clock [clock_port [[$inst findITerm CLK] getNet]]
-  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $master -> drive flavour] || $clock ne "clk"} {
+  set clock [::clock_port [[$inst findITerm CLK] getNet]]
+  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $master -> drive flavour] || $clock ni $scan_clocks} {
     dict incr kept "$master on [expr {$clock eq {} ? {an inner clock} : $clock}]"
     continue
   }

@@ -4,9 +4,16 @@ read_db $::env(VIEWS_SOURCE)
 
 # views are written without input drivers, since the top adds its own and a driver here would count twice
 set ::env(SDC_WITHOUT_DRIVERS) 1
+# the placed partition, which only CI's early top uses, has neither a tree nor wires
+set stage [string index [file tail $::env(VIEWS_SOURCE)] 0]
+set ::clock_tree_built [expr {$stage >= 4}]
 read_sdc $::env(VIEWS_SDC)
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+if {$stage >= 5} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)

@@ -34,6 +34,7 @@ include $(PLAN_DIR)/plan.mk
 export FLOORPLAN_PLAN = $(PLAN_DIR)/plan.tcl
 export BUMP_PLAN = $(PROJECT_ROOT)/signoff/tex_l1.bumps.toml
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
+export SCAN_CLOCKS = clk hclk
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/place_macros.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/keepouts.tcl
 export MACRO_PLACE_HALO = 2 2
@@ -48,6 +49,17 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/place_pins.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/check_supply.tcl
 export IO_PLACER_V = M7
 export IO_PLACER_H = M6
+
+# clock tree: SRAM clock pins hang on the register tree; repair waits for the tree's port budgets
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_post.tcl
+export PROJECT_SDC = $(SDC_FILE)
+export SRAM_CLOCK_LEVELS = 3
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1
 
 # routing, with M8 and M9 left to the grid
 export MIN_ROUTING_LAYER = M2

@@ -31,6 +31,7 @@ export SYNTH_ARGS = -noabc
 include $(PLAN_DIR)/plan.mk
 export FLOORPLAN_PLAN = $(PLAN_DIR)/plan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
+export SCAN_CLOCKS = clk
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/place_macros.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/keepouts.tcl
 export MACRO_PLACE_HALO = 2 2
@@ -39,12 +40,26 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(PROJECT_ROOT)/flow/tex_l1_bank/pdn.tcl
 
 # placement
-export PLACE_DENSITY = 0.62
+# one site of padding each side and a lower density leave the M1 and M2 pin access that detailed routing needs
+export PLACE_DENSITY = 0.50
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/place_pins.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/check_supply.tcl
 export IO_PLACER_V = M3 M5
 export IO_PLACER_H = M4
+
+# clock tree: SRAM clock pins hang on the register tree; repair waits for the tree's port budgets
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_post.tcl
+export PROJECT_SDC = $(SDC_FILE)
+export SRAM_CLOCK_LEVELS = 3
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 8
+export SKIP_REPORT_METRICS = 1
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -1,0 +1,24 @@
+# The tree builder gives SRAMs a macro tree of their own, which clocks them far from their registers.
+# Their clock pins leave the clock net here and join the register tree's nearest leaf after it is built.
+source $::env(LAYER_PARASITICS_FILE)
+set ::detached_sram_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match fake* [[$inst getMaster] getName]]} continue
+  set pins {}
+  set root ""
+  foreach name {clk rclk wclk} {
+    set iterm [$inst findITerm $name]
+    if {$iterm eq "NULL"} continue
+    if {[$iterm getNet] eq "NULL"} {
+      error "SRAM [$inst getName] has its clock pin $name on no net"
+    }
+    set root [[$iterm getNet] getName]
+    lappend pins $name
+    $iterm disconnect
+  }
+  if {![llength $pins]} {
+    error "SRAM [$inst getName] has no clock pin"
+  }
+  lappend ::detached_sram_clocks [list $inst $pins $root]
+}
+utl::info FLW 40 "[llength $::detached_sram_clocks] SRAMs detached from the clock ahead of the clock tree"
