@@ -194,14 +194,26 @@ the data.
 
 The head and the node after it (the second) are held in registers for each wave, with
 their slot and tag. On an advance the second becomes the head and a table read refills
-the second, which lets one wave alone return in consecutive cycles. Because the table
-macro returns the old word when a node is read on the edge that writes it, the lane
-unit bypasses the write data to such a read.
+the second, which lets one wave alone return in consecutive cycles. A request to an
+empty wave enters the second register and moves up to the head on the next edge.
+
+The second register is in one of three states: unwritten (the second is the wave's
+spare tail, whose row has not been written), being read from the table, or valid. On
+an advance the node after the new head is handled as follows:
+
+* when the request register writes that node's row on the same edge, the row is taken
+  from the request, because the table macro returns the old word when a node is read
+  on the edge that writes it;
+* when it equals the wave's tail after that edge's request, it is unwritten and no read
+  is made;
+* otherwise its row was written on an earlier edge and is read from the table.
 
 Wakeup keeps a done flag per node. Each arrival sets the flag of its node and is
-compared with the head and the second of each wave of its lane. A wave is awake when
-its head's data has arrived. On an advance the new head is awake if its data has
-arrived, including data that arrives in that same cycle.
+compared with the head and the second of each wave of its lane. On an advance the new
+head is awake when its done flag is set or when the arrival register holds its node
+on that edge. Otherwise a wave wakes when an arrival matches its head. The return
+buffer is written on the arrival edge (edge 9) and read at the earliest on the select
+edge after it (edge 10), so a slot is never read on the edge that writes it.
 
 Writeback select picks one awake wave round-robin in one cycle, takes a credit, starts
 the return buffer read and advances the head. The old head node and its slot then go
@@ -224,8 +236,17 @@ replay, then new requests, with the two lanes alternating. A hit reads both data
 in one cycle, because SRAM 0 holds bytes 15:0 and SRAM 1 holds bytes 31:16 of each
 sector, at word {set, way, sector}. The tags are one ``fakeram_32x46`` per way, at
 word set, holding the 34-bit line tag in bits 33:0. Sector valid bits and pseudo-LRU
-state are flops. Tag state that the pipeline reads and writes within a few cycles
-(sector valid, fill outstanding, replacement) is forwarded between stages.
+state are flops.
+
+A request reads the tags only in a cycle that no fill write, replay, tag write or
+delayed L2 send claims, so a hit reads the data array in the next cycle and is never
+held between the two. Tag read data is valid only in the cycle after the read, and a
+held request would have to read the tags again. The compare stage decides on the
+state as it stands after the edge that starts the stage. An allocation writes its
+victim's tag one edge after the compare, and a request compared in the cycle of that
+write takes the new tag from the write instead of the macro's word. The sector valid
+bits, pseudo-LRU state and the miss entries' set and way are forwarded in the same
+way. A fill sets its sector valid on the edge that writes its data.
 
 Each lane has an input queue of ``BANK_IN_DEPTH`` (4) entries in each bank. The
 request input starts with 4 credits per bank and lane, spends one per launch and gains
@@ -241,17 +262,20 @@ Misses
 A miss allocates one of ``MISS_ENTRIES`` miss entries (planned 32, accepted 16 to 48).
 An entry holds {set, way, sector, up to four waiters, sent}, where a waiter is {lane,
 node, slot}. Where the line is absent, the miss also takes a victim way. Replacement
-is pseudo-LRU and never picks a way that has a miss entry outstanding. The new tag is
-written and both sector valid bits of the way are cleared.
+takes an empty way of the set first, otherwise the pseudo-LRU way, and never a way
+that has a miss entry outstanding. Any way without an outstanding entry is a correct
+victim, and the choice among them affects only the hit rate. The new tag is written
+and both sector valid bits of the way are cleared.
 
 A later request to a sector that is already outstanding joins the newest entry for
 that {set, way, sector} as a waiter. When that entry's waiter list is full, the
 request allocates a further entry for the same sector and way, which sends its own L2
-read. A bank stalls only when it has no free entry, or when all four ways of the set
-have a miss outstanding and the line is absent. A stalled bank takes no new request
-from its queues until a fill frees an entry or a way. Fills and replays go on during a
-stall. The effect at the request ports is per lane, as given in the interface
-specification, section Requests.
+read. Older entries of a sector therefore always have full waiter lists, and only the
+newest can take a waiter. A bank stalls only when it has no free entry, or when all
+four ways of the set have a miss outstanding and the line is absent. A stalled bank
+takes no new request from its queues until a fill frees an entry or a way. Fills and
+replays go on during a stall. The effect at the request ports is per lane, as given in
+the interface specification, section Requests.
 
 Each entry sends one request to L2 with ``l2_req_id`` = {epoch, bank, entry}, through
 a miss queue of ``MISS_QUEUE_DEPTH`` (2) entries per bank in the miss port, which
@@ -265,7 +289,12 @@ A fill is accepted in any cycle, without back-pressure. The fill port registers 
 drops it if its epoch differs from the current one, and sends it to its bank on a
 second register. The bank writes the sector into both data SRAMs, sets the sector
 valid, and then replays each waiter as a hit on the known set and way. The entry is
-freed after its last replay. A fill for an entry that is not waiting is dropped.
+freed on the edge at which its last replay is issued to the data array.
+
+Each entry has one L2 read outstanding and is freed only after its fill, so a fill of
+the current epoch names a waiting entry as long as L2 keeps the rule on owed fills
+given in Open items. A fill for an entry that is not waiting is therefore an error of
+L2. The bank drops it.
 
 The epoch bit flips at each release of ``rst_n``, because L2 is not reset with this
 cache and can still owe fills from before the reset. The epoch flop has no reset. BIST
@@ -537,13 +566,18 @@ related clocks.
 Test
 ====
 
-Scan is full except for the TAP flops that ``trst_n`` clears. Each partition has four
-chains and the top joins them into 16 chains between ``scan_in[15:0]`` and
-``scan_out[15:0]``. Top chain 2\ *b* + *h* (*h* = 0, 1) runs from ``scan_in[2b+h]``
-through chains 2\ *h* and 2\ *h* + 1 of bank *b* to ``scan_out[2b+h]``. The flow
-stitches the flops and adds the top's own segments. Bank chains hold ``clk`` flops
-only. In the top the flops of each clock form segments of their own, and a segment of
-another clock joins a chain through a lockup latch.
+Scan is full except for the 76 flops on ``tck``: the TAP controller and instruction
+register, which ``trst_n`` clears asynchronously, the TAP's data registers and the
+synchronizer of the BIST done flag. They stay out because the tester reaches them
+through the TAP itself, which must keep working while the chains shift. Each
+partition has four chains and the top joins them into 16 chains between
+``scan_in[15:0]`` and ``scan_out[15:0]``. No chain mixes clocks. For banks 0 to 5, top
+chain 2\ *b* + *h* (*h* = 0, 1) runs from ``scan_in[2b+h]`` through chains 2\ *h* and
+2\ *h* + 1 of bank *b* to ``scan_out[2b+h]``. Chain 12 passes chains 0 and 1 of bank 6,
+chain 13 chains 2 and 3 of bank 6 and chain 3 of bank 7, and chain 14 chains 0 to 2 of
+bank 7. Chain 15 holds the ``hclk`` flops of the top alone and does not end on a
+synchronizer's first stage. The flow stitches the flops by location and places the
+top's ``clk`` flops ahead of the partitions on chains 0 to 14.
 
 Memory BIST runs March C- at speed on ``clk``, one operation per cycle, with solid 0
 and solid 1 backgrounds. Each partition has two engines (the data pair, 256 x 128, and
@@ -810,6 +844,50 @@ fF. The budget of each port is listed in the interface specification, section Po
 In ``shift`` and ``capture`` all other ports also have half the 10 ns period each way.
 In ``func`` ``scan_in`` has no path and ``scan_out`` has no receiver, so ``scan_out``
 is excluded from timing in that mode with its reason written.
+
+Protocol models
+===============
+
+The ordering, miss and replay rules are checked by three Murphi models, run by rumur
+outside CI at the smallest sizes at which requests meet. The message model follows
+requests, lookups, L2 reads, fills, replays, returns, credits and ``rst_n``, and a
+message that a state does not expect is an error. The lane model follows the lane unit
+edge by edge with its completion table, head and second registers, done and awake
+flags, return buffer and credits. The bank model follows a bank's tag and miss state
+edge by edge from the input queue to the data array. Each model checks ownership
+(slots, nodes, L2 ids and lines), data, order within a wave and deadlock, the last
+both as a state with no move and as a state from which no idle state can be reached.
+Five further runs each switch off one rule (the epoch check, the rule on owed fills,
+the compare with the second node, the table bypass and the tag forwarding) and must
+report a counterexample.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 54
+
+   * - model
+     - size
+     - left out
+   * - message
+     - one lane, 2 waves, 3 slots, 5 nodes, one bank of 1 set, 2 ways, 2 sectors and 3
+       lines, 2 miss entries of 2 waiters, input queue of 1, 1 return credit, 1 reset.
+       A second run has 2 slots, 4 nodes and a second bank holding one line, with
+       output queues of 2.
+     - the second lane, the lanes' alternation in a bank, queues of 4, the miss queue
+       and ``l2_req`` port (folded into the L2 delay), more than one fill owed across a
+       reset, the cycle timing of the return lane (reservations, owner counter,
+       grants, bubbles), BIST and invalidation
+   * - lane
+     - 2 waves, 3 slots, 5 nodes, 2 return credits
+     - reset, BIST, the return tag and the data width. Arrivals may come one edge
+       after the table write and a freed node may be sent again two edges after its
+       return, both earlier than in the design.
+   * - bank
+     - 1 set of 2 ways, 2 sectors, 3 lines, 2 miss entries of 2 waiters, input queue
+       of 2
+     - the second lane, the output queue and grants, the set compare of the tag
+       forwarding (one set only), pseudo-LRU (any way without an entry may be the
+       victim), the fill port's epoch test, invalidation and BIST
 
 Open items
 ==========

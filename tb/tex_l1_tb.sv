@@ -1614,6 +1614,30 @@ module tex_l1_tb;
     l2_release_all(cycle + 2);
     drain();
 
+    // a second request to an absent line, one to four cycles behind the first on one
+    // lane, reads the tags on or after the edge at which the first writes its victim's
+    // tag: it joins the entry, or misses in the same way for the other sector
+    for (int distance = 1; distance <= 4; distance++)
+      for (int sector = 0; sector < 2; sector++) begin
+        addr = fresh_addr(distance + 3 * sector, 12, 0);
+        at_edge = cycle + 4;
+        send(0, addr, 1, 0, 1'b0, at_edge);
+        send(0, {addr[47:6], 1'(sector), 5'h9}, 2, 0, 1'b0, at_edge + distance);
+        wait_sent();
+        wait_edges(40);
+        if (l2_reads_of(addr) != 1 || (sector == 1 && l2_reads_of({addr[47:6], 1'b1, 5'h0}) != 1))
+          fail($sformatf("requests %0d cycles apart to sectors 0 and %0d of one absent line sent %0d and %0d L2 reads",
+                         distance, sector, l2_reads_of(addr), l2_reads_of({addr[47:6], 1'b1, 5'h0})));
+        l2_release_all(cycle + 2);
+        drain();
+        reads = l2_requests;
+        send(1, {addr[47:6], 1'b0, 5'h4}, 3);
+        send(1, {addr[47:6], 1'(sector), 5'h5}, 3);
+        drain();
+        if (l2_requests != reads)
+          fail($sformatf("a line loaded by two requests %0d cycles apart missed again", distance));
+      end
+
     // five absent lines in one set: the fifth stalls the bank
     for (int index = 0; index < 5; index++)
       lines[index] = fresh_addr(3, 7, index % 2);
@@ -1746,6 +1770,47 @@ module tex_l1_tb;
     end
     l2_hold = 1'b0;
 
+    // table writes on head advance edges: B and then C join the wave of an isolated
+    // hit A, one to nine cycles behind it, so that B's row is written on the edge at
+    // which A advances (B six cycles behind) and C's on the edge at which B moves up
+    for (int distance = 1; distance <= 9; distance++)
+      for (int third = 0; third <= 3; third++) begin
+        at_edge = cycle + 4;
+        for (int lane = 0; lane < 2; lane++) begin
+          send(lane, hot_addr((distance + 4 * lane) % 8, 0, lane), 6 + lane, 0, 1'b1, at_edge);
+          send(lane, hot_addr((distance + 4 * lane + 3) % 8, 1, lane), 6 + lane, 0, 1'b1, at_edge + distance);
+          if (third > 0)
+            send(lane, hot_addr((distance + 4 * lane + 5) % 8, 2, 1 - lane), 6 + lane, 0, 1'b1,
+                 at_edge + distance + third);
+        end
+        drain();
+      end
+
+    // A and B of one wave wait with their data in while the filter unit holds every
+    // credit, and C's row is written around the edge at which A advances when the
+    // credits come back, so that C is the node after the new head B
+    for (int shift = -4; shift <= 6; shift++) begin
+      filter_mode[0] = FILTER_HOLD;
+      for (int index = held[0]; index < RET_CREDITS; index++)
+        send(0, hot_addr(index % 8, 3, 0), 10);
+      at_edge = cycle;
+      while (held[0] < RET_CREDITS) begin
+        @(posedge clk);
+        if (cycle - at_edge > 200)
+          fail("returns did not use up the credits");
+      end
+      send(0, hot_addr((shift + 8) % 8, 2, 0), 7);
+      send(0, hot_addr((shift + 11) % 8, 2, 1), 7);
+      wait_sent();
+      wait_edges(20);
+      at_edge = cycle + 4;
+      send(0, hot_addr((shift + 13) % 8, 3, 1), 7, 0, 1'b1, at_edge);
+      while (cycle < at_edge + 1 + shift)
+        @(posedge clk);
+      filter_mode[0] = FILTER_NOW;
+      drain();
+    end
+
     // replays meet a lane full of fresh hits at every station, on both lanes
     wait_max = 0;
     for (int scenario = 0; scenario < 10; scenario++) begin
@@ -1836,6 +1901,8 @@ module tex_l1_tb;
     int stale;
     int reused;
     longint released;
+    logic [47:0] addr;
+    logic [9:0] owed_id;
 
     warm(4);
 
@@ -1897,6 +1964,50 @@ module tex_l1_tb;
     check_miss_count("after rst_n");
     credit_probe(0, "after rst_n with returns held");
     credit_probe(1, "after rst_n");
+
+    // two resets with a read owed from before the first: L2 delivers that fill while
+    // the second holds rst_n low (on its second, eighth and last edge), and after the
+    // second release, whose epoch is the one that the fill carries, new misses take its
+    // miss entry again
+    for (int late = 0; late < 3; late++) begin
+      l2_hold = 1'b1;
+      addr = fresh_addr(6, 20, late % 2);
+      send(0, addr, 2);
+      wait_l2_sector(addr[47:5], 1);
+      owed_id = l2_pending[l2_pending.size() - 1].id;
+      fork
+        core_reset(8);
+      join_none
+      wait (rst_n == 1'b0);
+      wait (rst_n == 1'b1);
+      wait_ready();
+      fork
+        core_reset(14);
+      join_none
+      wait (rst_n == 1'b0);
+      l2_release_stale(cycle + 2 + 6 * late);
+      wait (rst_n == 1'b1);
+      released = cycle;
+      if (l2_pending.size() > 0 || !fill_edge.exists(addr[47:5]) || fill_edge[addr[47:5]] > released)
+        fail("the fill owed from before two resets was not delivered while the second held rst_n low");
+      wait_ready();
+      if (owed_id[9] != epoch_value)
+        fail("the second reset did not bring back the epoch of the owed fill");
+      for (int index = 0; index < 6; index++)
+        send(index % 2, fresh_addr(6, 21 + index, index % 2), index);
+      wait_sent();
+      wait_edges(40);
+      reused = 0;
+      foreach (l2_pending[index])
+        if (l2_pending[index].id == owed_id)
+          reused++;
+      if (reused == 0)
+        fail("no miss after two resets took the entry that the dropped fill named");
+      l2_release_all(cycle + 2);
+      l2_hold = 1'b0;
+      drain();
+    end
+    check_miss_count("after two resets");
 
     // a second reset with fills arriving during it, then traffic again
     generator_rate = 70;
