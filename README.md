@@ -11,7 +11,7 @@ AHB-Lite, and memory BIST is started from an IEEE 1149.1 TAP.
 ![placed top](runs/tex_l1_place_small.png)
 
 The design is not signed off. The flow stops after detailed placement at both levels,
-RTL freeze has not been declared, the Murphi protocol models are not written, and every
+RTL freeze has not been declared, and every
 open item of the sign-off stands in `signoff/pending`.
 
 ## Targets
@@ -38,6 +38,17 @@ Slack that rests on the typical-only SRAM models is an estimate.
 | mutants caught | 26 of 30 and 14 of 20 | 28 and 20 (top), 29 and 17 (partition), commit fd9fd63 | `runs/mutants.rst` |
 | sign-off | SIGNOFF PASS at both levels | not run whole; bench, design and lock pass | `signoff/pending` |
 
+## Protocol models
+
+The Murphi models in `model/` check the message protocol, the lane unit and a bank's
+tag and miss state at their smallest colliding sizes, for ownership, data, order and
+deadlock. At commit 176196e, `make model` ran all four to the end without error and
+with liveness holding: messages 1,197,501 states in 112 s, messages_spread 1,310,873
+in 147 s, lane 99,600 in 29 s and bank_state 174,775 in 47 s, on two threads. Each of
+the five copies with one rule switched off reports its counterexample, and each
+counterexample is a directed sequence in the bench runs order, misses and reset_core.
+What the models leave out is listed in the specification, section Protocol models.
+
 ## Tools
 
 The project needs the machine's sign-off command `signoff`, which is the project's
@@ -54,7 +65,7 @@ through placement, the top's synthesis, the early sign-off run of each level, an
 
 | target | does |
 |---|---|
-| `make model` | builds and runs the Murphi models in `model/`; none is committed yet, so it fails |
+| `make model` | builds and runs the Murphi protocol models in `model/` and their switched-off copies (about 9 minutes, outside CI) |
 | `make bank-place`, `make top-place` | runs a level through synthesis, floorplan and placement under `build/` |
 | `make bank-views` | writes the partition's abstract and its timing views, one corner a session |
 | `make timing-place` | reports slack and cell flavours of both placed levels |
@@ -71,7 +82,7 @@ through placement, the top's synthesis, the early sign-off run of each level, an
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, and models of the register-file macros |
 | `tb/` | the top-level testbench, which also tests the partitions where they stand |
-| `model/` | the Python reference model; the Murphi protocol models of the specification are not written yet |
+| `model/` | the Murphi protocol models and the Python reference model |
 | `doc/` | specification, interface specification and design review |
 | `constraints/` | one SDC per level, with the mode chosen when it is read |
 | `flow/`, `scripts/` | flow settings and hooks by stage, floorplan and bump plan generator, floorplan check |
