@@ -16,7 +16,7 @@ BANK_VIEWS = build/tex_l1_bank/views
 
 .PHONY: model plans bank-synth bank-floorplan bank-place bank-cts bank-route bank-eco bank-final bank-views \
 	top-synth top-floorplan top-place top-cts top-route top-eco top-final handoff \
-	early check-floorplan timing-place pictures signoff ci
+	early check-floorplan timing-place pictures signoff own-checks ci
 
 model:
 	$(MAKE) -C model model
@@ -134,15 +134,21 @@ pictures:
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/save_picture.tcl RUN_LOG_NAME_STEM=picture \
 	  PICTURE_SOURCE=$(CURDIR)/$(TOP_RESULTS)/3_place.odb PICTURE=$(CURDIR)/runs/tex_l1_place.png
 
-# the flow ends at placement, so the layout checks fail on the missing routed databases
-signoff:
+# both levels built to their hand-off views, the sign-off of each, then the project's own checks on the results
+signoff: handoff
 	status=0; \
 	$(SIGNOFF) run signoff/tex_l1_bank.toml || status=1; \
 	$(SIGNOFF) run signoff/tex_l1.toml || status=1; \
-	for level in tex_l1_bank tex_l1; do \
-	  [ -f build/$$level/results/asap7/$$level/base/6_final.odb ] || \
-	    { echo "make signoff: $$level has no routed database, the flow stops at placement"; status=1; }; \
-	done; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	status=0; \
+	$(MAKE) scan-sim LEVEL=tex_l1_bank || status=1; \
+	$(MAKE) scan-sim LEVEL=tex_l1 || status=1; \
+	$(MAKE) four-state || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	$(MAKE) -k measure MEASURE_STAGE=6_final || status=1; \
 	exit $$status
 
 ci:

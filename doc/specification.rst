@@ -13,8 +13,8 @@ level logic. Registers are reached over AHB-Lite on the fabric clock, and memory
 is started from an IEEE 1149.1 TAP.
 
 Ports, registers and the outcome of requests that meet on one address or resource are
-given in the interface specification. RTL freeze has not been declared. Figures that
-rest on the typical-only SRAM models are marked as estimates.
+given in the interface specification. The RTL is frozen, as the section RTL freeze
+gives. Figures that rest on the typical-only SRAM models are marked as estimates.
 
 Function
 ========
@@ -641,7 +641,9 @@ returns leave on the east edge, L2 is on the north edge, and AHB-Lite, TAP, test
 clock and reset pins are on the south edge. The partitions stand in two rows of four
 with 12 um channels between them, and a 68 um spine runs east and west between the
 rows. The north row is placed in orientation N and the south row mirrored (FS), and
-all partitions then have their pins on the spine edge.
+all partitions then have their pins on the spine edge. The columns stand on a 0.144 um
+grid, a common multiple of the M3 and M5 pitches, so that the pins of every copy lie on
+the top's tracks, and the channels come out at 11.88 um.
 
 .. list-table::
    :header-rows: 1
@@ -888,6 +890,14 @@ report a counterexample.
      - the second lane, the output queue and grants, the set compare of the tag
        forwarding (one set only), pseudo-LRU (any way without an entry may be the
        victim), the fill port's epoch test, invalidation and BIST
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 8ee7702. The die outline that the 54% partition
+utilization and this floorplan give is 641.0 x 262.0 um, 167,942 um\ :sup:`2`, with
+partitions of 135 x 92 um (12,420 um\ :sup:`2`). After the freeze an RTL change needs a
+reason from a report, a review or a failing test, given in its commit.
 
 Open items
 ==========
