@@ -3,12 +3,12 @@ Runs
 ====
 
 Each row is one flow run of a level, named by the stage it reached and the commit it
-was built from. Slack is at placement, with placement parasitics and ideal clocks, from
-``make timing-place`` (``flow/scripts/report_stage.tcl``). Setup is at the slow corner
-and hold at the fast corner, before any hold repair. The top's overflow is from a
-global route of the placed top (``make top-overflow``). DRC counts need detailed
-routing, which no run has reached yet. The macros' Liberty is typical only
-and derated by 10%, so every slack here is an estimate.
+was built from. Slack is at the slow corner for setup and the fast corner for hold, with
+placement parasitics. Rows P1 and P2 are at placement with ideal clocks, from ``make
+timing-place`` (``flow/scripts/report_stage.tcl``), before any hold repair. Rows R1
+are the flow's own report after the clock tree and hold repair. The overflow is from
+global routing, and DRC counts are the detailed router's. The macros' Liberty is
+typical only and derated by 10%, so every slack here is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -64,6 +64,26 @@ and derated by 10%, so every slack here is an estimate.
      - 0 (global route)
      - not routed
      - 45,317 (6,960 um2)
+   * - R1
+     - ``tex_l1_bank``
+     - 8ee7702
+     - detailed routing, not finished
+     - +30.0 (after the tree)
+     - 0
+     - +8.0 after repair
+     - 0 (global route)
+     - 13,882 and 2,719 after iterations 0 and 1
+     - 26,063 after the tree (3,982 um2)
+   * - R1
+     - ``tex_l1``
+     - 53c220b
+     - global routing
+     - -14.6 (after the tree)
+     - not read
+     - +10.0 after repair
+     - 46 at a 25% adjustment
+     - not routed
+     - 55,709 after the tree
 
 Records of the runs that decided something:
 
@@ -73,3 +93,5 @@ Records of the runs that decided something:
 - ``top_measure_p2.rst``: the spine's global-route overflow and the top's static IR
   drop on placement P2.
 - ``mutants.rst``: the first mutant runs of the testbench.
+- ``tree_route_r1.rst``: the first clock trees and routes, which decided the SRAM
+  clocks, the chains after the tree, the partition's density and the column grid.

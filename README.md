@@ -10,33 +10,39 @@ AHB-Lite, and memory BIST is started from an IEEE 1149.1 TAP.
 
 ![placed top](runs/tex_l1_place_small.png)
 
-The design is not signed off. The flow stops after detailed placement at both levels,
-RTL freeze has not been declared, and every
-open item of the sign-off stands in `signoff/pending`.
+The design is not signed off. This is the first full pass of both levels through the
+clock trees and routing, and its open items stand in `signoff/pending`. The RTL is
+frozen at commit 8ee7702 (specification, section RTL freeze), with a die of 641.0 x
+262.0 um (167,942 um2) and partitions of 135 x 92 um.
 
 ## Targets
 
-Figures come from commit e68288e: the testbench figures from the sign-off bench run
-(`signoff run signoff/tex_l1.toml --only lock,design,bench`), the layout figures from
-placement run P2 (`runs/place_p2.rst`), with placement parasitics and ideal clocks.
-Slack that rests on the typical-only SRAM models is an estimate.
+Figures name their run and commit. The testbench, coverage and mutant figures come
+from the sign-off command's runs of `bench`, `coverage` and `mutants`. The layout
+figures of run R1 (`runs/tree_route_r1.rst`, commits 8ee7702 to 53c220b) are after the
+clock tree and hold repair, with placement parasitics, from `make measure` and the
+flow's logs; run P2 figures are at placement. Slack that rests on the typical-only SRAM
+models is an estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 900 MHz | setup WNS +171.0 ps (partition), +38.9 ps (top) at placement | run P2 |
-| hold at the fast corner | met after repair | -9.9 ps (partition), +13.0 ps (top) before repair | run P2 |
-| hit latency, pin to pin | at most 12 cycles | 12 | bench run latency |
-| hit throughput | at least 62 bytes per cycle | 64.0 | bench run peak |
-| SLVT share of cells | at most 25% | 9.0% (partition), 13.7% (top) | run P2 |
-| partition starting utilization | 54% | 56% of the core after placement | run P2 |
-| channels between partitions | at most 12 um | 11.976 um | `scripts/floorplan.py` |
-| partition size | 22,000 cells, limit 44,000 | 21,486 placed at 32 miss entries | run P2 |
-| top size | 16,000 cells, limit 48,000 synthesized logic | 39,819 synthesized, 45,317 placed | run P2 |
-| static IR drop at 1.25 times peak | at most 3% per rail, 2.5% for the top | 2.38% VDD, 2.05% VSS at the top, partition share not measured | run P2, `runs/top_measure_p2.rst` |
-| spine routing | no overflow | 0 at global route, busiest M4 cut 96.5% | run P2, `runs/top_measure_p2.rst` |
-| scan | full scan, 16 chains | 4 chains a partition, 16 at the top, stitched at placement | run P2 |
-| mutants caught | 26 of 30 and 14 of 20 | 28 and 20 (top), 29 and 17 (partition), commit fd9fd63 | `runs/mutants.rst` |
-| sign-off | SIGNOFF PASS at both levels | not run whole; bench, design and lock pass | `signoff/pending` |
+| core clock at SS, 0.63 V, 100 C | 900 MHz | setup WNS +30.0 ps (partition), -14.6 ps (top) after the tree, placement parasitics | run R1 |
+| hold at the fast corner | met | met to the repair margin after the tree (8 ps partition, 10 ps top), 3,194 and 5,657 hold buffers | run R1 |
+| hit latency, pin to pin | at most 12 cycles | 12 | bench run latency, 176196e |
+| hit throughput | at least 62 bytes per cycle | 64.0 | bench run peak, 176196e |
+| coverage | 90% of lines and branches | 100% and 99.8% (top), 100% and 100% (partition) | coverage, 0bb4de9 |
+| mutants caught | 26 of 30 and 14 of 20 | 28 and 20 (top), 29 and 17 (partition) | mutants, 176196e |
+| SLVT share of cells | at most 25% | 8.3% (partition), 8.7% (whole design) | run R1, `make measure-threshold` |
+| partition starting utilization | 54% | 54.9% at the floorplan | run P2, `make measure-floorplan` |
+| channels between partitions | at most 12 um | 11.88 um | `scripts/floorplan.py`, 8ee7702 |
+| partition size | 22,000 cells, limit 44,000 | 21,486 placed at 32 miss entries; 26,063 after the tree and hold repair | runs P2 and R1 |
+| top size | 16,000 cells, limit 48,000 synthesized logic | 39,905 synthesized, 45,174 placed, 55,709 after the tree and hold repair | run R1 |
+| clock insertion and skew | none set | partition 156.6 to 259.8 ps; top registers 420.7 to 617.2 ps; across levels 297.7 ps of skew, slow corner | run R1, `make measure-clock` |
+| static IR drop at 1.25 times peak | at most 3% per rail; shares 2.0% top, 0.4% partition | top 2.38% VDD, 2.05% VSS; partition 1.71% VDD, 1.67% VSS, both placed | run P2, `make measure-ir` |
+| top global routing | no overflow | spine 0 at P2; at R1, 46 overflowing edges in the east column with a 25% layer adjustment | runs P2 and R1 |
+| scan | full scan, 16 chains, no chain mixing clocks | partition 4 x 1,396 flops, shifted in simulation; 76 tck flops out | run R1, `make scan-sim` |
+| routing and GDS | both levels | partition in detailed routing (2,719 violations after its second iteration); top through global routing | run R1 |
+| sign-off | SIGNOFF PASS at both levels | not run whole yet | `signoff/pending` |
 
 ## Protocol models
 
@@ -67,12 +73,16 @@ through placement, the top's synthesis, the early sign-off run of each level, an
 |---|---|
 | `make model` | builds and runs the Murphi protocol models in `model/` and their switched-off copies (about 9 minutes, outside CI) |
 | `make bank-place`, `make top-place` | runs a level through synthesis, floorplan and placement under `build/` |
-| `make bank-views` | writes the partition's abstract and its timing views, one corner a session |
+| `make bank-cts`, `bank-route`, `bank-eco`, `bank-final` | the partition's clock tree, routing, ECO on the routed database and GDS; `top-*` the same for the top |
+| `make bank-views` | writes the routed partition's abstract and its timing views, one corner a session |
+| `make handoff` | collects GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make timing-place` | reports slack and cell flavours of both placed levels |
 | `make early` | `signoff run --early` on each level |
 | `make check-floorplan` | holds the placed levels to the floorplan and scan targets |
 | `make pictures` | writes the placement pictures to `runs/` |
-| `make signoff` | runs the whole sign-off of both levels |
+| `make signoff` | builds both levels to their hand-off views, runs the whole sign-off of each, then `make own-checks` |
+| `make own-checks` | scan shift simulation of each level, the four-state simulation, flat timing and `make measure` |
+| `make four-state`, `make scan-sim`, `make flat-timing`, `make measure` | the project's own checks, each first seen to fail on its case in `tests/cases/` |
 
 `build/` holds every generated file and is not committed.
 
@@ -85,7 +95,7 @@ through placement, the top's synthesis, the early sign-off run of each level, an
 | `model/` | the Murphi protocol models and the Python reference model |
 | `doc/` | specification, interface specification and design review |
 | `constraints/` | one SDC per level, with the mode chosen when it is read |
-| `flow/`, `scripts/` | flow settings and hooks by stage, floorplan and bump plan generator, floorplan check |
+| `flow/`, `scripts/`, `mk/` | flow settings and hooks by stage, floorplan and bump plan generator, the project's own checks and their make targets |
 | `signoff/` | sign-off configuration of each level, the locked limits and the pending list |
 | `runs/` | the table of runs, their records and the layout pictures |
 | `tests/cases/` | inputs that the project's own checks must fail or pass on |
