@@ -40,7 +40,7 @@ models is an estimate.
 | clock insertion and skew | none set | partition 156.6 to 259.8 ps; top registers 420.7 to 617.2 ps; across levels 297.7 ps of skew, slow corner | run R1, `make measure-clock` |
 | static IR drop at 1.25 times peak | at most 3% per rail; shares 2.0% top, 0.4% partition | top 2.38% VDD, 2.05% VSS; partition 1.71% VDD, 1.67% VSS, both placed | run P2, `make measure-ir` |
 | top global routing | no overflow | spine 0 at P2; at R1, 46 overflowing edges in the east column with a 25% layer adjustment | runs P2 and R1 |
-| scan | full scan, 16 chains, no chain mixing clocks | partition 4 x 1,396 flops, shifted in simulation; 76 tck flops out | run R1, `make scan-sim` |
+| scan | full scan, 16 chains, no chain mixing clocks | partition 4 x 1,396 flops; top 16 chains of 53,980 flops (3,409 each on chains 0 to 12, 4,805 and 4,806 on 13 and 14, 52 hclk flops on 15), all shifted in simulation after the tree; 76 tck flops out | run R1, `make scan-sim` |
 | routing and GDS | both levels | partition in detailed routing (2,719 violations after its second iteration); top through global routing | run R1 |
 | sign-off | SIGNOFF PASS at both levels | not run whole yet | `signoff/pending` |
 
