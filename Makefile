@@ -133,6 +133,7 @@ pictures:
 	  PICTURE_SOURCE=$(CURDIR)/$(BANK_RESULTS)/3_place.odb PICTURE=$(CURDIR)/runs/tex_l1_bank_place.png
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/save_picture.tcl RUN_LOG_NAME_STEM=picture \
 	  PICTURE_SOURCE=$(CURDIR)/$(TOP_RESULTS)/3_place.odb PICTURE=$(CURDIR)/runs/tex_l1_place.png
+	convert runs/tex_l1_place.png -resize 800x runs/tex_l1_place_small.png
 
 # both levels built to their hand-off views, the sign-off of each, then the project's own checks on the results
 signoff: handoff

@@ -13,6 +13,10 @@ report_worst_slack -min -digits 1
 set setup_misses [sta::endpoint_violation_count max]
 set hold_misses [sta::endpoint_violation_count min]
 utl::info FLW 50 "ECO: $setup_misses setup and $hold_misses hold endpoints miss on the routed database"
+if {[info exists ::env(ECO_REPORT_ONLY)] && $::env(ECO_REPORT_ONLY)} {
+  utl::info FLW 53 "ECO: report only, [file tail $routed] is left as routed"
+  exit
+}
 if {$setup_misses == 0 && $hold_misses == 0} {
   utl::info FLW 51 "ECO: nothing to fix, [file tail $routed] is left as routed"
   exit
