@@ -64,6 +64,7 @@ export SKIP_REPORT_METRICS = 1
 # routing, with M8 and M9 left to the grid
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/tex_l1/fastroute.tcl
+# the layers are set again ahead of global routing, since the floorplan stored the platform's adjustment
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/tex_l1/fastroute.tcl
 # the first full pass bounds detailed routing, and what is left stands in the DRC report
 export DETAILED_ROUTE_END_ITERATION = 3
