@@ -72,16 +72,16 @@ typical only and derated by 10%, so every slack here is an estimate.
      - 0
      - +8.0 after repair
      - 0 (global route)
-     - 13,882 and 2,719 after iterations 0 and 1
+     - 13,882, 2,719 and 2,224 after iterations 0 to 2
      - 26,063 after the tree (3,982 um2)
    * - R1
      - ``tex_l1``
-     - 53c220b
+     - 189913e
      - global routing
      - -14.6 (after the tree)
      - not read
      - +10.0 after repair
-     - 46 at a 25% adjustment
+     - 46 at a 25% adjustment, 0 at 15%
      - not routed
      - 55,709 after the tree
 

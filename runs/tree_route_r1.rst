@@ -71,7 +71,27 @@ violations after its first iteration (34 minutes on 8 threads), most of them on 
 The second iteration still had 10,082 at 60% after 26 minutes, and the run was
 stopped. The rerun with 3,800 hold buffers instead of 7,946 had 15,549 after its first
 iteration, so the buffers were not the cause. The partition now places at 0.50 with
-one site of padding each side. Its first iteration ended at 13,882 violations.
+one site of padding each side. Its detailed route converges, but slowly, on 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations after it
+     - minutes
+   * - 0
+     - 13,882
+     - 35
+   * - 1
+     - 2,719
+     - 45
+   * - 2
+     - 2,224
+     - 40
+
+The run was still in its fourth iteration when R1 was recorded, so the partition has
+no routed database, GDS or views yet. Where the remaining violations lie has not been
+read; the detailed router writes its report only at the end.
 
 Top columns
 -----------
@@ -94,8 +114,19 @@ against hclk. With the chains stitched again by leaf, the top's hold buffers fel
 11,723 to 5,657 and its worst setup after repair, with placement parasitics, is -14.6
 ps.
 
+Top global route
+----------------
+
+The top's global route overflowed on 46 edges (29 on M6, 13 on M4, the rest on M2,
+M3 and M7) with the platform's 25% layer adjustment, all in the east column between
+the lanes' register files, where the placement picture shows the lanes' cells packed.
+A rerun with 15% set in ``FASTROUTE_TCL`` gave the same resources and overflow,
+because the floorplan stores that setting. Set ahead of global routing instead, 15%
+gave no overflow (M2 34.9%, M4 34.9% and M6 24.6% used).
+
 Not checked in R1
 -----------------
 
-The partition's route and everything after it are recorded in the table of runs when
-they end. Setup after the tree is from placement parasitics only.
+No level was routed in detail to the end, so there is no GDS, no extracted timing, no
+whole sign-off run and no ECO on a routed database. Setup and hold after the tree are
+from placement parasitics only.
