@@ -252,7 +252,7 @@ def passes(inst):
     return re.match(r"(BUF|INV|HB)", inst.getMaster().getName()) is not None
 
 
-def next_stage(net, seen, depth=4):
+def next_stage(net, seen, depth=16):
     # the scan input, partition scan input or scan output that a net reaches, directly or through buffers
     for bterm in net.getBTerms():
         if bterm.getName().startswith("scan_out"):
@@ -330,10 +330,13 @@ def check_chains(block, level):
         if end != expected:
             fail(f"chains: {bterm.getName()} reaches {end}, not {expected}")
         on_chain.update(inst.getName() for inst in chain)
-        lengths.append(len(chain))
-        foreign = [inst.getName() for inst in chain if clock_port(inst.findITerm("CLK").getNet()) != "clk"]
+        # the top's last chain holds its hclk flops alone
+        clock = "hclk" if level == "tex_l1" and bterm is inputs[-1] else "clk"
+        if clock == "clk":
+            lengths.append(len(chain))
+        foreign = [inst.getName() for inst in chain if clock_port(inst.findITerm("CLK").getNet()) != clock]
         if foreign:
-            fail(f"chains: {bterm.getName()} holds {len(foreign)} flops not clocked by clk, first {foreign[0]}")
+            fail(f"chains: {bterm.getName()} holds {len(foreign)} flops not clocked by {clock}, first {foreign[0]}")
     missing = [inst.getName() for inst in flops if inst.getName() not in on_chain]
     if missing:
         fail(f"chains: {len(missing)} scan flops on no chain, first {missing[0]}")
