@@ -13,15 +13,15 @@ AHB-Lite, and memory BIST is started from an IEEE 1149.1 TAP.
 The design is not signed off. Run R1 took both levels past placement: the clock trees
 are built and repaired, the top routes globally without overflow, and the partition's
 detailed route had not converged, so neither level has a GDS yet. Every open item of
-the sign-off stands in `signoff/pending`. The RTL is
-frozen at commit 8ee7702 (specification, section RTL freeze), with a die of 641.0 x
-262.0 um (167,942 um2) and partitions of 135 x 92 um.
+the sign-off stands in `signoff/pending`. The RTL is frozen at commit 8ee7702
+(specification, section RTL freeze), with a die of 641.0 x 262.0 um (167,942 um2) and
+partitions of 135 x 92 um.
 
 ## Targets
 
 Figures name their run and commit. The testbench, coverage and mutant figures come
 from the sign-off command's runs of `bench`, `coverage` and `mutants`. The layout
-figures of run R1 (`runs/tree_route_r1.rst`, commits 8ee7702 to 53c220b) are after the
+figures of run R1 (`runs/tree_route_r1.rst`, commits 8ee7702 to 189913e) are after the
 clock tree and hold repair, with placement parasitics, from `make measure` and the
 flow's logs; run P2 figures are at placement. Slack that rests on the typical-only SRAM
 models is an estimate.
@@ -40,7 +40,7 @@ models is an estimate.
 | partition size | 22,000 cells, limit 44,000 | 21,486 placed at 32 miss entries; 26,063 after the tree and hold repair | runs P2 and R1 |
 | top size | 16,000 cells, limit 48,000 synthesized logic | 39,905 synthesized, 45,174 placed, 55,709 after the tree and hold repair | run R1 |
 | clock insertion and skew | none set | partition 156.6 to 259.8 ps; top registers 420.7 to 617.2 ps; across levels 297.7 ps of skew, slow corner | run R1, `make measure-clock` |
-| static IR drop at 1.25 times peak | at most 3% per rail; shares 2.0% top, 0.4% partition | top 2.38% VDD, 2.05% VSS; partition 1.71% VDD, 1.67% VSS, both placed | run P2, `make measure-ir` |
+| static IR drop at 1.25 times peak | at most 3% per rail, shared as 2.5% top and 0.5% partition (2.0% and 0.4% at peak) | top 2.38% VDD, 2.05% VSS; partition 1.71% VDD, 1.67% VSS, over its share | run P2 databases, `make measure-ir`, 2462b45 |
 | top global routing | no overflow | 0 at a 15% layer adjustment (46 edges in the east column at 25%) | run R1, 189913e |
 | scan | full scan, 16 chains, no chain mixing clocks | partition 4 x 1,396 flops; top 16 chains of 53,980 flops (3,409 each on chains 0 to 12, 4,805 and 4,806 on 13 and 14, 52 hclk flops on 15), all shifted in simulation after the tree; 76 tck flops out | run R1, `make scan-sim` |
 | routing and GDS | both levels | not reached: partition in detailed routing (2,224 violations after its third iteration); top through global routing | run R1 |
