@@ -72,3 +72,7 @@ min = 62.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 12
+
+[[goal]]
+figure = "die_area_um2"
+max = 167942
