@@ -9,8 +9,9 @@ if {$mode in {flow func}} {
   set periods {clk 1111 hclk 2000 tck 20000}
   set budgets {requests 445 returns 500 l2 610 ahb 1000 tap_in 10000 tap_out 5000}
 } else {
+  # tdo leaves on the falling edge of tck, so its quarter period of func is kept here too
   set periods {clk 10000 hclk 10000 tck 10000}
-  set budgets {requests 5000 returns 5000 l2 5000 ahb 5000 tap_in 5000 tap_out 5000}
+  set budgets {requests 5000 returns 5000 l2 5000 ahb 5000 tap_in 5000 tap_out 2500}
 }
 
 # clocks

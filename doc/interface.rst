@@ -318,7 +318,7 @@ TAP
      - 1
      - out
      - ``tck``
-     - 5 ns
+     - 5 ns, 2.5 ns in ``shift`` and ``capture``
      - test data out, changes on the falling edge
 
 Test

@@ -843,8 +843,11 @@ fF. The budget of each port is listed in the interface specification, section Po
      - none
      - constant in each mode, set by case analysis
 
-In ``shift`` and ``capture`` all other ports also have half the 10 ns period each way.
-In ``func`` ``scan_in`` has no path and ``scan_out`` has no receiver, so ``scan_out``
+In ``shift`` and ``capture`` all other ports also have half the 10 ns period each way,
+except ``tdo``. Because ``tdo`` leaves on the falling edge of ``tck``, a 5 ns budget at
+the 10 ns test clock would leave it nothing before the tester samples it on the next
+rising edge. It keeps the share of the period that it has in ``func``, a quarter, so its
+budget in the test modes is 2.5 ns and 2.47 ns is left inside. In ``func`` ``scan_in`` has no path and ``scan_out`` has no receiver, so ``scan_out``
 is excluded from timing in that mode with its reason written.
 
 Protocol models

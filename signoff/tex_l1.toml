@@ -43,6 +43,13 @@ modes = ["func"]
 input_ns = [0.0, 0.555]
 output_ns = [0.0, 0.555]
 
+# tdo is launched on the falling edge of tck, so the tester's next rising edge leaves it half the period, of
+# which it takes a quarter period, as in func
+[[timing.port]]
+name = ["tdo"]
+modes = ["shift", "capture"]
+output_ns = [0.0, 2.5]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift", "capture"]
