@@ -461,6 +461,42 @@ the table assumes. A replay needs a return slot that no fresh hit takes, so miss
 share the lanes' bandwidth with hits. The table is therefore an upper bound, and power
 analysis takes the macros' access counts from the run itself.
 
+Sign-off's power analysis takes each kit macro's power from its Liberty, which charges
+every clock edge whether or not the macro is accessed, and a ``[power] macro_mw`` entry
+could only add to it. No macro draws less there than its full-rate figure times its
+access rate at peak, so no entry is set at either level, and the excess stands as
+margin in the drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 22 22
+
+   * - macro
+     - accesses per macro at peak
+     - required at peak
+     - sign-off (Liberty)
+   * - data
+     - 6 / 16 = 0.375 per cycle
+     - 0.375 x 4.0 = 1.5 mW
+     - 2.61 mW
+   * - tags
+     - 9 / 32 = 0.28 per cycle
+     - 0.28 x 0.5 = 0.14 mW
+     - 2.56 mW
+   * - completion table
+     - a read and a write per cycle
+     - 1.4 mW
+     - about 5 mW
+   * - return buffer
+     - a read and a write per cycle
+     - 1.0 mW
+     - about 5 mW
+
+The sign-off figures are from the partition's run R3 (power/instances.tsv) and, for the
+register files, from their Liberty's 1.345 pJ on each ``rclk`` and ``wclk`` edge. The
+register files' excess is about 38 mW at the top (48 mW against 10.8 mW), all of it
+in the east column.
+
 Clocks
 ======
 
@@ -725,7 +761,10 @@ Power grid
 ==========
 
 Bumps stand at a 50 um pitch over the whole die, VDD and VSS alternating in a
-checkerboard. The die holds 12 x 5 = 60 bump sites, 30 for each supply. They are given
+checkerboard. The die holds as many columns and rows as keep each 16 um pad on the die,
+13 x 5 = 65 bump sites centred on the die (33 VDD, 32 VSS), so that the east column,
+where the lane units, return buffers and 512 return bits meet, has a bump column over
+it. Twelve columns left it 36 um east of the last column. They are given
 to sign-off as feed points on M9 spread over each bump's pad, not as one point. The
 top grid is M9 and M8 straps under the bumps, M7 straps, and a macro grid that joins
 each partition's M6 straps from M7. A partition's grid is M1 rails with M5 and M6
@@ -736,7 +775,7 @@ Peak power is the testbench's workload with all banks hitting, a fill each cycle
 both lanes busy. The plan's 240 mW counted the macros at full rate (90.8 mW), which
 leaves about 149 mW of logic. With the macros at their access rates (39 mW), peak is
 about 189 mW, 1.12 W/mm\ :sup:`2` over 0.168 mm\ :sup:`2` (estimate). That is 300 mA
-from 0.63 V, about 10 mA for each VDD bump, which serves 5,000 um\ :sup:`2`.
+from 0.63 V, about 9 mA for each VDD bump, which serves 5,000 um\ :sup:`2`.
 
 Static drop is linear in current. The limit of 3% per rail at 1.25 times peak power is
 therefore 3% / 1.25 = 2.4% at the peak that sign-off simulates. The drops of the two
@@ -754,7 +793,7 @@ top's own cells) and 0.4% inside a partition.
    * - top
      - 2.0%
      - 12.6 mV
-     - 10 mA per VDD bump, so at most 1.26 ohm from a bump to the partition pins of
+     - 9 mA per VDD bump, so at most 1.4 ohm from a bump to the partition pins of
        its 5,000 um\ :sup:`2`
    * - partition
      - 0.4%

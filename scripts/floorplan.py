@@ -162,8 +162,10 @@ def top_plan(bank):
 def bumps(top):
     width = top["die"][2]
     height = top["die"][3]
-    count_x = int(width // BUMP_PITCH)
-    count_y = int(height // BUMP_PITCH)
+    # as many columns and rows as keep their pads on the die, so that no cell is more than about half a pitch
+    # from a bump of each net (641 um takes 13 columns)
+    count_x = int((width - BUMP_PAD) // BUMP_PITCH) + 1
+    count_y = int((height - BUMP_PAD) // BUMP_PITCH) + 1
     start_x = round((width - (count_x - 1) * BUMP_PITCH) / 2, 3)
     start_y = round((height - (count_y - 1) * BUMP_PITCH) / 2, 3)
     placed = []
