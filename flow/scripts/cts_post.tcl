@@ -103,7 +103,15 @@ detailed_placement
 # repair with the port budgets of the built tree, as the signoff run reads them
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
+if {[llength $::detached_partition_clocks]} {
+  source [file join [file dirname [info script]] clock_trunk.tcl]
+  global_connect
+}
 estimate_parasitics -placement
+
+# the tree builder clones clock gates, which loads their enables and scan enables after the placement's repair
+# (one enable net ran 290 um with 1.08 ns of slew in run R3), so slew and capacitance are repaired again here
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing_helper -max_buffer_percent 40
 set result [catch { detailed_placement } msg]
 if {$result != 0} {

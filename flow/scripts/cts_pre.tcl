@@ -22,3 +22,19 @@ foreach inst [[ord::get_db_block] getInsts] {
   lappend ::detached_sram_clocks [list $inst $pins $root]
 }
 utl::info FLW 40 "[llength $::detached_sram_clocks] SRAMs detached from the clock ahead of the clock tree"
+
+# the hardened partitions leave it as well and get the trunk of clock_trunk.tcl after the tree
+set ::detached_partition_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock] || [string match fake* [[$inst getMaster] getName]]} continue
+  set ::partition_master [$inst getMaster]
+  set iterm [$inst findITerm clk]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "partition [$inst getName] has no clk pin on a net"
+  }
+  lappend ::detached_partition_clocks [list $inst clk [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+if {[llength $::detached_partition_clocks]} {
+  utl::info FLW 42 "[llength $::detached_partition_clocks] partitions detached from the clock ahead of the clock tree"
+}

@@ -49,6 +49,9 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/tex_l1/pdn.tcl
 # -278 ps and -118 ps
 export PLACE_DENSITY = 0.40
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/scan_join.tcl
+# the L2 port registers and the request output stage stand in the north strip under their pins
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/port_strip.tcl
+export NORTH_STRIP_CELLS = u_fill_port.pin_* u_l2_req_port.*
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/place_pins.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/check_supply.tcl
 export IO_PLACER_V = M7
@@ -61,6 +64,10 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_post.tcl
 export PROJECT_SDC = $(SDC_FILE)
 export SRAM_CLOCK_LEVELS = 3
+# the partitions' own trunk, timed against the top registers with the partition's slow view
+export CLOCK_TRUNK_BUFFER = BUFx12_ASAP7_75t_L
+export CLOCK_TRUNK_DELAY = BUFx4_ASAP7_75t_L
+export CLOCK_TRUNK_VIEW = $(BANK_VIEWS)/tex_l1_bank_slow.lib
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
