@@ -277,22 +277,23 @@ def next_stage(net, seen, depth=16):
 
 def follow(block, start):
     # from a scan input's net through SI and QN, buffers and partitions to a scan output
-    net, flops, seen = start, [], set()
+    net, flops, partitions, seen = start, [], [], set()
     while net is not None:
         found = next_stage(net, seen)
         if found is None:
-            return flops, None
+            return flops, partitions, None
         kind, target = found
         if kind == "port":
-            return flops, target
+            return flops, partitions, target
         inst, pin = target.getInst(), target.getMTerm().getName()
         seen.add(inst.getName() + "/" + pin)
         if pin == "SI":
             flops.append(inst)
             net = inst.findITerm("QN").getNet()
         else:
+            partitions.append(pin)
             net = inst.findITerm(pin.replace("scan_in", "scan_out")).getNet()
-    return flops, None
+    return flops, partitions, None
 
 
 def clock_port(net):
@@ -314,6 +315,20 @@ def clock_port(net):
     return None
 
 
+def partition_chains():
+    # flops on each scan input's chain in the placed partition
+    path = ROOT / "build" / "tex_l1_bank" / "results" / "asap7" / "tex_l1_bank" / "base" / "3_place.odb"
+    if not path.exists():
+        fail(f"chains: no partition database {path}")
+        return None
+    block = load(path)
+    lengths = {}
+    for bterm in block.getBTerms():
+        if bterm.getName().startswith("scan_in"):
+            lengths[bterm.getName()] = len(follow(block, bterm.getNet())[0])
+    return lengths
+
+
 def check_chains(block, level):
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")]
     plain = [inst.getName() for inst in block.getInsts() if re.match(r"DFF[HL]Q", inst.getMaster().getName())]
@@ -323,9 +338,12 @@ def check_chains(block, level):
                     key=lambda bterm: int(re.search(r"\[(\d+)\]", bterm.getName())[1]))
     if len(inputs) != CHAINS[level]:
         fail(f"chains: {len(inputs)} scan inputs, the specification's {CHAINS[level]}")
-    on_chain, lengths = set(), []
+    inner = partition_chains() if level == "tex_l1" else {}
+    if inner is None:
+        return
+    on_chain, lengths, own = set(), [], []
     for bterm in inputs:
-        chain, end = follow(block, bterm.getNet())
+        chain, partitions, end = follow(block, bterm.getNet())
         expected = bterm.getName().replace("scan_in", "scan_out")
         if end != expected:
             fail(f"chains: {bterm.getName()} reaches {end}, not {expected}")
@@ -333,16 +351,22 @@ def check_chains(block, level):
         # the top's last chain holds its hclk flops alone
         clock = "hclk" if level == "tex_l1" and bterm is inputs[-1] else "clk"
         if clock == "clk":
-            lengths.append(len(chain))
+            lengths.append(len(chain) + sum(inner[pin] for pin in partitions))
+            own.append(len(chain))
         foreign = [inst.getName() for inst in chain if clock_port(inst.findITerm("CLK").getNet()) != clock]
         if foreign:
             fail(f"chains: {bterm.getName()} holds {len(foreign)} flops not clocked by {clock}, first {foreign[0]}")
     missing = [inst.getName() for inst in flops if inst.getName() not in on_chain]
     if missing:
         fail(f"chains: {len(missing)} scan flops on no chain, first {missing[0]}")
-    if lengths and max(lengths) - min(lengths) > 1:
-        fail(f"chains: lengths {lengths} are not balanced")
-    print(f"chains: {len(lengths)} of {lengths}")
+    # Partition chains are whole, so the clk chains of the top cannot all be even. A chain that takes flops of
+    # the level itself must then be no more than one flop longer than the shortest chain.
+    if lengths:
+        crowded = [index for index, length in enumerate(lengths) if own[index] and length > min(lengths) + 1]
+        if crowded:
+            fail(f"chains: lengths {lengths} are not balanced, chain {crowded[0]} takes "
+                 f"{own[crowded[0]]} flops of its own and is {lengths[crowded[0]] - min(lengths)} longer than the shortest")
+    print(f"chains: {len(lengths)} of {lengths}, {own} of them the level's own")
 
 
 def main():

@@ -29,36 +29,67 @@ proc ::chain_flops {previous list} {
   return $previous
 }
 
-# chains 0 to 14 enter a partition, chain 2b+h at partition b's scan input 2h, bank 7 taking 14 at its input 0;
-# they are served west to east by their partition's column
+# chains 0 to 14 enter a partition, chain 2b+h at partition b's scan input 2h, bank 7 taking 14 at its input 0
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "tex_l1_bank" && [regexp {(\d+)} [$inst getName] -> number]} {
     dict set banks [expr {$number + 0}] $inst
   }
 }
+
+# partition chains that a chain passes, from its first partition input to the scan output
+proc ::partition_chains {bank input} {
+  for {set count 1} {$count <= 32} {incr count} {
+    set next ""
+    foreach iterm [[[$bank findITerm "scan_out\[$input\]"] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "tex_l1_bank"
+          && [regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> index]} {
+        set next [list [$iterm getInst] $index]
+      }
+    }
+    if {$next eq ""} { return $count }
+    lassign $next bank input
+  }
+  utl::error FLW 35 "the chain through [$bank getName] scan_out\[$input\] does not end"
+}
+
 set chains {}
 for {set chain 0} {$chain < 15} {incr chain} {
   set bank [dict get $banks [expr {$chain / 2}]]
   set input [expr {$chain == 14 ? 0 : 2 * ($chain % 2)}]
-  lappend chains [list [lindex [$bank getLocation] 0] $chain $bank $input]
+  lappend chains [list [lindex [$bank getLocation] 0] $chain $bank $input [::partition_chains $bank $input]]
 }
 set chains [lsort -integer -index 0 [lsort -integer -index 1 $chains]]
 
-# each takes its share of the top's clk flops ahead of its partition
+# Thirty-two partition chains on fifteen chains leave two chains with three of them, which are longer than the
+# others even without top flops, since a partition chain holds more flops than a fifteenth of the top's. The top's
+# clk flops are therefore shared out only among the chains that pass the fewest partition chains.
+set fewest [tcl::mathfunc::min {*}[lmap entry $chains {lindex $entry 4}]]
+set takers {}
+foreach entry $chains {
+  if {[lindex $entry 4] == $fewest} { lappend takers $entry }
+}
 set list [dict get $flops clk]
 set count [llength $list]
 set order 0
+set shares {}
 foreach entry $chains {
-  lassign $entry -> chain bank input
-  set first [expr {$order * $count / 15}]
-  set last [expr {($order + 1) * $count / 15 - 1}]
+  lassign $entry -> chain bank input passes
+  if {$passes != $fewest} {
+    lappend shares "$chain:0"
+    continue
+  }
   set pin [$bank findITerm "scan_in\[$input\]"]
   set previous [$pin getNet]
+  set first [expr {$order * $count / [llength $takers]}]
+  set last [expr {($order + 1) * $count / [llength $takers] - 1}]
+
   $pin disconnect
   $pin connect [::chain_flops $previous [lrange $list $first $last]]
+  lappend shares "$chain:[expr {$last - $first + 1}]"
   incr order
 }
+utl::info FLW 36 "top clk flops on chains 0 to 14: [join [lsort -dictionary $shares] { }]"
 
 # chain 15 holds the hclk flops alone; it must not end on a synchronizer's first stage, which would pass a
 # metastable value straight to the tester
@@ -77,4 +108,4 @@ if {[llength $list]} {
   set tail [::chain_flops $previous $list]
   $port connect $tail
 }
-utl::info FLW 32 "$count clk scan flops of the top joined ahead of the partitions' chains in chains 0 to 14, [llength $list] hclk scan flops in chain 15"
+utl::info FLW 32 "$count clk scan flops of the top joined ahead of the partitions' chains on [llength $takers] chains, [llength $list] hclk scan flops in chain 15"
