@@ -62,30 +62,60 @@ while {[llength $nodes] > 1} {
   set nodes $parents
 }
 
+# repeaters every CLOCK_TRUNK_SEGMENT um along a branch, east or west first and then north or south, so that
+# no stage drives more wire than its slew allows; equal branches get equal repeaters
 set ::trunk_count 0
+set ::segment [expr {$::env(CLOCK_TRUNK_SEGMENT) * $::units}]
+proc ::repeat {input x0 y0 x1 y1} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set pieces [expr {max(1, int(ceil($length / double($::segment))))}]
+  set net $input
+  for {set piece 1} {$piece < $pieces} {incr piece} {
+    set along [expr {$length * $piece / double($pieces)}]
+    if {$along <= abs($x1 - $x0)} {
+      set x [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
+      set y $y0
+    } else {
+      set x $x1
+      set rest [expr {$along - abs($x1 - $x0)}]
+      set y [expr {$y0 + ($y1 > $y0 ? $rest : -$rest)}]
+    }
+    set net [::trunk_stage "clktrunk_$::trunk_count" $::trunk_master $x $y $net]
+    incr ::trunk_count
+  }
+  return $net
+}
+
 proc ::build_node {node input} {
   lassign $node x y children
   set net [::trunk_stage "clktrunk_$::trunk_count" $::trunk_master $x $y $input]
   incr ::trunk_count
   foreach child $children {
     if {[llength $child] == 3} {
-      ::build_node $child $net
+      ::build_node $child [::repeat $net $x $y [lindex $child 0] [lindex $child 1]]
     } else {
-      $child connect $net
+      lassign [::box_centre [$child getBBox]] pin_x pin_y
+      $child connect [::repeat $net $x $y $pin_x $pin_y]
     }
   }
   return $net
 }
 
-# the first stage stands at the clk port, so that the climb to the spine has a strong driver
+# the first stage stands at the clk port, so that the climb to the spine has a strong driver; the delay stages
+# of ::set_delay go between it and the repeaters to the root
 set port [$block findBTerm clk]
 lassign [::box_centre [[lindex [$port getBPins] 0] getBBox]] ::port_x ::port_y
 set core [$block getCoreArea]
 set ::port_x [expr {min(max($::port_x, [$core xMin]), [$core xMax])}]
 set ::port_y [expr {min(max($::port_y, [$core yMin] + 2 * [$::trunk_master getHeight]), [$core yMax] - 2 * [$::trunk_master getHeight])}]
 set ::port_net [::trunk_stage clktrunk_port $::trunk_master $::port_x $::port_y $::clock_net]
-::build_node [lindex $nodes 0] $::port_net
-set ::root [$block findInst clktrunk_0]
+set feed [odb::dbNet_create $block clktrunk_feed]
+lassign [lindex $nodes 0] root_x root_y
+::build_node [lindex $nodes 0] [::repeat $feed $::port_x $::port_y $root_x $root_y]
+set ::chain_head [[lindex [$feed getITerms] 0] getInst]
+[$::chain_head findITerm A] disconnect
+[$::chain_head findITerm A] connect $::port_net
+odb::dbNet_destroy $feed
 utl::info FLW 68 "clock trunk: $::trunk_count stages from the clk port to [llength $::detached_partition_clocks] partition pins"
 
 # delay stages between the port stage and the root, stacked beside the port stage
@@ -104,9 +134,9 @@ proc ::set_delay {count} {
     set y [expr {$::port_y + ($index / 4 + 1) * [$::delay_master getHeight]}]
     set input [::trunk_stage "clktrunk_delay_$index" $::delay_master $x $y $input]
   }
-  set root_input [$::root findITerm A]
-  $root_input disconnect
-  $root_input connect $input
+  set head_input [$::chain_head findITerm A]
+  $head_input disconnect
+  $head_input connect $input
 }
 
 proc ::partition_arrivals {} {

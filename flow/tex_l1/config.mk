@@ -67,6 +67,8 @@ export SRAM_CLOCK_LEVELS = 3
 # the partitions' own trunk, timed against the top registers with the partition's slow view
 export CLOCK_TRUNK_BUFFER = BUFx12_ASAP7_75t_L
 export CLOCK_TRUNK_DELAY = BUFx4_ASAP7_75t_L
+# at most this many um of wire a stage, which keeps the trunk's slew under the 60 ps limit at the typical corner
+export CLOCK_TRUNK_SEGMENT = 37
 export CLOCK_TRUNK_VIEW = $(BANK_VIEWS)/tex_l1_bank_slow.lib
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
