@@ -4,7 +4,6 @@ BANK_MEASURE_SOURCE ?= $(CURDIR)/$(BANK_RESULTS)/$(MEASURE_STAGE).odb
 TOP_MEASURE_SOURCE ?= $(CURDIR)/$(TOP_RESULTS)/$(MEASURE_STAGE).odb
 BANK_MEASURE_DIR ?= $(CURDIR)/build/tex_l1_bank/measure
 TOP_MEASURE_DIR ?= $(CURDIR)/build/tex_l1/measure
-BANK_IR_PICTURE ?= $(CURDIR)/runs/tex_l1_bank_ir_map.png
 BANK_MEASURE_FLOW = $(BANK_FLOW) LOG_DIR=$(BANK_MEASURE_DIR)/logs
 TOP_MEASURE_FLOW = $(TOP_FLOW) LOG_DIR=$(TOP_MEASURE_DIR)/logs
 
@@ -13,9 +12,9 @@ measure_refuse = mkdir -p $(dir $(strip $(2))); $(1) > $(strip $(2)) 2>&1; statu
   if [ $$status -eq 0 ] || ! grep -q "$(strip $(3))" $(strip $(2)); then \
     echo "$(strip $(2)): no failure on '$(strip $(3))'"; exit 1; fi
 
-.PHONY: measure measure-threshold measure-floorplan measure-clock measure-ir
+.PHONY: measure measure-threshold measure-floorplan measure-clock
 
-measure: measure-threshold measure-floorplan measure-clock measure-ir
+measure: measure-threshold measure-floorplan measure-clock ir-shares
 
 # SLVT share of the standard cells at each level and over the whole design
 measure-threshold:
@@ -37,10 +36,15 @@ measure-floorplan:
 	$(OPENROAD) -python -exit scripts/measure_floorplan.py tex_l1 $(TOP_MEASURE_SOURCE) \
 	  --report $(TOP_MEASURE_DIR)/floorplan.txt
 
-# clock insertion at both corners, the partition's own and the top's into every partition
+# clock insertion at both corners, the partition's own and the top's into every partition, with the top's targets
+# for its partition pins, boundary skew and hold buffers
 measure-clock:
 	$(call measure_refuse,$(PYTHON) scripts/clock_insertion.py tex_l1_bank tests/cases/clock_no_tree.tsv,\
 	  $(BANK_MEASURE_DIR)/cases/clock_no_tree.log,no clock tree)
+	for cause in "partition clk pins" "boundary skew" "hold buffers"; do \
+	  $(call measure_refuse,$(PYTHON) scripts/clock_insertion.py tex_l1 tests/cases/clock_spread_partitions.tsv \
+	    --lib tests/cases/clock_bank_view.lib,$(TOP_MEASURE_DIR)/cases/clock_spread_partitions.log,FAIL $$cause); \
+	done
 	for corner in slow fast; do \
 	  $(BANK_MEASURE_FLOW) run CORNERS=$$corner RUN_LOG_NAME_STEM=measure_clock_$$corner \
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/measure_clock.tcl MEASURE_SOURCE=$(BANK_MEASURE_SOURCE) \
@@ -59,22 +63,3 @@ measure-clock:
 	done; \
 	exit $$status
 
-# static drop of the partition, fed at the top grid's vias onto its M6 pins, then of the top, then both against
-# their shares
-measure-ir:
-	$(call measure_refuse,$(OPENROAD) -python -exit scripts/partition_sources.py tests/cases/top_wide_channels.def \
-	  $(BANK_MEASURE_DIR)/cases --supply $(IR_SUPPLY) --lef tests/cases/tex_l1_bank_outline.lef,\
-	  $(BANK_MEASURE_DIR)/cases/partition_sources.log,supply nets)
-	$(call measure_refuse,$(PYTHON) scripts/check_ir.py --partition tests/cases/ir_over_share.txt,\
-	  $(BANK_MEASURE_DIR)/cases/ir_over_share.log,over its share)
-	$(OPENROAD) -python -exit scripts/partition_sources.py $(TOP_MEASURE_SOURCE) $(BANK_MEASURE_DIR) --supply $(IR_SUPPLY)
-	$(BANK_MEASURE_FLOW) run CORNERS=slow RUN_LOG_NAME_STEM=bank_ir_power \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_ir_power.tcl MEASURE_SOURCE=$(BANK_MEASURE_SOURCE) \
-	  MEASURE_SDC=$(basename $(BANK_MEASURE_SOURCE)).sdc MEASURE_DIR=$(BANK_MEASURE_DIR)
-	QT_QPA_PLATFORM=offscreen $(BANK_MEASURE_FLOW) run OR_ARGS=-gui RUN_LOG_NAME_STEM=bank_ir \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/bank_ir.tcl MEASURE_SOURCE=$(BANK_MEASURE_SOURCE) \
-	  MEASURE_DIR=$(BANK_MEASURE_DIR) IR_SUPPLY=$(IR_SUPPLY) IR_PICTURE=$(BANK_IR_PICTURE)
-	$(MAKE) --no-print-directory top-ir MEASURE_SOURCE=$(TOP_MEASURE_SOURCE) MEASURE_DIR=$(TOP_MEASURE_DIR) \
-	  LOG_DIR=$(TOP_MEASURE_DIR)/logs
-	$(PYTHON) scripts/check_ir.py --partition $(BANK_MEASURE_DIR)/ir.txt --top $(TOP_MEASURE_DIR)/ir.txt \
-	  --report $(TOP_MEASURE_DIR)/ir_shares.txt

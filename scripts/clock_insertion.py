@@ -11,6 +11,12 @@ PARTITIONS = 8
 # OpenSTA gives an unreached pin an infinite arrival
 UNREACHED = 1e20
 
+# top targets at every corner, the hold buffers a tenth of the 5,657 of run R1
+PIN_SPREAD = 20.0
+BOUNDARY_SKEW = 60.0
+R1_HOLD_BUFFERS = 5657
+HOLD_BUFFERS = 566
+
 def read_table(path):
     header, pins = {}, []
     for line in path.read_text().splitlines():
@@ -21,8 +27,9 @@ def read_table(path):
             continue
         if len(fields) == 2:
             header[fields[0]] = fields[1]
-        elif len(fields) == 4:
-            pins.append((fields[0], fields[1], float(fields[2]), float(fields[3])))
+        elif len(fields) in (4, 5):
+            partitions = tuple(fields[4].split(",")) if len(fields) == 5 and fields[4] != "-" else ()
+            pins.append((fields[0], fields[1], float(fields[2]), float(fields[3]), partitions))
         else:
             fail(f"{path}: unreadable line '{line}'")
     return header, pins
@@ -33,10 +40,10 @@ def check_table(path, header, pins, design):
         fail(f"{path} is of {header.get('design')}, not {design}")
     if int(header.get("tree_cells", 0)) == 0:
         fail(f"{path}: no clock tree between clk and its sinks in {header.get('database')}")
-    unreached = [name for name, _, early, late in pins if abs(early) > UNREACHED or abs(late) > UNREACHED]
+    unreached = [name for name, _, early, late, _ in pins if abs(early) > UNREACHED or abs(late) > UNREACHED]
     if unreached:
         fail(f"{path}: clk does not reach {len(unreached)} clock pins, first {unreached[0]}")
-    if not any(kind == "register" for _, kind, *_ in pins):
+    if not any(kind in ("register", "boundary") for _, kind, *_ in pins):
         fail(f"{path}: no register clock pins")
     return [pin for pin in pins if pin[0] not in unreached]
 
@@ -120,7 +127,7 @@ def top(arguments):
         fail("no insertion figures for the partition")
         return
 
-    own = [pin for pin in pins if pin[1] == "register"]
+    own = [pin for pin in pins if pin[1] in ("register", "boundary")]
     files = [pin for pin in pins if pin[1] == "memory"]
     entries = sorted(pin for pin in pins if pin[1] == "partition")
     if len(entries) != PARTITIONS:
@@ -129,7 +136,7 @@ def top(arguments):
 
     # a partition's sinks lie its own insertion behind the arrival at its clk pin
     reached = []
-    for name, _, early, late in entries:
+    for name, _, early, late, _ in entries:
         reached.append(dict(name=name, count=inside["count"], low=late + inside["low"], high=late + inside["high"],
                             early=early + inside["early"]))
     groups = [(label, figures(chosen)) for label, chosen in
@@ -149,6 +156,69 @@ def top(arguments):
     say("A partition's rows add its insertion to the arrival at its clk pin. The skew column is the spread of")
     say("late arrivals, and the last column adds on-chip variation (latest late less earliest early).")
     say(f"Cross-level skew {combined['high'] - combined['low']:.1f} ps, {combined['high'] - combined['early']:.1f} ps with on-chip variation.")
+    targets(header, pins, entries, lib_inside)
+
+
+def targets(header, pins, entries, view):
+    say()
+    say(f"  {'target':<34} {'value':>9} {'limit':>9}")
+    missed = []
+
+    late = {name.split("/")[0]: pin_late for name, _, _, pin_late, _ in entries}
+    if late:
+        spread = max(late.values()) - min(late.values())
+        say(f"  {'partition clk pin spread (ps)':<34} {spread:>9.1f} {PIN_SPREAD:>9.1f}")
+        if spread > PIN_SPREAD:
+            missed.append(f"partition clk pins: {spread:.1f} ps apart, over {PIN_SPREAD:.0f} ps")
+
+    # each boundary register against the partitions that it exchanges data with, the worst one kept
+    boundary = [pin for pin in pins if pin[1] == "boundary"]
+    middle = (view["low"] + view["high"]) / 2 if view else None
+    worst, where = 0.0, None
+    for name, _, _, register_late, partitions in boundary if view else ():
+        for partition in partitions:
+            if partition not in late:
+                missed.append(f"boundary skew: {name} exchanges data with {partition}, which has no clk pin in the table")
+                continue
+            difference = register_late - (late[partition] + middle)
+            if where is None or abs(difference) > abs(worst):
+                worst, where = difference, (name, partition)
+    if view is None:
+        missed.append("boundary skew: no Liberty view of the partition for its insertion")
+    elif where is None:
+        missed.append(f"boundary skew: no top register on a boundary path in {header.get('database')}")
+    else:
+        arrivals = [pin[3] for pin in boundary]
+        say(f"  {'boundary skew (ps)':<34} {abs(worst):>9.1f} {BOUNDARY_SKEW:>9.1f}")
+        say(f"  {'boundary register spread (ps)':<34} {max(arrivals) - min(arrivals):>9.1f} {'-':>9}")
+        if abs(worst) > BOUNDARY_SKEW:
+            missed.append(f"boundary skew: {worst:+.1f} ps from {where[0]} to the registers of {where[1]}, "
+                          f"over {BOUNDARY_SKEW:.0f} ps")
+
+    if "hold_buffers" in header:
+        hold = int(header["hold_buffers"])
+        say(f"  {'top hold buffers':<34} {hold:>9} {HOLD_BUFFERS:>9}")
+        if hold > HOLD_BUFFERS:
+            missed.append(f"hold buffers: {hold} in {header.get('database')}, over {HOLD_BUFFERS}")
+    else:
+        missed.append(f"hold buffers: no count in the table of {header.get('database')}")
+
+    say()
+    if where is not None:
+        say(f"Worst boundary skew {worst:+.1f} ps, {where[0]} against the registers of {where[1]}, "
+            f"of {len(boundary)} boundary registers.")
+    say("Partition clk pins are compared by late arrival. A boundary register is a top register that a partition")
+    say("output reaches, or that reaches a partition input, scan, test and clock pins aside. Its skew is its own")
+    say("late arrival less that of the partition registers that it exchanges data with, modelled as the late")
+    say("arrival at the partition's clk pin plus the middle of the view's min and max clock tree paths")
+    if middle is not None:
+        say(f"({middle:.1f} ps). With several partitions the largest difference counts, and the figure is the largest")
+    else:
+        say("(no view given). With several partitions the largest difference counts, and the figure is the largest")
+    say("absolute skew over the boundary registers. Their spread, the latest late arrival less the earliest, is")
+    say(f"for the record. Hold buffers are the top cells that hold repair named hold<n>, {R1_HOLD_BUFFERS:,} in run R1.")
+    for what in missed:
+        fail(what)
 
 
 def main():
@@ -166,7 +236,8 @@ def main():
         fail(f"no file at {path}")
     if not missing:
         (partition if arguments.level == "tex_l1_bank" else top)(arguments)
-    say("The specification sets no insertion or skew target. These figures are for the record.")
+    if arguments.level == "tex_l1_bank":
+        say("The specification sets no insertion or skew target. These figures are for the record.")
     finish("clock_insertion", arguments.report)
 
 

@@ -88,6 +88,54 @@ foreach inst [get_cells *] {
   }
 }
 
+# top registers on boundary paths and the partitions that each exchanges data with: those that partition outputs
+# reach and those that reach partition inputs, scan and test pins aside, as the trunk of clock_trunk.tcl is timed
+set partition_insts {}
+set partition_pins [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "tex_l1_bank"} {
+    lappend partition_insts $inst
+    dict set partition_pins "[$inst getName]/clk" 1
+  }
+}
+set links [dict create]
+foreach inst $partition_insts {
+  set outputs {}
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND CLOCK}} continue
+    if {[regexp {^(clk|scan_|test_mode)} $name]} continue
+    set pin [get_pins "[$inst getName]/$name"]
+    if {[$iterm isOutputSignal]} { lappend outputs $pin } else { lappend inputs $pin }
+  }
+  set reached {}
+  if {[llength $outputs]} {
+    foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+      if {[sta::object_type $pin] ne "Pin"} continue
+      foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock==1"] {
+        lappend reached [get_full_name $clock_pin]
+      }
+    }
+  }
+  if {[llength $inputs]} {
+    foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+      if {[sta::object_type $pin] eq "Pin"} { lappend reached [get_full_name $pin] }
+    }
+  }
+  foreach name $reached {
+    if {[dict exists $sinks $name] && ![dict exists $partition_pins $name]} {
+      dict set links $name [$inst getName] 1
+    }
+  }
+}
+
+# buffers that hold repair inserted, which it names hold1, hold2 and on
+set hold_buffers 0
+foreach inst [$block getInsts] {
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} { incr hold_buffers }
+}
+
 set table [open $::env(CLOCK_TABLE) w]
 puts $table "# written by flow/scripts/measure_clock.tcl, arrivals of the rising clk edge in ps"
 puts $table "database\t$::env(MEASURE_SOURCE)"
@@ -97,7 +145,8 @@ puts $table "parasitics\t$parasitics"
 puts $table "tree_cells\t$tree_cells"
 puts $table "clock_gates\t$gates"
 puts $table "tree_depth\t$depth"
-puts $table "pin\tkind\tearly_ps\tlate_ps"
+puts $table "hold_buffers\t$hold_buffers"
+puts $table "pin\tkind\tearly_ps\tlate_ps\tpartitions"
 set count 0
 dict for {name pin} $sinks {
   if {[lsearch -exact [get_property $pin clocks] $clock] < 0} continue
@@ -106,11 +155,19 @@ dict for {name pin} $sinks {
     set kind partition
   } elseif {[string match fake* $reference]} {
     set kind memory
+  } elseif {[dict exists $links $name]} {
+    set kind boundary
   } else {
     set kind register
   }
-  puts $table [format "%s\t%s\t%.2f\t%.2f" $name $kind [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+  set partitions -
+  if {[dict exists $links $name]} {
+    set partitions [join [lsort [dict keys [dict get $links $name]]] ,]
+  }
+  puts $table [format "%s\t%s\t%.2f\t%.2f\t%s" $name $kind [get_property $pin arrival_min_rise] \
+    [get_property $pin arrival_max_rise] $partitions]
   incr count
 }
 close $table
-utl::info FLW 84 "$count clk pins, $tree_cells tree cells and $gates clock gates, $depth levels, into $::env(CLOCK_TABLE)"
+utl::info FLW 84 "$count clk pins, $tree_cells tree cells and $gates clock gates, $depth levels, [dict size $links] sinks on\
+  boundary paths and $hold_buffers hold buffers, into $::env(CLOCK_TABLE)"
