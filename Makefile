@@ -15,7 +15,7 @@ TOP_RESULTS = build/tex_l1/results/asap7/tex_l1/base
 BANK_VIEWS = build/tex_l1_bank/views
 
 .PHONY: model plans bank-synth bank-floorplan bank-place bank-cts bank-route bank-eco bank-final bank-views \
-	top-synth top-floorplan top-place top-cts top-route top-eco top-final handoff \
+	top-synth top-floorplan top-place top-cts top-route top-eco top-final \
 	early check-floorplan timing-place pictures signoff own-checks ci
 
 model:
@@ -96,18 +96,6 @@ top-eco: top-route
 top-final: top-eco
 	$(TOP_FLOW) finish
 
-# what chip integration takes: GDS, abstract, Liberty, netlist, parasitics and constraints of each level
-HANDOFF = build/handoff
-handoff: bank-views top-final
-	mkdir -p $(HANDOFF)/tex_l1_bank $(HANDOFF)/tex_l1
-	cp $(BANK_RESULTS)/6_final.gds $(BANK_RESULTS)/6_final.v $(BANK_VIEWS)/*.lef $(BANK_VIEWS)/*.lib \
-	  constraints/tex_l1_bank.sdc $(HANDOFF)/tex_l1_bank/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v constraints/tex_l1.sdc $(HANDOFF)/tex_l1/
-	$(BANK_FLOW) run RUN_LOG_NAME_STEM=spef RUN_SCRIPT=$(CURDIR)/flow/scripts/write_spef.tcl \
-	  SPEF_SOURCE=$(CURDIR)/$(BANK_RESULTS)/6_final.odb SPEF_OUT=$(CURDIR)/$(HANDOFF)/tex_l1_bank/tex_l1_bank.spef
-	$(TOP_FLOW) run RUN_LOG_NAME_STEM=spef RUN_SCRIPT=$(CURDIR)/flow/scripts/write_spef.tcl \
-	  SPEF_SOURCE=$(CURDIR)/$(TOP_RESULTS)/6_final.odb SPEF_OUT=$(CURDIR)/$(HANDOFF)/tex_l1/tex_l1.spef
-
 # constraints and taps at every level, on the placed partition and on the top as far as it is built
 early:
 	$(SIGNOFF) run signoff/tex_l1_bank.toml --early $(BANK_RESULTS)/3_place.odb
@@ -151,7 +139,8 @@ pictures:
 	convert runs/tex_l1_$(picture_name).png -resize 800x runs/tex_l1_$(picture_name)_small.png
 
 # both levels built to their hand-off views, the sign-off of each, then the project's own checks on the results
-signoff: handoff
+signoff: top-final
+	$(MAKE) handoff handoff-check
 	status=0; \
 	$(SIGNOFF) run signoff/tex_l1_bank.toml || status=1; \
 	$(SIGNOFF) run signoff/tex_l1.toml || status=1; \
@@ -170,33 +159,22 @@ own-checks:
 ci:
 	$(SIGNOFF) run signoff/tex_l1_bank.toml --only lock,design,bench,coverage,mutants
 	$(SIGNOFF) run signoff/tex_l1.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) bench-cases
 	$(MAKE) bank-place
 	$(MAKE) top-synth VIEWS_STAGE=3_place
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
-# global route overflow and static IR drop of the placed top, figures in build/tex_l1/measure, maps in runs/
+# global route overflow of the placed top, figures in build/tex_l1/measure, map in runs/
 MEASURE_SOURCE ?= $(CURDIR)/$(TOP_RESULTS)/3_place.odb
 MEASURE_DIR ?= $(CURDIR)/build/tex_l1/measure
 CONGESTION_PICTURE ?= $(CURDIR)/runs/tex_l1_congestion.png
-IR_PICTURE ?= $(CURDIR)/runs/tex_l1_ir_map.png
-# the slow corner's supply
-IR_SUPPLY = 0.63
 
-.PHONY: top-overflow top-ir
+.PHONY: top-overflow
 
 top-overflow:
 	QT_QPA_PLATFORM=offscreen $(TOP_FLOW) run OR_ARGS=-gui RUN_LOG_NAME_STEM=top_overflow \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_overflow.tcl MEASURE_SOURCE=$(MEASURE_SOURCE) \
 	  MEASURE_DIR=$(MEASURE_DIR) CONGESTION_PICTURE=$(CONGESTION_PICTURE)
-
-top-ir:
-	$(PYTHON) scripts/bump_sources.py signoff/tex_l1.bumps.toml $(MEASURE_DIR) --supply $(IR_SUPPLY)
-	$(TOP_FLOW) run CORNERS=slow RUN_LOG_NAME_STEM=top_ir_power \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_ir_power.tcl MEASURE_SOURCE=$(MEASURE_SOURCE) \
-	  MEASURE_SDC=$(basename $(MEASURE_SOURCE)).sdc MEASURE_DIR=$(MEASURE_DIR)
-	QT_QPA_PLATFORM=offscreen $(TOP_FLOW) run OR_ARGS=-gui RUN_LOG_NAME_STEM=top_ir \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_ir.tcl MEASURE_SOURCE=$(MEASURE_SOURCE) \
-	  MEASURE_DIR=$(MEASURE_DIR) IR_SUPPLY=$(IR_SUPPLY) IR_PICTURE=$(IR_PICTURE)
 
 include $(wildcard mk/*.mk)

@@ -1,6 +1,5 @@
 # the top with 14 um channels and a 60 um spine, on the partition's outline alone (tex_l1_bank_outline.lef);
-# scripts/measure_floorplan.py must reject the channels and the spine, and scripts/partition_sources.py the
-# missing supply grid
+# scripts/measure_floorplan.py must reject the channels and the spine
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
