@@ -27,6 +27,7 @@
       "rtl/tex_l1_lane_select.sv",
       "rtl/tex_l1_lane_wave.sv",
       "rtl/tex_l1_miss_port.sv",
+      "rtl/tex_l1_l2_req_port.sv",
       "rtl/tex_l1_regs.sv",
       "rtl/tex_l1_req_in.sv",
       "rtl/tex_l1_return_merge.sv",

@@ -372,8 +372,8 @@ Each lane takes at most one request per cycle. The lane's input stage holds two
 requests, the input register and one skid entry, and ``req{i}_ready`` comes from a
 flop. Ready is low in a cycle if any of these holds:
 
-- the core is in reset, in the initialization after a reset, in BIST, or in the
-  initialization after BIST,
+- the core is in reset, in the initialization after a reset, waiting to start BIST,
+  in BIST, or in the initialization after BIST,
 - an invalidation is in progress,
 - the skid entry is full,
 - a bubble request of the lane is set, in alternate cycles.
@@ -421,12 +421,18 @@ before it reaches the port is not sent and keeps its credit.
 
 L2 ==
 
-``l2_req_valid`` comes from a flop. Once it is high, it stays high with the same
-``l2_req_addr`` and ``l2_req_id`` until the edge at which ``l2_req_ready`` is high.
-Only a reset of the core or the start of BIST withdraws it without a transfer, and L2
-must accept that. ``l2_req_addr`` is bits 47:5 of the address, {line tag, set, bank,
-sector}. ``l2_req_id`` is {epoch, bank, entry}. An id is not requested again until its
-fill has arrived, except across a reset or BIST, which free all entries.
+``l2_req_valid``, ``l2_req_addr`` and ``l2_req_id`` come from the output register of
+the L2 request port, and ``l2_req_ready`` goes only to that port's own logic. The
+request port and the fill pin registers stand in the north edge strip beside the pins,
+with a full ``clk`` cycle to the spine. Once ``l2_req_valid`` is high, it stays high
+with the same ``l2_req_addr`` and ``l2_req_id`` until the edge at which
+``l2_req_ready`` is high. Only ``rst_n`` withdraws it without a transfer, and L2 must
+accept that. While ``l2_req_ready`` stays high, one read can be taken at every edge.
+Reads are offered in the order in which the miss port chooses them. The request port
+adds one cycle between the miss port and ``l2_req_valid``, and misses have no latency
+bound. ``l2_req_addr`` is bits 47:5 of the address, {line tag, set, bank, sector}.
+``l2_req_id`` is {epoch, bank, entry}. An id is not requested again until its fill has
+arrived, except across a reset or BIST, which free all entries.
 
 L2 must answer each read with one fill that carries the read's id and the 32 bytes of
 its sector. Fills may come in any order and after any latency, at most one per cycle,
@@ -434,11 +440,15 @@ and are taken in each cycle with ``l2_fill_valid`` high, with no back-pressure. 
 is dropped when its epoch bit differs from the current epoch, when its entry is not
 waiting for a fill, or when it arrives while the core is in reset or BIST.
 
-The epoch flips at each release of ``rst_n``. L2 must deliver or drop the fills owed
-from before a release of ``rst_n`` before the next release, and those owed from before
-a BIST run before that run ends. A fill that breaks this rule carries the current
-epoch and, if its entry waits again, is written under the wrong tag. This is an open
-item (the design review, row S1).
+The epoch flips at each release of ``rst_n``, and a fill owed from before one release
+is dropped. ``STATUS.FILLS_OWED`` shows whether any read taken by L2 still waits for
+its fill. ``rst_n`` may be asserted alone only while ``FILLS_OWED`` reads 0, with the
+requests stopped before it is read, because a miss still in the cache can send a
+read in the four edges after ``rst_n`` falls, which the field does not count. BIST
+waits for every owed fill before it starts (section TAP). A fill is then owed across
+at most one release of ``rst_n``, and the epoch tells it apart. A fill owed across two
+releases carries the current epoch and, if its entry waits again, is written under the
+wrong tag (the design review, row S1).
 
 Registers
 =========
@@ -472,9 +482,10 @@ state and have no effect. All registers are 32 bits wide.
    * - 0x008
      - STATUS
      - RO
-     - ``clk``
+     - ``hclk``
      - 0x1 (IDLE)
-     - bit 0 IDLE, bit 1 INVALIDATING, bit 2 BIST_ACTIVE, other bits read 0
+     - bit 0 IDLE, bit 1 INVALIDATING, bit 2 BIST_ACTIVE, bit 3 FILLS_OWED, other bits
+       read 0
    * - 0x00C
      - HIT_COUNT
      - RW
@@ -500,12 +511,18 @@ state and have no effect. All registers are 32 bits wide.
        runs, has no effect. The start of BIST clears it, because the initialization
        after BIST leaves all sectors invalid.
    * - STATUS.IDLE
-     - 1 when neither lane has a request outstanding.
+     - 1 when neither lane has a request outstanding, during BIST included.
    * - STATUS.INVALIDATING
      - 1 while an invalidation runs, the same as CTRL.INVALIDATE.
    * - STATUS.BIST_ACTIVE
-     - 1 while BIST runs. An access during BIST answers ERROR, so a read that answers
-       OKAY returns this bit as 0.
+     - 1 while BIST runs, from its start after the wait for the lanes until the
+       engines complete or the request falls. It is 0 during the wait and the
+       initialization after BIST.
+   * - STATUS.FILLS_OWED
+     - 1 while the L2 reads taken at the pins (``l2_req_valid`` and ``l2_req_ready``
+       high) outnumber the fills received at the pins (``l2_fill_valid`` high), of
+       either epoch. The count is cleared by ``rst_n`` and kept through BIST. A fill
+       that would take it below zero leaves it at zero.
    * - HIT_COUNT
      - Adds each request of either lane that finds its sector valid at its tag lookup,
        up to two per cycle. Waiters and replays do not count. Any write clears it,
@@ -517,20 +534,25 @@ state and have no effect. All registers are 32 bits wide.
 HIT_COUNT and MISS_COUNT are reset by ``rst_n`` alone, so BIST leaves them unchanged. CTRL
 is reset by ``rst_n`` and at the start of BIST.
 
+STATUS is read in ``hclk`` from synchronized copies of its fields, each field
+synchronized on its own. A field shows the core's state of at most three ``clk`` and
+four ``hclk`` cycles before the address phase, and one read can combine fields from
+different cycles. While ``rst_n`` is asserted STATUS reads its reset value, 0x1.
+
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - access
      - response
-   * - read of ID
+   * - read of ID or STATUS, in any state of the core
      - OKAY with no wait state
    * - write to ID or STATUS
-     - OKAY, no effect
-   * - access to CTRL, STATUS or a counter while the core runs
+     - OKAY with no wait state, no effect
+   * - access to CTRL or a counter while the core runs, the wait before BIST included
      - wait states for the crossing, then OKAY, with no fixed number of wait states
-   * - access to CTRL, STATUS or a counter while the core is in reset, initialization
-       or BIST, including one that was waiting when the reset or BIST came
+   * - access to CTRL or a counter while the core is in reset, initialization or BIST,
+       including one that was waiting when the reset or BIST came
      - ERROR, with no effect
    * - ``hsize`` other than word, or ``haddr[1:0]`` not 0
      - ERROR, with no effect
@@ -575,10 +597,16 @@ BYPASS.
 
 The BIST request is set when the controller is in Run-Test/Idle with BIST_START
 loaded. It is cleared by ``trst_n``, by Test-Logic-Reset, or by Update-IR of another
-instruction. BIST starts at the rise of the request as seen in the core, and runs all
-engines to completion, which takes about 2,560 ``clk`` cycles (2.85 us), or stops
-early when the request falls. To run BIST, load BIST_START, stay at least 200 ``tck``
-cycles (4 us) in Run-Test/Idle, then load BIST_STATUS and shift its register out.
+instruction. At the rise of the request as seen in the core, ready falls on both lanes
+and the core waits until both lanes are idle and no fill is owed, and then 16 cycles
+more. BIST then starts and runs all engines to completion, which takes about 2,560
+``clk`` cycles (2.85 us), or stops early when the request falls. A request that falls
+during the wait ends the wait, and BIST does not run. With no request outstanding and
+no fill owed the wait takes about 20 ``clk`` cycles. Otherwise it lasts until the
+filter unit has returned the credits and L2 the fills that the outstanding requests
+need. To run BIST, load BIST_START, stay at least 200 ``tck`` cycles (4 us) in
+Run-Test/Idle, then load BIST_STATUS and shift its register out. With requests
+outstanding, the 200 cycles count from the rise of STATUS.BIST_ACTIVE.
 Loading BIST_STATUS clears the request, which ends BIST early if it had not completed,
 and the done flag then reads 0.
 
@@ -674,11 +702,16 @@ Where requests meet
      - Ready falls on both lanes. Requests taken before are returned with data from
        before the invalidation. Ready rises after it, and the first request to any
        sector then misses.
-   * - BIST started during traffic
-     - Ready falls and requests outstanding are flushed and never returned. L2 reads
-       not yet taken are withdrawn, and fills are dropped. Credits are kept. An
-       invalidation in progress ends. HIT_COUNT and MISS_COUNT keep their values. After
-       BIST the core initializes and ready rises.
+   * - BIST requested during traffic
+     - Ready falls. The requests already taken are returned and their fills received,
+       and BIST starts 16 cycles after both lanes are idle and no fill is owed, so no
+       request, L2 read or fill is cut. Credits are kept. An invalidation waiting at
+       the same time completes or is ended by the start of BIST, and CTRL reads 0
+       after BIST in both cases. HIT_COUNT and MISS_COUNT keep their values. After BIST
+       the core initializes and ready rises.
+   * - the BIST request falls during the wait
+     - The wait ends, ready rises, BIST does not run and the BIST results are
+       unchanged.
    * - ``rst_n`` during BIST
      - BIST stops and its results are cleared. If the BIST request is still set, BIST
        starts again after the release.
@@ -701,13 +734,14 @@ while ``hresetn`` is low.
        and ``l2_req_valid`` are low from the fifth ``clk`` edge after the fall at the
        latest. Requests taken up to the edge at which ready falls, and all requests
        outstanding, are flushed and never returned. Fills and credit pulses are
-       ignored. ID reads answer OKAY, and core register accesses answer ERROR. The TAP
-       works, and BIST results read 0.
+       ignored. ID and STATUS reads answer OKAY, STATUS reading 0x1, and the other
+       register accesses answer ERROR. The TAP works, and BIST results read 0. It may
+       be asserted only as section L2 allows.
      - The epoch has flipped, all sectors are invalid, the lanes hold 8 credits and
-       the registers hold their reset values. Ready rises within 64 ``clk`` cycles
-       after ``rst_n`` rises, and a request taken at the first edge with ready high is
-       served as any other. Core register accesses answer ERROR until then. A fill of
-       the previous epoch is dropped.
+       the registers hold their reset values, FILLS_OWED 0 included. Ready rises
+       within 64 ``clk`` cycles after ``rst_n`` rises, and a request taken at the
+       first edge with ready high is served as any other. Accesses to CTRL and the
+       counters answer ERROR until then. A fill of the previous epoch is dropped.
    * - ``hresetn``
      - ``hreadyout`` is high and ``hresp`` OKAY, and no transfer is taken. The
        requests, returns, L2 ports, registers and TAP run on unchanged. A core
@@ -718,8 +752,9 @@ while ``hresetn`` is low.
        has cleared, and is then served normally.
    * - ``trst_n``
      - The TAP is in Test-Logic-Reset and the BIST request is clear. A BIST run stops
-       early, and the core then initializes as after ``rst_n``, keeping the epoch and
-       the credits. With no BIST running, the requests, returns, L2 ports and
+       early, and the core then initializes as after ``rst_n``, keeping the epoch, the
+       credits and the count of fills owed. A BIST request still waiting ends its wait
+       and ready rises. With no BIST running, the requests, returns, L2 ports and
        registers run on unchanged.
      - The controller leaves Test-Logic-Reset on the first ``tck`` edge with ``tms``
        low, with IDCODE loaded. After a cut BIST run, ready rises within 64 ``clk``

@@ -59,11 +59,14 @@ the filter unit returns credits at the same rate.
      - completion table, head wakeup, writeback select, return buffer, output
        register, credit counter
    * - miss port
-     - top, north
-     - miss queue per bank, round-robin arbiter, ``l2_req_*``
+     - top, spine
+     - miss queue per bank, round-robin arbiter, send register and credits
+   * - L2 request port
+     - top, north edge
+     - ``l2_req_*`` output register, three waiting entries, count of fills owed
    * - fill port
-     - top, north and spine
-     - fill register, epoch check, routing of each fill to its bank
+     - top, north edge and spine
+     - fill register at the pins, epoch check, routing of each fill to its bank
    * - register slave
      - top, south
      - AHB-Lite slave on ``hclk``, crossing to the core clock, registers
@@ -282,6 +285,18 @@ a miss queue of ``MISS_QUEUE_DEPTH`` (2) entries per bank in the miss port, whic
 returns a credit for each request it passes on. The miss port takes the banks
 round-robin.
 
+The chosen read is loaded into the miss port's send register and crosses the spine in
+one cycle to the L2 request port (``u_l2_req_port``) at the north edge. There it
+enters the output register that drives ``l2_req_*``, or, behind an older read, one of
+three waiting entries, and reads leave in the order in which the miss port chose them.
+``l2_req_ready`` is used only inside the request port, which returns a credit to the
+miss port on a registered wire for each read that L2 takes. The miss port holds four
+credits, one for each place in the request port. A credit spent at edge *t* is back in
+the miss port's count at edge *t* + 3 when L2 takes the read at once, and can be spent
+again at *t* + 4, so four credits keep one read per cycle going while
+``l2_req_ready`` stays high. The request port adds one cycle to a miss, and misses
+have no latency bound.
+
 Fills and replay
 ----------------
 
@@ -292,14 +307,31 @@ valid, and then replays each waiter as a hit on the known set and way. The entry
 freed on the edge at which its last replay is issued to the data array.
 
 Each entry has one L2 read outstanding and is freed only after its fill, so a fill of
-the current epoch names a waiting entry as long as L2 keeps the rule on owed fills
-given in Open items. A fill for an entry that is not waiting is therefore an error of
-L2. The bank drops it.
+the current epoch names a waiting entry as long as the rules on owed fills below are
+kept. A fill for an entry that is not waiting is therefore an error of L2. The bank
+drops it.
 
 The epoch bit flips at each release of ``rst_n``, because L2 is not reset with this
 cache and can still owe fills from before the reset. The epoch flop has no reset. BIST
-does not flip it. A single bit tells fills apart across one reset only, which is an
-open item (see Open items).
+does not flip it. A single bit tells fills apart across one reset only, and two rules
+keep every owed fill within one reset:
+
+* ``rst_n`` is asserted alone only while ``STATUS.FILLS_OWED`` is 0 (the interface
+  specification, section L2),
+* BIST starts only after every owed fill has returned (section Test).
+
+The request port counts the reads that L2 takes at the pins less the fills received
+at the pins, of either epoch, and ``FILLS_OWED`` is 1 while the count is not zero. The
+count is cleared by ``rst_n`` alone and runs on through BIST. A fill that would take it
+below zero leaves it at zero.
+
+The epoch still does not cover reads that L2 takes after ``rst_n`` has fallen. The
+request port is withdrawn at the fourth ``clk`` edge after the fall and the count is
+cleared from the third, so up to four such reads are not counted. They are sent only
+when a miss was waiting as ``rst_n`` fell. Their fills carry the old epoch and are
+dropped, but a second ``rst_n`` before they arrive would give them the current epoch.
+The interface therefore has the requests stopped before ``FILLS_OWED`` is read for a
+reset.
 
 Invalidation
 ------------
@@ -455,11 +487,16 @@ fill.
 The macros draw about 39 mW in the workload, against 90.8 mW with each macro at its
 full-rate figure.
 
-The testbench's workload run reaches 1.43 returns, 0.69 fills and 0.69 L2 reads per
-cycle (sign-off bench run at commit e68288e), below the two returns and one fill that
-the table assumes. A replay needs a return slot that no fresh hit takes, so misses
-share the lanes' bandwidth with hits. The table is therefore an upper bound, and power
-analysis takes the macros' access counts from the run itself.
+The testbench's workload run reaches this peak: 2.00 returns, 1.00 fill and 1.00 L2
+read per cycle over its 2,000-cycle window. Each lane keeps to its own four banks,
+every other request misses, and L2 answers in 33 cycles. The rate depends on the L2
+latency, because a replay takes a return slot that no fresh hit has reserved and the
+bank pipeline serves fills, replays and tag writes ahead of new requests. At fixed
+latencies from 36 to 48 cycles the same traffic gives 1.70 to 1.76 returns per cycle,
+and with latencies spread over 20 to 60 cycles 1.64. Hits alone on random banks give
+1.73, because the two lanes meet in a bank. An earlier workload with random banks and
+L2 latencies reached 1.49 returns and 0.68 fills per cycle. Power analysis takes the
+macros' access counts from the run itself.
 
 Sign-off's power analysis takes each kit macro's power from its Liberty, which charges
 every clock edge whether or not the macro is accessed, and a ``[power] macro_mw`` entry
@@ -523,6 +560,23 @@ whose data is held stable while it is sampled. Each crossing is bounded by a max
 delay of 1.0 ns, the specification's limit, and has no hold check. Setup uncertainty
 is 33 ps and hold uncertainty 8 ps on all three clocks.
 
+The ``clk`` tree has two parts, both rooted at the ``clk`` pin on the south edge. The
+top registers, clock gates and register files hang on the tree that the flow builds,
+with the register files taken off it and fed from a leaf's third stage up, so that
+they are clocked ahead of their registers. The eight partition clock pins hang on a
+trunk of their own: a stage at the ``clk`` pin, a chain of delay stages, and an H-tree
+of matched stages along the spine, one per column between its north and south pins
+and one at the midpoint of each pair. Every partition pin therefore sees the same
+wire and stages. The delay chain is sized, after the register tree is built, so that
+a partition's registers, at its pin arrival plus the partition's own insertion as
+its slow timing view models it (the middle of its clock tree paths), arrive with the
+top registers that exchange data with the partitions. Those are the top registers in
+the fanout of partition outputs and in the fanin of partition inputs, and their mean
+arrival is the target.
+
+The four ``STATUS`` fields are levels, and each crosses into ``hclk`` through its own
+``tex_l1_sync``. A read can therefore combine fields sampled one ``hclk`` cycle apart.
+
 Clock gates are instantiated only through ``tex_l1_clock_gate``, on
 ``ICGx1_ASAP7_75t_R``, with the test enable tied to ``scan_en``. They gate wide
 registers loaded on an enable (miss entries and their waiters, bank queues, fill data,
@@ -542,6 +596,8 @@ none (data registers need none), since ASAP7 scan flops have no asynchronous res
 flops and change only on ``clk``. Transfers taken up to the edge at which ready falls
 are flushed by the reset. The core reset inside is low while the synchronized
 ``rst_n`` is low or BIST runs. The credit reset is the synchronized ``rst_n`` alone.
+It also clears the count of fills owed and the valid flop of the fill pin register,
+so that fills are counted during BIST.
 Partitions receive the synchronized ``rst_n`` as a registered synchronous reset from
 the top and register it once more inside. While its ``bist_run`` input is high, a bank
 holds its request, miss and fill logic as in reset.
@@ -562,10 +618,11 @@ the state that blocks a new transfer.
    * - ``rst_n``
      - Flushes all requests, returns and misses, clears the sector valid bits, miss
        entries, free lists and credits toward the banks, sets the return credits to 8,
-       resets CTRL, HIT_COUNT, MISS_COUNT and the BIST results, and stops BIST. Fills
-       arriving in reset are dropped. At the release the epoch flips and the core
-       initializes, and ready rises when that ends. The AHB slave runs on, and core
-       register accesses answer ERROR until initialization ends. The TAP runs on.
+       resets CTRL, HIT_COUNT, MISS_COUNT, the count of fills owed and the BIST
+       results, and stops BIST or the wait before it. Fills arriving in reset are
+       dropped. At the release the epoch flips and the core initializes, and ready
+       rises when that ends. The AHB slave runs on and answers STATUS, and the other
+       core register accesses answer ERROR until initialization ends. The TAP runs on.
    * - ``hresetn``
      - Resets the AHB slave. The cache runs on with its settings and counts. A core
        register access that had crossed completes in the core with its own address and
@@ -573,8 +630,9 @@ the state that blocks a new transfer.
    * - ``trst_n``
      - Resets the TAP to Test-Logic-Reset with IDCODE selected, and clears the BIST
        request. A BIST run stops early, and the core then initializes as after
-       ``rst_n``, except that the epoch and the return credits are kept. With no BIST
-       running, the cache is not affected.
+       ``rst_n``, except that the epoch, the return credits and the count of fills
+       owed are kept. A BIST request that is still waiting is withdrawn, and ready
+       rises again. With no BIST running or waiting, the cache is not affected.
 
 Modes
 =====
@@ -613,7 +671,12 @@ chain 2\ *b* + *h* (*h* = 0, 1) runs from ``scan_in[2b+h]`` through chains 2\ *h
 chain 13 chains 2 and 3 of bank 6 and chain 3 of bank 7, and chain 14 chains 0 to 2 of
 bank 7. Chain 15 holds the ``hclk`` flops of the top alone and does not end on a
 synchronizer's first stage. The flow stitches the flops by location and places the
-top's ``clk`` flops ahead of the partitions on chains 0 to 14.
+top's ``clk`` flops ahead of the partitions on the 13 chains that pass two partition
+chains, so that chains 0 to 12 hold 3,504 flops and chains 13 and 14, with three
+partition chains each, 4,188. A partition chain holds 1,396 flops and is not split, so
+32 of them on 15 chains leave the longest chain 19.5% above the shortest. Balance
+within 10% would need partition chains of unequal length, which the signed-off
+partition does not have.
 
 Memory BIST runs March C- at speed on ``clk``, one operation per cycle, with solid 0
 and solid 1 backgrounds. Each partition has two engines (the data pair, 256 x 128, and
@@ -628,31 +691,44 @@ TAP has reached Run-Test/Idle, and its done flag and one fail flag for each of t
 macros are read through BIST_STATUS. Codes, data registers and the flag order are in
 the interface specification, section TAP.
 
-Starting BIST takes the core as ``rst_n`` does. Ready falls, requests and misses are
-flushed, and AHB core accesses answer ERROR. When BIST ends, by completion or early,
-the core initializes again before ready rises. The BIST request crosses into ``clk``
-through a synchronizer held clear while ``trst_n`` or ``rst_n`` is asserted, and BIST
-starts at the rise of its output.
+The BIST request crosses into ``clk`` through a synchronizer held clear while
+``trst_n`` or ``rst_n`` is asserted. At the rise of its output the core holds ready low
+on both lanes and waits, as an invalidation drains, until both lanes are idle and no
+fill is owed, and then 16 cycles more. The requests already taken are returned during
+the wait, which needs the filter unit's credits and L2's fills. If the request falls
+during the wait, ready rises again and BIST does not run. With the lanes idle and
+nothing owed the wait takes about 20 cycles.
+
+BIST then takes the core as ``rst_n`` does. No request, miss or L2 read is left to
+flush, and AHB accesses other than ID and STATUS answer ERROR. When BIST ends, by
+completion or early, the core initializes again before ready rises.
 
 Size
 ====
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 48 30
+   :widths: 16 28 30 26
 
    * - level
-     - estimate (cells as placed)
+     - plan
+     - measured
      - limit in sign-off
    * - ``tex_l1_bank``
-     - 22,000 at 32 miss entries
+     - 22,000 as placed, at 32 miss entries
+     - 21,132 synthesized, 21,486 placed (run P2)
      - 44,000
    * - ``tex_l1`` own logic
-     - 16,000 in the plan
+     - about 40,000 synthesized
+     - 39,887 synthesized (commit 8ee7702), 45,317 placed (run P2)
      - 32,000 (synthesis may hold 1.5 times that)
+   * - whole design
+     - about 217,000 as placed
+     - 217,205 placed (run P2)
+     - none
 
-Eight partitions of 22,000 and a top of 16,000 give the 192,000 cells of the
-requirement. The macros' inputs need about five hold buffers each. A bank has 2 x 138
+The first plan gave eight partitions of 22,000 and a top of 16,000, the 192,000 cells
+of the requirement. The macros' inputs need about five hold buffers each. A bank has 2 x 138
 data macro inputs and 4 x 53 tag inputs, 488 in all, which is about 2,400 buffers, so
 synthesis aims near 19,500 cells a partition. The top's ten macros have 784 inputs,
 about 3,900 buffers.
@@ -662,12 +738,74 @@ that the partition as placed comes nearest 22,000. At the planned 32 the partiti
 synthesizes to 21,132 cells and places at 21,486 before the clock tree (placement run
 P2, commit e68288e), so the parameter stays at 32.
 
-The top is larger than the plan counted. It synthesizes to 39,819 cells and places at
-45,317 (run P2), mainly because the two lane units take about 19,000 cells and the two
-request inputs about 4,400. The design then holds about 217,000 cells as placed before
-the clock tree, 13% over the requirement's 192,000. This is an open item of the size
-budget. The plan's holding registers on the return lane were replaced by grants (the
-design review, row C1), which removed 11,088 flip-flops from the top.
+The top came out at about 40,000 cells synthesized against the first plan's 16,000,
+and the design at about 217,000 cells as placed before the clock tree, 13% over the
+requirement's 192,000. The plan is corrected to these measured sizes, which closes the
+item. No function was removed to approach the first figure, and no logic was added to
+reach a size. The plan's holding registers on the return lane were replaced by grants
+(the design review, row C1), which removed 11,088 flip-flops from the top.
+
+The table gives the top's cells by unit. The flow's synthesis of the frozen RTL
+(commit 8ee7702) gives 39,887 standard cells, the count that sign-off reads, and 39,905
+with the 18 macros. The counts by unit were read from the flattened netlist of a rerun
+of the same synthesis. A flip-flop belongs to the unit in its instance name, and any
+other cell to the unit of the net it drives, else of the cells it feeds, else of the
+cells that feed it. Kept as separate modules, the same units synthesize to 43,555
+cells, because no logic is then shared across their boundaries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 12 60
+
+   * - unit
+     - cells
+     - flip-flops
+     - what takes the cells
+   * - lane units, 2
+     - 22,473
+     - 4,018
+     - The state of each of the 16 waves in flip-flops, 77 a wave and 1,232 a lane:
+       head and second nodes with their slot and tag, the second's next node, the tail
+       node and five flags. Wakeup compares each arrival with the head and second of
+       every wave, and select reads every wave's awake flag, in one cycle, so this
+       state cannot sit in a macro. Also a done flag per node (128), the arrival and
+       output data registers (2 x 256) and the one-cycle select.
+   * - request inputs, 2
+     - 5,608
+     - 1,082
+     - Input register and skid entry (2 x 63 bits), the free maps of nodes and slots
+       (127 and 64 bits) with the search for a free entry in one cycle, the tail node
+       of each wave (16 x 7 bits) and the bank credit counters (8 x 3 bits).
+   * - return stations, 8
+     - 5,388
+     - 2,306
+     - A 270-bit station register each, the choice between the column's two banks,
+       grants and the owner counter.
+   * - miss port
+     - 2,445
+     - 834
+     - A miss queue of two 46-bit entries per bank, the round-robin arbiter and the L2
+       request register.
+   * - test
+     - 1,403
+     - 182
+     - TAP and its data registers, BIST controller and the top's two BIST engines.
+   * - fill port
+     - 1,087
+     - 537
+     - Pin registers and fill register, 256 data bits each, and the epoch check.
+   * - register slave
+     - 918
+     - 207
+     - AHB-Lite slave, registers and counters, the crossing and the core's reset and
+       initialization control.
+   * - spine
+     - 565
+     - 218
+     - Spine middle registers of both request lanes (2 x 84 bits) and the registers
+       that return freed nodes and slots.
+
+The lane units and the request inputs take most of the difference from the first plan.
 
 Floorplan
 =========
@@ -723,9 +861,16 @@ queue lie between them and the pins. A partition has 988 signal pins on its 135 
 spine edge, one per 137 nm, on M3 and M5.
 
 The request input stage sits at the west end of the spine. The ``l2_fill_*`` pins are
-spread along the north edge over the north row and run straight down M7 to the fill
-register in the spine. The ``l2_req_*`` pins (55) and the miss port sit in the channel
-between columns 1 and 2, at the middle of the north edge. The lane units sit with
+spread along the north edge over the north row, and the fill port's pin registers
+stand in the north strip under their pins, in a placement region that holds them
+there. The ``l2_req_*`` pins (55) stand at the middle of the north edge over the
+channel between columns 1 and 2, with the request output stage under them in the same
+strip. From the strip a full cycle carries each fill down M7 to the fill register in
+the spine, and each L2 read up from the miss port in the spine. The pin-to-register
+paths are then a few micrometres long, and the 610 ps budget leaves 468 ps for them.
+(The first full pass let placement put the fill register in the spine, 100 um behind
+the north partitions from its pins, where its input paths missed the budget by 250
+ps, run R3.) The lane units sit with
 their ten macros in the east column, lane 0 in the north half with its returns leaving
 from the north half of the east edge, and lane 1 in the south half. The AHB slave, TAP
 and BIST controller sit at the middle of the south edge.
@@ -944,12 +1089,11 @@ reason from a report, a review or a failing test, given in its commit.
 Open items
 ==========
 
-The one-bit epoch tells apart the fills of one reset only. A fill owed from two
-``rst_n`` pulses before, or from before a BIST run cut short by ``trst_n``, carries
-the current epoch and is accepted if its miss entry is waiting again, so it is written
-under a new tag. A fix needs a cold reset common to this cache and L2, which the port
-list lacks. Until then the interface requires L2 to deliver or drop all fills owed
-from before a reset before ``rst_n`` is released a second time and before a BIST run
-ends.
+The one-bit epoch relies on ``rst_n`` being asserted only while no fill is owed, and
+BIST waits for owed fills itself (section Fills and replay). Reads that L2 takes in the
+four edges after ``rst_n`` falls are not counted in ``FILLS_OWED``, and a second
+``rst_n`` before their fills arrive would let those fills in under the current epoch.
+The interface closes this by having requests stopped before ``FILLS_OWED`` is read. A
+fix in the design needs a cold reset common to this cache and L2, which the port list
+lacks.
 
-RTL freeze has not been declared.

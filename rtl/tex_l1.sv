@@ -62,6 +62,7 @@ module tex_l1
 
   localparam int COLUMNS = BANKS / 2;
   localparam int FAIL_FLAGS = 6 * BANKS + 2 + 8;
+  localparam int L2_REQ_CREDITS = 4;
 
   // core control
   logic             core_rst_n;
@@ -75,7 +76,8 @@ module tex_l1
   logic [BANKS-1:0] bank_bist_done;
   logic             top_bist_run;
   logic             top_bist_done;
-  logic [2:0]       status;
+  logic [3:0]       status;
+  logic             fills_owed;
   logic             invalidate_start;
   logic             bist_req;
   logic             bist_request;
@@ -155,6 +157,11 @@ module tex_l1
   logic [BANKS-1:0]               fill_valid;
   logic [ENTRY_W-1:0]             fill_entry;
   logic [SECTOR_W-1:0]            fill_data;
+  logic                           fill_seen;
+  logic                           l2_send_valid;
+  logic [ADDR_W-1:5]              l2_send_addr;
+  logic [L2_ID_W-1:0]             l2_send_id;
+  logic                           l2_send_credit;
 
   // test and statistics
   logic [BANKS-1:0]       stat_hit;
@@ -206,6 +213,7 @@ module tex_l1
     .top_bist_done    (top_bist_done),
     .lane0_idle       (drained[0]),
     .lane1_idle       (drained[1]),
+    .fills_owed       (fills_owed),
     .invalidate_start (invalidate_start),
     .status           (status),
     .bist_request     (bist_request),
@@ -227,6 +235,7 @@ module tex_l1
     .hresp        (hresp),
     .hrdata       (hrdata),
     .core_running (core_running),
+    .status       (status),
     .core_req     (core_req),
     .core_write   (core_write),
     .core_addr    (core_addr),
@@ -248,7 +257,7 @@ module tex_l1
     .core_ack         (core_ack),
     .core_error       (core_error),
     .core_rdata       (core_rdata),
-    .status           (status),
+    .invalidating     (status[1]),
     .invalidate_start (invalidate_start),
     .stat_hit         (stat_hit),
     .stat_miss        (stat_miss)
@@ -954,33 +963,59 @@ module tex_l1
     .bist_buffer_rdata (bist_buffer_rdata[1])
   );
 
-  // L2 miss port, north middle
-  tex_l1_miss_port u_miss_port (
+  // L2 miss port, spine middle
+  tex_l1_miss_port #(
+    .CREDITS (L2_REQ_CREDITS)
+  ) u_miss_port (
+    .clk         (clk),
+    .rst_n       (spine_rst_n),
+    .scan_en     (scan_en),
+    .epoch       (epoch),
+    .miss_valid  (miss_valid),
+    .miss_addr   (miss_addr),
+    .miss_entry  (miss_entry),
+    .miss_credit (miss_credit),
+    .send_valid  (l2_send_valid),
+    .send_addr   (l2_send_addr),
+    .send_id     (l2_send_id),
+    .send_credit (l2_send_credit)
+  );
+
+  // L2 request stage, north edge at the pins
+  // Four credits cover the round trip of send, head, credit and count, so
+  // one read per cycle leaves while l2_req_ready stays high.
+  tex_l1_l2_req_port #(
+    .CREDITS (L2_REQ_CREDITS)
+  ) u_l2_req_port (
     .clk          (clk),
     .rst_n        (spine_rst_n),
+    .count_rst_n  (credit_rst_n),
     .scan_en      (scan_en),
-    .epoch        (epoch),
-    .miss_valid   (miss_valid),
-    .miss_addr    (miss_addr),
-    .miss_entry   (miss_entry),
-    .miss_credit  (miss_credit),
+    .send_valid   (l2_send_valid),
+    .send_addr    (l2_send_addr),
+    .send_id      (l2_send_id),
+    .send_credit  (l2_send_credit),
+    .fill_seen    (fill_seen),
+    .fills_owed   (fills_owed),
     .l2_req_valid (l2_req_valid),
     .l2_req_ready (l2_req_ready),
     .l2_req_addr  (l2_req_addr),
     .l2_req_id    (l2_req_id)
   );
 
-  // fill port, spine
+  // fill port, pin registers north and bank registers in the spine
   tex_l1_fill_port u_fill_port (
     .clk           (clk),
     .rst_n         (spine_rst_n),
+    .pin_rst_n     (credit_rst_n),
     .epoch         (epoch),
     .l2_fill_valid (l2_fill_valid),
     .l2_fill_id    (l2_fill_id),
     .l2_fill_data  (l2_fill_data),
     .fill_valid    (fill_valid),
     .fill_entry    (fill_entry),
-    .fill_data     (fill_data)
+    .fill_data     (fill_data),
+    .fill_seen     (fill_seen)
   );
 
 endmodule

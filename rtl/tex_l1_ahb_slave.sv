@@ -18,6 +18,7 @@ module tex_l1_ahb_slave #(
   output logic [31:0] hrdata,
 
   input  logic        core_running,
+  input  logic [3:0]  status,
   output logic        core_req,
   output logic        core_write,
   output logic [2:0]  core_addr,
@@ -49,6 +50,20 @@ module tex_l1_ahb_slave #(
     .q     (running_sync)
   );
 
+  // status fields from clk
+  logic [3:0] status_sync;
+
+  for (genvar i = 0; i < 4; i++) begin : g_status_sync
+    tex_l1_sync #(
+      .RESET_VALUE (1'b0)
+    ) u_status_sync (
+      .clk   (hclk),
+      .rst_n (1'b1),
+      .d     (status[i]),
+      .q     (status_sync[i])
+    );
+  end
+
   localparam logic [1:0] TRANS_NONSEQ = 2'b10;
   localparam logic [1:0] TRANS_SEQ = 2'b11;
 
@@ -57,13 +72,15 @@ module tex_l1_ahb_slave #(
   logic       legal;
   logic [9:0] word;
   logic       to_id;
+  logic       to_status;
   logic       to_core;
 
   assign transfer = hsel && hready && ((htrans == TRANS_NONSEQ) || (htrans == TRANS_SEQ));
   assign word = haddr[11:2];
   assign legal = (hsize == 3'b010) && (haddr[1:0] == 2'b00) && (word <= 10'd4);
   assign to_id = word == 10'd0;
-  assign to_core = !to_id;
+  assign to_status = word == 10'd2;
+  assign to_core = !to_id && !to_status;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -158,6 +175,8 @@ module tex_l1_ahb_slave #(
   always_ff @(posedge hclk) begin
     if ((state == IDLE) && transfer && legal && to_id) begin
       hrdata <= ID_VALUE;
+    end else if ((state == IDLE) && transfer && legal && to_status) begin
+      hrdata <= {28'd0, status_sync};
     end else if ((state == CORE_BUSY) && core_req && ack_sync) begin
       hrdata <= core_rdata;
     end

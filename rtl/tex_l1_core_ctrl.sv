@@ -21,8 +21,9 @@ module tex_l1_core_ctrl #(
 
   input  logic       lane0_idle,
   input  logic       lane1_idle,
+  input  logic       fills_owed,
   input  logic       invalidate_start,
-  output logic [2:0] status,
+  output logic [3:0] status,
 
   input  logic       bist_request,
   output logic       bist_start,
@@ -61,23 +62,30 @@ module tex_l1_core_ctrl #(
 
   // registered inputs
   logic lanes_idle;
+  logic owed;
   logic engines_done;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      lanes_idle <= 1'b0;
+      lanes_idle <= 1'b1;
+      owed <= 1'b0;
       engines_done <= 1'b0;
     end else begin
       lanes_idle <= lane0_idle && lane1_idle;
+      owed <= fills_owed;
       engines_done <= (&bank_bist_done) && top_bist_done;
     end
   end
 
   // bist sequencing
+  localparam int DRAIN_W = $clog2(DRAIN_CYCLES);
+  localparam logic [DRAIN_W-1:0] DRAIN_LAST = DRAIN_W'(DRAIN_CYCLES - 1);
   localparam int SETTLE_W = $clog2(SETTLE_CYCLES + 1);
   localparam logic [SETTLE_W-1:0] SETTLE_LAST = SETTLE_W'(SETTLE_CYCLES);
 
   logic                request_seen;
+  logic                bist_waiting;
+  logic [DRAIN_W-1:0]  quiet_count;
   logic                bist_active;
   logic [SETTLE_W-1:0] settle_count;
   logic                settled;
@@ -88,6 +96,8 @@ module tex_l1_core_ctrl #(
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       request_seen <= 1'b0;
+      bist_waiting <= 1'b0;
+      quiet_count <= '0;
       bist_active <= 1'b0;
       settle_count <= '0;
       bist_run_q <= '0;
@@ -99,13 +109,26 @@ module tex_l1_core_ctrl #(
       bist_start <= 1'b0;
       bist_finished <= 1'b0;
 
-      if (!bist_active) begin
-        if (bist_request && !request_seen) begin
+      // BIST waits with ready low until no request is outstanding and no fill is owed
+      if (bist_waiting) begin
+        if (!bist_request) begin
+          bist_waiting <= 1'b0;
+        end else if (!lanes_idle || owed) begin
+          quiet_count <= '0;
+        end else if (quiet_count == DRAIN_LAST) begin
+          bist_waiting <= 1'b0;
           bist_active <= 1'b1;
           settle_count <= '0;
           bist_run_q <= '1;
           top_bist_run <= 1'b1;
           bist_start <= 1'b1;
+        end else begin
+          quiet_count <= quiet_count + 1'b1;
+        end
+      end else if (!bist_active) begin
+        if (bist_request && !request_seen) begin
+          bist_waiting <= 1'b1;
+          quiet_count <= '0;
         end
       end else begin
         // done flags of an earlier run are ignored until the engines have restarted
@@ -147,9 +170,6 @@ module tex_l1_core_ctrl #(
   end
 
   // invalidation: ready held low, drained, then one pulse to every bank
-  localparam int DRAIN_W = $clog2(DRAIN_CYCLES);
-  localparam logic [DRAIN_W-1:0] DRAIN_LAST = DRAIN_W'(DRAIN_CYCLES - 1);
-
   logic               invalidating;
   logic [DRAIN_W-1:0] drain_count;
   logic [7:0] invalidate_q;
@@ -184,15 +204,15 @@ module tex_l1_core_ctrl #(
     if (!core_rst_n) begin
       core_ready <= 1'b0;
     end else begin
-      core_ready <= core_running && !invalidating && !invalidate_start;
+      core_ready <= core_running && !invalidating && !invalidate_start && !bist_waiting;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      status <= 3'b000;
+      status <= 4'b0001;
     end else begin
-      status <= {bist_active, invalidating, lanes_idle};
+      status <= {owed, bist_active, invalidating, lanes_idle};
     end
   end
 

@@ -3,6 +3,7 @@ module tex_l1_fill_port
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                pin_rst_n,
   input  logic                epoch,
 
   input  logic                l2_fill_valid,
@@ -11,7 +12,8 @@ module tex_l1_fill_port
 
   output logic [BANKS-1:0]    fill_valid,
   output logic [ENTRY_W-1:0]  fill_entry,
-  output logic [SECTOR_W-1:0] fill_data
+  output logic [SECTOR_W-1:0] fill_data,
+  output logic                fill_seen
 );
 
   logic                pin_valid;
@@ -20,8 +22,10 @@ module tex_l1_fill_port
   logic                current;
 
   // fill register at the pins
+  // The valid flop runs through BIST, because the count of fills owed takes
+  // every fill at the pins. Fills in BIST still stop at the spine register.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pin_rst_n) begin
       pin_valid <= 1'b0;
     end else begin
       pin_valid <= l2_fill_valid;
@@ -32,6 +36,8 @@ module tex_l1_fill_port
     pin_id <= l2_fill_id;
     pin_data <= l2_fill_data;
   end
+
+  assign fill_seen = pin_valid;
 
   // fills of the other epoch were requested before the last reset
   assign current = pin_valid & (pin_id[L2_ID_W-1] == epoch);

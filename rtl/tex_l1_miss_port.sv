@@ -1,6 +1,8 @@
 module tex_l1_miss_port
   import tex_l1_pkg::*;
-(
+#(
+  parameter int CREDITS = 4
+) (
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     scan_en,
@@ -11,11 +13,13 @@ module tex_l1_miss_port
   input  logic [BANKS*ENTRY_W-1:0] miss_entry,
   output logic [BANKS-1:0]         miss_credit,
 
-  output logic                     l2_req_valid,
-  input  logic                     l2_req_ready,
-  output logic [ADDR_W-1:5]        l2_req_addr,
-  output logic [L2_ID_W-1:0]       l2_req_id
+  output logic                     send_valid,
+  output logic [ADDR_W-1:5]        send_addr,
+  output logic [L2_ID_W-1:0]       send_id,
+  input  logic                     send_credit
 );
+
+  localparam int CREDIT_W = $clog2(CREDITS + 1);
 
   typedef struct packed {
     logic [BADDR_W-1:0] addr;
@@ -38,6 +42,7 @@ module tex_l1_miss_port
   logic [BANKS-1:0]   pop;
   logic               request_clock;
   miss_t              chosen;
+  logic [CREDIT_W-1:0] credits;
 
   // two entries per bank, matching the bank's miss credits
   for (genvar b = 0; b < BANKS; b++) begin : g_queue
@@ -89,7 +94,7 @@ module tex_l1_miss_port
   // round robin, starting above the last winner
   assign upper = pending & above;
   assign grant = (upper != '0) ? (upper & ~(upper - BANKS'(1))) : (pending & ~(pending - BANKS'(1)));
-  assign load = (pending != '0) & (!l2_req_valid | l2_req_ready);
+  assign load = (pending != '0) & (credits != '0);
   assign pop = grant & {BANKS{load}};
 
   always_comb begin
@@ -110,16 +115,25 @@ module tex_l1_miss_port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       above <= '0;
-      l2_req_valid <= 1'b0;
+      send_valid <= 1'b0;
     end else begin
       if (load) begin
         above <= ~((grant << 1) - BANKS'(1));
       end
-      l2_req_valid <= load | (l2_req_valid & !l2_req_ready);
+      send_valid <= load;
     end
   end
 
-  // l2_req_addr is {line tag, set, bank, sector}
+  // one credit per entry of the request port at the pins
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits <= CREDIT_W'(CREDITS);
+    end else begin
+      credits <= credits - CREDIT_W'(load) + CREDIT_W'(send_credit);
+    end
+  end
+
+  // the address is {line tag, set, bank, sector}
   tex_l1_clock_gate u_request_gate (
     .clk       (clk),
     .enable    (load),
@@ -128,8 +142,8 @@ module tex_l1_miss_port
   );
 
   always_ff @(posedge request_clock) begin
-    l2_req_addr <= {chosen.addr[BADDR_W-1:1], winner, chosen.addr[0]};
-    l2_req_id <= {epoch, winner, chosen.entry};
+    send_addr <= {chosen.addr[BADDR_W-1:1], winner, chosen.addr[0]};
+    send_id <= {epoch, winner, chosen.entry};
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_check
@@ -137,6 +151,12 @@ module tex_l1_miss_port
       if (rst_n) begin
         assert (!miss_valid[b] || !queue_valid[b][write_pointer[b]]);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (32'(credits) + 32'(send_credit) <= CREDITS);
     end
   end
 

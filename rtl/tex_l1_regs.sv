@@ -12,14 +12,13 @@ module tex_l1_regs (
   output logic        core_error,
   output logic [31:0] core_rdata,
 
-  input  logic [2:0]  status,
+  input  logic        invalidating,
   output logic        invalidate_start,
   input  logic [7:0]  stat_hit,
   input  logic [7:0]  stat_miss
 );
 
   localparam logic [2:0] ADDR_CTRL = 3'd1;
-  localparam logic [2:0] ADDR_STATUS = 3'd2;
   localparam logic [2:0] ADDR_HIT_COUNT = 3'd3;
   localparam logic [2:0] ADDR_MISS_COUNT = 3'd4;
 
@@ -93,16 +92,12 @@ module tex_l1_regs (
     end
   end
 
-  // read data
-  logic        invalidating;
+  // read data, STATUS is answered on hclk
   logic [31:0] read_value;
-
-  assign invalidating = status[1];
 
   always_comb begin
     case (core_addr)
       ADDR_CTRL:       read_value = {31'd0, invalidating};
-      ADDR_STATUS:     read_value = {29'd0, status};
       ADDR_HIT_COUNT:  read_value = hit_count;
       ADDR_MISS_COUNT: read_value = miss_count;
       default:         read_value = 32'd0;

@@ -151,6 +151,11 @@ reason = "read data and the error flag are held in clk registers while the ackno
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_core_ctrl.status"]
+reason = "the four STATUS fields are levels that cross from clk into hclk through a two-flop synchronizer each, and the register reads each field on its own"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_bist_ctrl.result_done"]
 reason = "the BIST done flag is a level that crosses from clk into tck through a two-flop synchronizer"
 
