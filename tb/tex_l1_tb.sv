@@ -21,6 +21,13 @@ module tex_l1_tb;
   localparam logic [11:0] REG_HITS = 12'h00C;
   localparam logic [11:0] REG_MISSES = 12'h010;
 
+  localparam int STATUS_BIST_ACTIVE = 2;
+  localparam int STATUS_FILLS_OWED = 3;
+
+  // STATUS is read from copies synchronized into hclk, so FILLS_OWED is compared with the
+  // L2 model only when no read was taken and no fill given for this many edges
+  localparam int STATUS_QUIET_EDGES = 16;
+
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_BIST_START = 4'b1000;
   localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
@@ -313,7 +320,7 @@ module tex_l1_tb;
   int generator[2];
   int generator_rate;
   int generated[2];
-  int stream_count;
+  int workload_lines[2][8];
   int stream_waves;
   int stream_skip;
 
@@ -355,14 +362,21 @@ module tex_l1_tb;
         item.wave = 4'((count + 5 * lane) % 16);
         item.hit = 1'b1;
       end
+      // each lane keeps to its own four banks, so that the lanes never meet in a bank,
+      // and a miss every other request spreads the fills evenly over them
       GEN_WORKLOAD: begin
-        if (chance(55)) begin
-          item.addr = hot_addr(pick(8), pick(4), pick(2));
-          item.hit = 1'b1;
+        int bank;
+        int line;
+        if (count % 2 == 1) begin
+          bank = 4 * lane + (count / 2) % 4;
+          line = workload_lines[lane][bank];
+          workload_lines[lane][bank]++;
+          item.addr = make_addr(FRESH_TAG + 34'h100_0000 + 34'(lane) * 34'h40_0000 + 34'(line / 56), 4 + line % 28,
+                                bank, (line / 28) % 2);
         end else begin
-          item.addr = make_addr(FRESH_TAG + 34'h100_0000 + 34'(stream_count / 448), 4 + (stream_count / 8) % 28,
-                                stream_count % 8, (stream_count / 224) % 2);
-          stream_count++;
+          bank = 4 * lane + (count / 2 + 2) % 4;
+          item.addr = hot_addr(bank, (count / 8) % 4, (count / 16) % 2);
+          item.hit = 1'b1;
         end
         item.wave = 4'(pick(16));
       end
@@ -448,6 +462,14 @@ module tex_l1_tb;
   bit l2_waiting;
   logic [47:5] l2_waiting_addr;
   logic [9:0] l2_waiting_id;
+  longint l2_change_edge;
+
+  // epoch rule: rst_n alone only with no fill owed, and BIST only after every owed fill
+  bit epoch_rule_waived;
+  bit epoch_rule_strict;
+  bit owed_known;
+  int owed_compared;
+  bit bist_seen_active;
 
   function automatic void l2_accept();
     miss_t miss;
@@ -473,6 +495,7 @@ module tex_l1_tb;
     miss.stale = 1'b0;
     miss.due = cycle + l2_latency_min + pick(l2_latency_max - l2_latency_min + 1);
     l2_pending.push_back(miss);
+    l2_change_edge = cycle;
     l2_requests++;
     l2_bank_requests[l2_req_id[8:6]]++;
     l2_bank_order.push_back(int'(l2_req_id[8:6]));
@@ -532,6 +555,10 @@ module tex_l1_tb;
           if (chosen < 0 || l2_pending[index].due < l2_pending[chosen].due)
             chosen = index;
       if (chosen >= 0) begin
+        if (bist_seen_active)
+          fail($sformatf("fill %h given while STATUS reads BIST_ACTIVE, so BIST started with it owed",
+                         l2_pending[chosen].id));
+        l2_change_edge = cycle + 1;
         l2_fill_valid = 1'b1;
         l2_fill_id = l2_pending[chosen].id;
         l2_fill_data = sector_data(l2_pending[chosen].sector);
@@ -544,6 +571,24 @@ module tex_l1_tb;
         l2_fill_data = {4{next_random()}};
       end
       l2_req_ready = chance(l2_ready_percent);
+    end
+  end
+
+  // rst_n alone with a fill owed leaves a fill that the one-bit epoch may take for a new one;
+  // the reset run breaks the rule on purpose, unless +epoch_rule=strict, and FILLS_OWED is
+  // then not compared until a reset keeps it again
+  always @(negedge rst_n) begin
+    if (bench_ready && powered) begin
+      bist_seen_active = 1'b0;
+      if (l2_pending.size() == 0) begin
+        owed_known = 1'b1;
+      end else if (epoch_rule_waived && !epoch_rule_strict) begin
+        owed_known = 1'b0;
+        $display("note rst_n asserted with %0d fills owed, as the run intends", l2_pending.size());
+      end else begin
+        fail($sformatf("epoch rule: rst_n asserted with %0d fills owed, first id %h", l2_pending.size(),
+                       l2_pending[0].id));
+      end
     end
   end
 
@@ -579,6 +624,7 @@ module tex_l1_tb;
   longint bist_low_start;
   longint bist_end_edge;
   int bist_low_run;
+  longint bist_run_edge;
   bit bist_restart;
 
   function automatic void on_transfer(int lane);
@@ -684,7 +730,6 @@ module tex_l1_tb;
             bist_phase = 1;
             bist_start_edge = cycle;
             bist_low_run = 0;
-            flush_open = 1'b1;
             core_open = 2'b11;
           end
         end
@@ -708,13 +753,16 @@ module tex_l1_tb;
         if (core_open != 2'b11 && l2_req_valid)
           fail("l2_req_valid before ready rose after reset");
 
+        // BIST waits with ready low until both lanes are idle and no fill is owed, and
+        // returns and L2 reads go on until then
         if (bist_phase == 1) begin
           if (req_ready == 2'b00) begin
             if (bist_low_run == 0)
               bist_low_start = cycle;
             bist_low_run++;
-            if (bist_low_run >= BIST_LOW_RUN) begin
+            if (bist_low_run >= BIST_LOW_RUN && outstanding[0] + outstanding[1] == 0 && l2_pending.size() == 0) begin
               bist_phase = 2;
+              bist_run_edge = cycle;
               if (bist_low_start - bist_start_edge > BIST_START_EDGES)
                 fail($sformatf("ready fell %0d edges after BIST was requested", bist_low_start - bist_start_edge));
             end
@@ -730,6 +778,7 @@ module tex_l1_tb;
             fail("l2_req_valid high during BIST");
           if (req_ready != 2'b00) begin
             bist_phase = 0;
+            bist_seen_active = 1'b0;
             bist_end_edge = cycle;
             flush_all();
             l2_mark_stale();
@@ -775,6 +824,8 @@ module tex_l1_tb;
     logic [31:0] rdata;
     bit error;
     bit done;
+    int waits;
+    longint issued;
   } bus_t;
 
   bus_t bus[$];
@@ -789,12 +840,37 @@ module tex_l1_tb;
     hsize = 3'(pick(8));
   endtask
 
+  // every STATUS read, in any core state: OKAY with no wait state, BIST_ACTIVE never with a
+  // fill owed, and FILLS_OWED as the L2 model's count where that count has stood still
+  function automatic void status_seen(bus_t entry);
+    if (entry.write || entry.addr != REG_STATUS || entry.size != 3'b010)
+      return;
+    if (entry.error)
+      fail("STATUS read answered ERROR");
+    if (entry.waits != 0)
+      fail($sformatf("STATUS read answered after %0d wait states, expected none", entry.waits));
+    if (entry.rdata[31:4] != '0)
+      fail($sformatf("STATUS reads %h, bits 31:4 set", entry.rdata));
+    if (entry.rdata[STATUS_BIST_ACTIVE] && bist_phase != 0) begin
+      bist_seen_active = 1'b1;
+      if (l2_pending.size() > 0)
+        fail($sformatf("epoch rule: STATUS reads BIST_ACTIVE with %0d fills owed", l2_pending.size()));
+    end
+    if (owed_known && l2_change_edge + STATUS_QUIET_EDGES <= entry.issued) begin
+      owed_compared++;
+      if (entry.rdata[STATUS_FILLS_OWED] != (l2_pending.size() > 0))
+        fail($sformatf("STATUS.FILLS_OWED reads %0d with %0d fills owed and L2 quiet since edge %0d",
+                       entry.rdata[STATUS_FILLS_OWED], l2_pending.size(), l2_change_edge));
+    end
+  endfunction
+
   task automatic bus_drive_address(int index);
     hsel = 1'b1;
     htrans = index > 0 && chance(50) ? 2'b11 : 2'b10;
     haddr = bus[index].addr;
     hwrite = bus[index].write;
     hsize = bus[index].size;
+    bus[index].issued = cycle;
   endtask
 
   task automatic bus_run();
@@ -826,6 +902,8 @@ module tex_l1_tb;
           bus[data_index].error = hresp;
           bus[data_index].rdata = hrdata;
           bus[data_index].done = 1'b1;
+          bus[data_index].waits = waits;
+          status_seen(bus[data_index]);
         end else if (hresp) begin
           fail("hresp high without a transfer");
         end
@@ -877,6 +955,8 @@ module tex_l1_tb;
     entry.rdata = 32'h0;
     entry.error = 1'b0;
     entry.done = 1'b0;
+    entry.waits = 0;
+    entry.issued = 0;
     bus.push_back(entry);
   endfunction
 
@@ -1507,17 +1587,20 @@ module tex_l1_tb;
   endtask
 
   task automatic test_workload();
-    longint window_start;
     longint window_returns;
     longint window_fills;
     longint window_reads;
-    l2_latency_min = 20;
-    l2_latency_max = 60;
+
+    // with L2 answering in exactly 33 cycles, each bank's fill writes and replays fall into the
+    // return slots that its later misses leave, so the lanes take a request on every edge; with
+    // fills spread over 30 to 40 cycles, fresh hits meet them in the bank, lose their reserved
+    // slots, and the bubbles hold the run at about 1.7 returns per cycle
+    l2_latency_min = 33;
+    l2_latency_max = 33;
     warm(4);
     generator[0] = GEN_WORKLOAD;
     generator[1] = GEN_WORKLOAD;
     wait_edges(300);
-    window_start = cycle;
     window_returns = returns[0] + returns[1];
     window_fills = fills_sent;
     window_reads = l2_requests;
@@ -1531,9 +1614,8 @@ module tex_l1_tb;
     generator[1] = GEN_NONE;
     drain();
     $display("note workload window: %0.2f returns, %0.2f fills and %0.2f L2 reads per cycle",
-             real'(window_returns) / real'(cycle - window_start), real'(window_fills) / 2000.0,
-             real'(window_reads) / 2000.0);
-    if (window_fills < 1000 || window_returns < 2400)
+             real'(window_returns) / 2000.0, real'(window_fills) / 2000.0, real'(window_reads) / 2000.0);
+    if (window_fills < 1500 || window_returns < 3000)
       fail("workload did not keep the lanes and the fill port busy");
     check_miss_count("workload");
   endtask
@@ -1906,6 +1988,9 @@ module tex_l1_tb;
     logic [47:0] addr;
     logic [9:0] owed_id;
 
+    // every reset below is taken with fills owed, against the integration rule, so that
+    // the epoch is seen to drop them
+    epoch_rule_waived = 1'b1;
     warm(4);
 
     // rst_n in mid-traffic with every miss entry of bank 2 waiting on L2 and
@@ -2056,6 +2141,8 @@ module tex_l1_tb;
           bus[data_index].error = hresp;
           bus[data_index].rdata = hrdata;
           bus[data_index].done = 1'b1;
+          bus[data_index].waits = waits;
+          status_seen(bus[data_index]);
         end
         error_first = 1'b0;
         data_index = address_index;
@@ -2289,7 +2376,7 @@ module tex_l1_tb;
       send(index % 2, addr, index);
     wait_sent();
     wait_edges(30);
-    reg_check(REG_STATUS, 32'h0, "STATUS with requests outstanding");
+    reg_check(REG_STATUS, 32'h8, "STATUS with requests outstanding and their fill owed");
     l2_release_all(cycle + 2);
     l2_hold = 1'b0;
     drain();
@@ -2370,7 +2457,7 @@ module tex_l1_tb;
     for (int index = 0; index < 8; index++)
       send(index % 2, hot_addr(index, 0, 0), 8 + index);
     reg_check(REG_CTRL, 32'h1, "CTRL during an invalidation");
-    reg_check(REG_STATUS, 32'h2, "STATUS during an invalidation");
+    reg_check(REG_STATUS, 32'hA, "STATUS during an invalidation with fills owed");
     reg_write(REG_CTRL, 32'h1);
     wait_edges(100);
     if (transfers[0] + transfers[1] != taken)
@@ -2394,14 +2481,14 @@ module tex_l1_tb;
     drain();
     check_miss_count("after the invalidation");
 
-    // core registers answer ERROR in reset, ID does not
+    // core registers answer ERROR in reset, ID and STATUS do not
     fork
       core_reset(40);
     join_none
     wait_edges(6);
     reg_check_error(1'b0, REG_MISSES, "in reset");
     reg_check_error(1'b1, REG_CTRL, "in reset");
-    reg_check_error(1'b0, REG_STATUS, "in reset");
+    reg_check(REG_STATUS, 32'h1, "STATUS in reset");
     reg_check(REG_ID, ID_VALUE, "ID in reset");
     wait (rst_n == 1'b1);
     reg_access(1'b0, REG_HITS, 32'h0, value, error);
@@ -2415,7 +2502,7 @@ module tex_l1_tb;
     // a read waiting for its crossing when the reset comes
     for (int attempt = 0; attempt < 3; attempt++) begin
       bus.delete();
-      bus_add(1'b0, attempt == 1 ? REG_CTRL : REG_STATUS);
+      bus_add(1'b0, attempt == 1 ? REG_CTRL : REG_MISSES);
       fork
         bus_run();
         begin
@@ -2441,7 +2528,6 @@ module tex_l1_tb;
     bist_phase = 1;
     bist_start_edge = cycle;
     bist_low_run = 0;
-    flush_open = 1'b1;
   endtask
 
   task automatic test_bist();
@@ -2454,41 +2540,69 @@ module tex_l1_tb;
 
     warm(4);
 
-    // BIST in mid-traffic, to completion, with lane 0 credits coming back during it
-    // and an invalidation waiting on lane 0 when it starts
+    // BIST requested in mid-traffic with an invalidation waiting, while L2 holds the last
+    // fills and lane 0 holds back credits: the lanes drain first and BIST stays off while a
+    // fill is owed; lane 0 credits then come back during BIST
     l2_latency_min = 10;
     l2_latency_max = 60;
     generator_rate = 80;
     generator[0] = GEN_RANDOM;
     generator[1] = GEN_RANDOM;
     wait_edges(150);
+    l2_hold = 1'b1;
     filter_mode[0] = FILTER_HOLD;
     wait_edges(30);
     reg_write(REG_CTRL, 32'h1);
     start_bist();
     generator[0] = GEN_NONE;
     generator[1] = GEN_NONE;
-    while (bist_phase == 1)
-      @(posedge clk);
-    started = bist_start_edge;
-    offer_first(hot_addr(3, 2, 0), hot_addr(3, 2, 0), 7);
-    reg_check_error(1'b0, REG_STATUS, "during BIST");
-    reg_check_error(1'b1, REG_CTRL, "during BIST");
-    reg_check(REG_ID, ID_VALUE, "ID during BIST");
+    if (l2_pending.size() == 0)
+      fail("bench: no fill owed when BIST was requested");
+    for (int poll = 0; poll < 4; poll++) begin
+      wait_edges(40);
+      reg_read(REG_STATUS, value);
+      if (value[STATUS_BIST_ACTIVE] || !value[STATUS_FILLS_OWED])
+        fail($sformatf("STATUS reads %h with BIST requested and fills held at L2", value));
+    end
+    l2_release_all(cycle + 2);
+    l2_hold = 1'b0;
     filter_mode[0] = FILTER_RANDOM;
     filter_percent = 5;
+
+    // BIST_ACTIVE over AHB while it runs, and 0 again once ready has risen
+    started = cycle;
+    do begin
+      reg_read(REG_STATUS, value);
+      if (cycle - started > 3000)
+        fail("STATUS.BIST_ACTIVE did not rise after the lanes drained");
+    end while (!value[STATUS_BIST_ACTIVE]);
+    if (bist_phase == 0 || outstanding[0] + outstanding[1] > 0)
+      fail("STATUS reads BIST_ACTIVE with requests outstanding");
+    $display("note BIST_ACTIVE read %0d edges after the fills were released", cycle - started);
+    while (bist_phase == 1)
+      @(posedge clk);
+    offer_first(hot_addr(3, 2, 0), hot_addr(3, 2, 0), 7);
+    reg_check(REG_STATUS, 32'h5, "STATUS during BIST");
+    reg_check_error(1'b0, REG_MISSES, "during BIST");
+    reg_check_error(1'b1, REG_CTRL, "during BIST");
+    reg_check(REG_ID, ID_VALUE, "ID during BIST");
     while (bist_phase == 2) begin
       @(posedge clk);
-      if (cycle - started > BIST_CYCLES + BIST_START_EDGES + READY_RISE_EDGES)
+      if (cycle - bist_run_edge > BIST_CYCLES + BIST_START_EDGES + READY_RISE_EDGES)
         fail("BIST did not end");
     end
-    if (bist_end_edge - started < BIST_CYCLES)
-      fail($sformatf("ready rose %0d edges after BIST was requested, before the %0d cycles of March C-",
-                     bist_end_edge - started, BIST_CYCLES));
-    $display("note ready rose %0d edges after BIST was requested", bist_end_edge - started);
+    if (bist_end_edge - bist_low_start < BIST_CYCLES)
+      fail($sformatf("ready rose %0d edges after it fell for BIST, before the %0d cycles of March C-",
+                     bist_end_edge - bist_low_start, BIST_CYCLES));
+    $display("note ready rose %0d edges after BIST was requested, %0d after the lanes drained",
+             bist_end_edge - bist_start_edge, bist_end_edge - bist_run_edge);
     filter_mode[0] = FILTER_NOW;
     wait_ready();
     check_first_access("after BIST");
+    wait_edges(8);
+    reg_read(REG_STATUS, value);
+    if (value[STATUS_BIST_ACTIVE])
+      fail($sformatf("STATUS reads %h after BIST ended", value));
     wait_l2_owed();
     reg_check(REG_CTRL, 32'h0, "CTRL after BIST");
     reg_read(REG_MISSES, value);
@@ -2518,16 +2632,20 @@ module tex_l1_tb;
     if (status[BIST_BITS-1:0] != '0)
       fail($sformatf("BIST_STATUS reads %h after rst_n", status[BIST_BITS-1:0]));
 
-    // a BIST run cut by trst_n, with lane 1 holding returns through it
+    // a BIST run cut by trst_n, with lane 1 holding returns through it; the lane must be
+    // idle for BIST to start, so its returns are held after traffic and before the request
     warm(1);
     generator[0] = GEN_RANDOM;
     generator[1] = GEN_RANDOM;
     wait_edges(120);
-    filter_mode[1] = FILTER_HOLD;
-    wait_edges(40);
-    start_bist();
     generator[0] = GEN_NONE;
     generator[1] = GEN_NONE;
+    drain();
+    filter_mode[1] = FILTER_HOLD;
+    for (int index = 0; index < RET_CREDITS - 3; index++)
+      send(1, hot_addr(index, 0, 1), index);
+    drain();
+    start_bist();
     while (bist_phase == 1)
       @(posedge clk);
     kept = held[1];
@@ -2680,7 +2798,9 @@ module tex_l1_tb;
     l2_fill_data = '0;
     cycle = 0;
     fresh_count = 0;
-    stream_count = 0;
+    for (int lane = 0; lane < 2; lane++)
+      for (int bank = 0; bank < 8; bank++)
+        workload_lines[lane][bank] = 0;
     stream_waves = 8;
     stream_skip = -1;
     generator_rate = 70;
@@ -2701,6 +2821,12 @@ module tex_l1_tb;
     epoch_known = 1'b0;
     epoch_value = 1'b0;
     l2_waiting = 1'b0;
+    l2_change_edge = 0;
+    epoch_rule_waived = 1'b0;
+    epoch_rule_strict = $test$plusargs("epoch_rule=strict");
+    owed_known = 1'b1;
+    owed_compared = 0;
+    bist_seen_active = 1'b0;
     filter_percent = 50;
     credit_noise = 1'b0;
     reset_edges = 0;
@@ -2710,6 +2836,7 @@ module tex_l1_tb;
     bist_low_run = 0;
     bist_restart = 1'b0;
     bist_start_edge = 0;
+    bist_run_edge = 0;
     bist_low_start = 0;
     bist_end_edge = 0;
     bus_busy = 1'b0;
@@ -2765,7 +2892,8 @@ module tex_l1_tb;
     drain();
     if (l2_pending.size() > 0)
       wait_l2_owed();
-    $display("note %0d edges, %0d and %0d requests returned", cycle, returns[0], returns[1]);
+    $display("note %0d edges, %0d and %0d requests returned, FILLS_OWED compared at %0d STATUS reads", cycle,
+             returns[0], returns[1], owed_compared);
     $display("BENCH PASS");
     $finish;
   end
