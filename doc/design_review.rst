@@ -241,3 +241,98 @@ worked through the cases of rows R8, R9, S2 and S6 again.
        hit does not come. The workload run then gives 1.43 returns and 0.69 fills per
        cycle (sign-off bench run at commit e68288e).
      - bench run workload
+
+Change of the L2 ports, the clock trunk and the bump plan
+=========================================================
+
+The plan later moved the L2 port registers into the north edge strip, gave the
+partitions' clock pins a trunk of their own with a delay chain, and set the bumps at
+13 x 5. The rows below were worked from the plan's coordinates. The slews and corner
+delays of rows L3 and L4 come from OpenSTA on a model of the trunk, built from the
+kit's Liberty files with M5 wire at the flow's clock estimate (19.3 ohm/um, 0.172
+fF/um), and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 32 22
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - L1
+     - moderate
+     - The plan does not say how the miss port learns that the request stage has room,
+       now that ``l2_req_ready`` stops at the pins. A read taken at edge *t* is in the
+       stage's head at *t* + 1, is accepted at *t* + 2, and its credit is registered in
+       the stage at *t* + 2 and in the miss port's count at *t* + 3. A credit can
+       therefore be spent again at *t* + 4. A stage of two entries (a head and one skid
+       entry) then sends 2 reads in 4 cycles, 0.5 per cycle, while the peak workload
+       needs one fill, and so one read, per cycle.
+     - Fixed. The stage has a head and 3 waiting entries, and the miss port 4 credits,
+       both cleared by ``rst_n``.
+     - bench run workload (1.00 L2 read per cycle), the stage's RTL assertions
+   * - L2
+     - minor
+     - The north strip runs from the north partitions' keep-out at 259.0 um to the core
+       edge at 260.82 um, which is 6 whole rows (259.20 to 260.82 um). Over the 11.88 um
+       channel that is 71.3 um of row, and the 53 head flops alone take 71.6 um
+       (``SDFHx1``, 1.35 um wide). The head and 3 skid entries are about 230 flops and
+       53 four-way selects, about 110 um\ :sup:`2`, 5.7 times the 19.2 um\ :sup:`2` of
+       strip over the channel. The stage spreads over about 100 um of strip above
+       columns 1 and 2, where 46 fill pin registers also stand, so its pin paths are up
+       to about 50 um, not a few micrometres.
+     - Proposed. The floorplan gives the stage's span of strip and its share of the
+       rows. At 50 um of M4 the paths keep most of the 468 ps, so the budget stands.
+     - none yet
+   * - L3
+     - serious
+     - The trunk's nodes stand at x = 43.8, 190.7, 337.5 and 484.4 um (columns), 117.2
+       and 411.0 um (pairs) and 264.1 um (root), all at y = 131 um, with no stage between
+       them. The root drives two arms of 146.9 um, and the last delay stage (a
+       ``BUFx4``) drives about 165 um from the ``clk`` pin up to the root, since the
+       chain is stacked at the pin. At the typical corner the slew reads 147 ps at the
+       root's input and 110 ps at the pair stages' inputs, against the 60 ps that
+       sign-off allows for clock pins.
+     - Fixed. A stage stands every 37 um along every arm and along the climb from the
+       ``clk`` pin, the same number on equal arms, and the delay stages stand at the
+       ``clk`` pin ahead of the climb's first stage.
+     - ``make measure-clock`` and sign-off's ``clocks`` on the top after its tree
+   * - L4
+     - moderate
+     - The delay chain is sized at the slow corner alone. A ``BUFx4`` stage is 32.9 ps
+       at the slow corner and 16.6 ps at the fast one (ratio 1.98), the partition's
+       insertion scales 245.0 to 148.7 ps (1.65, its two views), and the trunk model
+       scales 310.0 to 210.2 ps (1.47, mostly wire). If the top's tree scales as the
+       partition's, the trunk's partition pins land about 22 ps late at the fast corner,
+       less 3.4 ps per delay stage. The fast view leaves little room for this. Its
+       earliest output change is 205.2 ps after the clock pin and its latest input hold
+       requirement is 118.8 ps, 86.4 ps apart. Less 16 ps of hold uncertainty in the
+       two directions and the top boundary registers' spread (114.8 ps at the slow
+       corner in the last build, about 70 ps if scaled by 1.65), about 1 ps and the top
+       flops' clock-to-output time remain.
+     - Proposed. The chain is sized from the partition view's boundary arcs (clock to
+       output and input hold) at both corners, to the count that gives the largest
+       smaller hold slack of the two directions, and the trunk's arrivals are reported
+       at both corners.
+     - none yet
+   * - L5
+     - moderate
+     - The top's allowance of 1.4 ohm per VDD bump assumes the mean 9 mA. The east
+       column holds the lane units (about 19,000 of the 217,000 cells as placed, about
+       13 mW of the 150 mW of logic) and the ten register files (about 7.7 mW at the
+       workload's 1.43 returns per cycle), about 21 mW on 13,100 um\ :sup:`2`. That is
+       1.6 W/mm\ :sup:`2`, 1.42 times the die's mean, so a VDD bump there carries about
+       12.8 mA and a 1.4 ohm path drops 17.9 mV, 2.8% against the top's 2.0% share.
+     - Proposed. The allowance is derived for the east column's bumps (at most 0.98
+       ohm to their cells), and the straps there are sized to it.
+     - none yet
+   * - L6
+     - minor
+     - With 13 x 5 sites in a checkerboard, VSS has 32 bumps and VDD 33. The 300 mA
+       returns through 32 bumps at about 9.4 mA each, and a 1.4 ohm path drops 13.1 mV,
+       2.08% against the 2.0% share.
+     - Proposed. The allowance is set from the rail with fewer bumps, 12.6 mV / 9.4 mA
+       = 1.34 ohm, for both rails.
+     - sign-off's ``ir`` on the top

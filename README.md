@@ -70,7 +70,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, Python 3 and rumur (for
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off checks
-`lock`, `design`, `bench`, `coverage` and `mutants` at both levels, the partition's flow
+`lock`, `design`, `bench`, `coverage` and `mutants` at both levels, `make bench-cases`, the partition's flow
 through placement, the top's synthesis, the early sign-off run of each level, and
 `scripts/check_floorplan.py` against the floorplan and scan targets.
 
@@ -81,6 +81,10 @@ through placement, the top's synthesis, the early sign-off run of each level, an
 | `make bank-cts`, `bank-route`, `bank-eco`, `bank-final` | the partition's clock tree, routing, ECO on the routed database (repairs hold, slew, capacitance and clock slew and routes again, or leaves a clean database alone; `ECO_REPORT_ONLY=1` only reports) and GDS; `top-*` the same for the top |
 | `make bank-views` | writes the routed partition's abstract and its timing views, one corner a session, timed with the extracted parasitics (`VIEWS_STAGE=4_cts` or `3_place` for an earlier stage) |
 | `make handoff` | collects GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make handoff-check` | holds every hand-off view to being present, not empty and of its level, after refusing a level with an empty abstract |
+| `make ir-maps` | draws each rail's static drop at 1.25 times peak at both levels from the sign-off runs' node voltages to `runs/`, with the table `runs/ir_maps.rst` |
+| `make ir-shares` | holds each level's drop in its sign-off report to its share of the IR limit, and their sum to the limit |
+| `make bump-table` | writes each bump's net, position and current at peak to `build/handoff/bumps.rst`, and the plan over the floorplan to `runs/tex_l1_bumps.png` |
 | `make timing-place` | reports slack and cell flavours of both placed levels |
 | `make early` | `signoff run --early` on each level |
 | `make check-floorplan` | holds the placed levels to the floorplan and scan targets |
@@ -88,6 +92,7 @@ through placement, the top's synthesis, the early sign-off run of each level, an
 | `make signoff` | builds both levels to their hand-off views, runs the whole sign-off of each, then `make own-checks` |
 | `make own-checks` | scan shift simulation of each level, the four-state simulation, flat timing and `make measure` |
 | `make four-state`, `make scan-sim`, `make flat-timing`, `make measure` | the project's own checks, each first seen to fail on its case in `tests/cases/` |
+| `make bench-cases` | runs the testbench's reset run on `tests/cases/bench_reset_with_fills_owed.args`, which asserts `rst_n` with fills owed, and requires its epoch rule monitor to fail it |
 
 `build/` holds every generated file and is not committed.
 
@@ -99,6 +104,7 @@ through placement, the top's synthesis, the early sign-off run of each level, an
 | `tb/` | the top-level testbench, which also tests the partitions where they stand |
 | `model/` | the Murphi protocol models and the Python reference model |
 | `doc/` | specification, interface specification and design review |
+| `doc/integration.rst` | integration notes: pins, clocks, port budgets, resets, power, test and hand-off views |
 | `constraints/` | one SDC per level, with the mode chosen when it is read |
 | `flow/`, `scripts/`, `mk/` | flow settings and hooks by stage, floorplan and bump plan generator, the project's own checks and their make targets |
 | `signoff/` | sign-off configuration of each level, the locked limits and the pending list |
