@@ -6,7 +6,10 @@ module tex_l1_l2_req_port
   input  logic               clk,
   input  logic               rst_n,
   input  logic               count_rst_n,
+  // the stage has no clock gate
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic               scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic               send_valid,
   input  logic [ADDR_W-1:5]  send_addr,
@@ -32,92 +35,112 @@ module tex_l1_l2_req_port
     logic [L2_ID_W-1:0] id;
   } read_t;
 
-  read_t                incoming;
-  read_t [SKID-1:0]     skid;
-  logic [SKID-1:0]      skid_valid;
-  logic [SKID-1:0]      skid_write;
-  logic [SKID-1:0]      skid_clock;
-  logic [POINTER_W-1:0] write_pointer;
-  logic [POINTER_W-1:0] read_pointer;
-  logic                 skid_empty;
-  logic                 head_free;
-  logic                 from_skid;
-  logic                 from_input;
-  logic                 load_head;
-  logic                 push;
-  logic                 accepted;
-  logic                 head_clock;
-  read_t                head_next;
+  read_t                     incoming;
+  read_t [SKID-1:0]          skid;
+  logic [SKID-1:0]           skid_valid;
+  logic [SKID-1:0]           skid_write;
+  logic [POINTER_W-1:0]      write_pointer;
+  logic [POINTER_W-1:0]      read_pointer;
+  logic [POINTER_W-1:0]      write_step;
+  logic [POINTER_W-1:0]      read_step;
+  logic                      skid_empty;
+  logic                      pending;
+  logic                      push;
+  logic                      accepted;
+  read_t                     head;
+  read_t                     head_next;
+  logic [OWED_W-1:0]         owed;
+
+  // next state for l2_req_ready low [0] and high [1]
+  logic [1:0]                push_for;
+  logic [1:0][SKID-1:0]      valid_for;
+  logic [1:0][POINTER_W-1:0] write_for;
+  logic [1:0][POINTER_W-1:0] read_for;
+  logic [1:0]                head_valid_for;
+  read_t [1:0]               head_for;
+  logic [1:0][OWED_W-1:0]    owed_for;
 
   assign incoming.addr = send_addr;
   assign incoming.id = send_id;
+  assign head.addr = l2_req_addr;
+  assign head.id = l2_req_id;
 
   // head register drives the pins, older reads wait in the skid entries
-  assign accepted = l2_req_valid && l2_req_ready;
   assign skid_empty = skid_valid == '0;
-  assign head_free = !l2_req_valid || l2_req_ready;
-  assign from_skid = head_free && !skid_empty;
-  assign from_input = head_free && skid_empty && send_valid;
-  assign load_head = from_skid || from_input;
-  assign push = send_valid && !from_input;
+  assign pending = send_valid || !skid_empty;
+  assign head_next = skid_empty ? incoming : skid[read_pointer];
+  assign write_step = (write_pointer == POINTER_LAST) ? '0 : write_pointer + 1'b1;
+  assign read_step = (read_pointer == POINTER_LAST) ? '0 : read_pointer + 1'b1;
+
+  // l2_req_ready arrives late from its pin and feeds only the last multiplexer
+  // ahead of each flop, which picks between the next states worked out for
+  // either value. It must reach no clock gate, because a gate is clocked well
+  // ahead of the pin registers.
+  for (genvar ready = 0; ready < 2; ready++) begin : g_ready
+    localparam logic READY = 1'(ready);
+
+    logic head_free;
+    logic from_skid;
+    logic taken;
+
+    assign head_free = READY || !l2_req_valid;
+    assign from_skid = head_free && !skid_empty;
+    assign push_for[ready] = send_valid && !(head_free && skid_empty);
+    assign taken = READY && l2_req_valid;
+
+    assign head_valid_for[ready] = !head_free || pending;
+    assign head_for[ready] = (head_free && pending) ? head_next : head;
+    assign write_for[ready] = push_for[ready] ? write_step : write_pointer;
+    assign read_for[ready] = from_skid ? read_step : read_pointer;
+
+    for (genvar e = 0; e < SKID; e++) begin : g_valid
+      assign valid_for[ready][e] = (push_for[ready] && write_pointer == POINTER_W'(e))
+                                || (skid_valid[e] && !(from_skid && read_pointer == POINTER_W'(e)));
+    end
+
+    // a fill of a read from before the clear of the count would take it below
+    // zero, so it stops there
+    assign owed_for[ready] = (taken && !fill_seen) ? owed + 1'b1
+                           : (!taken && fill_seen && owed != '0) ? owed - 1'b1
+                           : owed;
+  end
+
+  assign push = l2_req_ready ? push_for[1] : push_for[0];
+  assign accepted = l2_req_valid && l2_req_ready;
 
   // skid entries, a ring in arrival order
+  // Every arriving read is written at the write pointer, also when it goes
+  // straight to the head and leaves that entry empty, so the write does not
+  // wait for l2_req_ready.
   for (genvar e = 0; e < SKID; e++) begin : g_skid
-    assign skid_write[e] = push && (write_pointer == POINTER_W'(e));
-
-    tex_l1_clock_gate u_entry_gate (
-      .clk       (clk),
-      .enable    (skid_write[e]),
-      .test_en   (scan_en),
-      .gated_clk (skid_clock[e])
-    );
+    assign skid_write[e] = send_valid && write_pointer == POINTER_W'(e);
 
     read_t stored;
 
-    always_ff @(posedge skid_clock[e]) begin
-      stored <= incoming;
+    always_ff @(posedge clk) begin
+      if (skid_write[e]) begin
+        stored <= incoming;
+      end
     end
 
     assign skid[e] = stored;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        skid_valid[e] <= 1'b0;
-      end else if (skid_write[e]) begin
-        skid_valid[e] <= 1'b1;
-      end else if (from_skid && read_pointer == POINTER_W'(e)) begin
-        skid_valid[e] <= 1'b0;
-      end
-    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      skid_valid <= '0;
       write_pointer <= '0;
       read_pointer <= '0;
     end else begin
-      if (push) begin
-        write_pointer <= (write_pointer == POINTER_LAST) ? '0 : write_pointer + 1'b1;
-      end
-      if (from_skid) begin
-        read_pointer <= (read_pointer == POINTER_LAST) ? '0 : read_pointer + 1'b1;
-      end
+      skid_valid <= l2_req_ready ? valid_for[1] : valid_for[0];
+      write_pointer <= l2_req_ready ? write_for[1] : write_for[0];
+      read_pointer <= l2_req_ready ? read_for[1] : read_for[0];
     end
   end
 
   // output register at the pins
-  assign head_next = from_skid ? skid[read_pointer] : incoming;
-
-  tex_l1_clock_gate u_head_gate (
-    .clk       (clk),
-    .enable    (load_head),
-    .test_en   (scan_en),
-    .gated_clk (head_clock)
-  );
-
-  always_ff @(posedge head_clock) begin
-    l2_req_addr <= head_next.addr;
-    l2_req_id <= head_next.id;
+  always_ff @(posedge clk) begin
+    {l2_req_addr, l2_req_id} <= l2_req_ready ? head_for[1] : head_for[0];
   end
 
   always_ff @(posedge clk) begin
@@ -125,33 +148,19 @@ module tex_l1_l2_req_port
       l2_req_valid <= 1'b0;
       send_credit <= 1'b0;
     end else begin
-      l2_req_valid <= load_head || !head_free;
+      l2_req_valid <= l2_req_ready ? head_valid_for[1] : head_valid_for[0];
       send_credit <= accepted;
     end
   end
 
-  // reads taken by L2 less fills received, kept through BIST
-  // The count clears with rst_n alone. A fill of a read from before the clear
-  // would take it below zero, so it stops at zero.
-  logic [OWED_W-1:0] owed;
-  logic [OWED_W-1:0] owed_next;
-
-  always_comb begin
-    owed_next = owed;
-    if (accepted && !fill_seen) begin
-      owed_next = owed + 1'b1;
-    end else if (!accepted && fill_seen && owed != '0) begin
-      owed_next = owed - 1'b1;
-    end
-  end
-
+  // reads taken by L2 less fills received, cleared by rst_n alone and kept through BIST
   always_ff @(posedge clk) begin
     if (!count_rst_n) begin
       owed <= '0;
       fills_owed <= 1'b0;
     end else begin
-      owed <= owed_next;
-      fills_owed <= owed_next != '0;
+      owed <= l2_req_ready ? owed_for[1] : owed_for[0];
+      fills_owed <= l2_req_ready ? owed_for[1] != '0 : owed_for[0] != '0;
     end
   end
 

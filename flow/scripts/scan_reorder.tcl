@@ -33,7 +33,7 @@ foreach bterm [$block getBTerms] {
     lappend flops $next
     set net [[$next findITerm QN] getNet]
   }
-  dict set chains $index [list $head $flops]
+  dict set chains $index [list $head $flops $net]
 }
 
 # each chain keeps its flops, taken leaf by leaf in a serpentine over the leaves' buffers, then along each leaf
@@ -41,9 +41,19 @@ set units [$block getDbUnitsPerMicron]
 set band [expr {20 * $units}]
 set moved 0
 dict for {index chain} $chains {
-  lassign $chain head flops
+  lassign $chain head flops end_net
+  # a chain that passes three partition chains holds no top flop and goes straight to a partition
   if {![llength $flops]} {
-    utl::error FLW 43 "scan_in\[$index\] leads to no scan flop"
+    set partition_input 0
+    foreach iterm [$end_net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]]} {
+        set partition_input 1
+      }
+    }
+    if {!$partition_input} {
+      utl::error FLW 43 "scan_in\[$index\] leads to no scan flop and no partition"
+    }
+    continue
   }
   # the last flop keeps its place, since its output drives the scan output
   set last [lindex $flops end]
