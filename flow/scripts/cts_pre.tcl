@@ -36,5 +36,5 @@ foreach inst [[ord::get_db_block] getInsts] {
   $iterm disconnect
 }
 if {[llength $::detached_partition_clocks]} {
-  utl::info FLW 42 "[llength $::detached_partition_clocks] partitions detached from the clock ahead of the clock tree"
+  utl::info FLW 37 "[llength $::detached_partition_clocks] partitions detached from the clock ahead of the clock tree"
 }

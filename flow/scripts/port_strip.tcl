@@ -1,6 +1,9 @@
-# The L2 port registers go to the north edge strip, each under its pin, and stay there as firm cells through
-# every later legalisation. Global placement pulls them towards the spine, where their loads are, which put the
-# fill registers 100 um behind the north partitions from their pins (run R2).
+# The L2 port registers stand beside their pins on the north edge as firm cells, which every later legalisation
+# leaves alone. Global placement pulls them towards the spine, where their loads are, which put the fill registers
+# 100 um behind the north partitions from their pins (run R2). The fill's pin registers go to the north strip,
+# each under its pin, and the request stage to the north end of the channel under its pins: spread along the
+# strip, its own wiring overflowed the strip's 1.8 um and spilled over the partitions (22,465 overflow at global
+# routing, run R4).
 source $::env(FLOORPLAN_PLAN)
 
 set block [ord::get_db_block]
@@ -9,10 +12,12 @@ set core [$block getCoreArea]
 set halo [expr {int($plan_halo * $units)}]
 
 # the strip, from the north partitions' keep-out to the core's edge
-set strip_low [[$block getCoreArea] yMin]
+set partitions {}
+set strip_low [$core yMin]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] || [string match fake* [$master getName]]} continue
+  lappend partitions [$inst getBBox]
   set strip_low [expr {max($strip_low, [[$inst getBBox] yMax] + $halo)}]
 }
 set strip_high [$core yMax]
@@ -21,17 +26,20 @@ if {$strip_high - $strip_low < 4 * $row_height} {
   utl::error FLW 70 "the north strip is [expr {($strip_high - $strip_low) / double($units)}] um tall"
 }
 
-set members {}
-foreach inst [$block getInsts] {
-  foreach pattern $::env(NORTH_STRIP_CELLS) {
-    if {[string match $pattern [$inst getName]]} {
-      lappend members $inst
-      break
+proc ::members {patterns} {
+  set members {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend members $inst
+        break
+      }
     }
   }
-}
-if {![llength $members]} {
-  utl::error FLW 71 "no cell matches $::env(NORTH_STRIP_CELLS)"
+  if {![llength $members]} {
+    utl::error FLW 71 "no cell matches $patterns"
+  }
+  return $members
 }
 
 # a cell on a port's net, or behind a buffer or inverter on it, stands under that port; the others stand at the
@@ -68,53 +76,12 @@ proc ::port_x {inst} {
   return $xs
 }
 
-set placed {}
-set unplaced {}
-foreach inst $members {
-  set xs [::port_x $inst]
-  if {[llength $xs]} {
-    lappend placed [list $inst [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
-  } else {
-    lappend unplaced $inst
-  }
-}
-if {![llength $placed]} {
-  utl::error FLW 72 "no cell of $::env(NORTH_STRIP_CELLS) is on a port's net"
-}
-set centre [expr {[tcl::mathop::+ {*}[lmap entry $placed {lindex $entry 1}]] / [llength $placed]}]
-foreach inst $unplaced {
-  lappend placed [list $inst $centre]
-}
-
-# rows of the strip, with what the floorplan fixed in them (taps)
-set rows {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] < $strip_low || [$box yMax] > $strip_high} continue
-  lappend rows [list [$box yMin] [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
-}
-if {![llength $rows]} {
-  utl::error FLW 74 "no row in the north strip"
-}
-set taken [dict create]
-foreach row $rows {
-  dict set taken [lindex $row 0] {}
-}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} continue
-  set box [$inst getBBox]
-  foreach row $rows {
-    set y [lindex $row 0]
-    if {[$box yMin] <= $y && [$box yMax] > $y} {
-      dict lappend taken $y [list [$box xMin] [$box xMax]]
-    }
-  }
-}
-
-# each cell takes the free site nearest its target, over all rows, and is then firm, so that later legalisation
-# moves the others around it
 proc ::nearest_free {intervals low high width site target} {
-  set x [expr {$low + int(round(($target - $low) / double($site))) * $site}]
+  if {$high - $low < $width} {
+    return ""
+  }
+  set target [expr {min(max($target, $low), $high - $width)}]
+  set x [expr {$low + int(floor(($target - $low) / double($site))) * $site}]
   set best ""
   foreach direction {1 -1} {
     set candidate $x
@@ -140,26 +107,117 @@ proc ::nearest_free {intervals low high width site target} {
   return $best
 }
 
-foreach entry [lsort -real -index 1 $placed] {
-  lassign $entry inst target
-  set width [[$inst getMaster] getWidth]
-  set choice ""
+# cells take the free sites nearest their targets in the rows of a box, nearest the box's top first, and are
+# then firm; taps, other firm cells and placement blockages are kept clear
+proc ::pack {members box what} {
+  lassign $box x_low y_low x_high y_high
+  set block [ord::get_db_block]
+  foreach inst $members {
+    $inst setPlacementStatus PLACED
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    if {[$bounds yMin] < $y_low || [$bounds yMax] > $y_high} continue
+    set site [[$row getSite] getWidth]
+    set low [expr {[$bounds xMin] + int(ceil(max(0, $x_low - [$bounds xMin]) / double($site))) * $site}]
+    lappend rows [list [$bounds yMin] $low [expr {min([$bounds xMax], $x_high)}] $site [$row getOrient]]
+  }
+  if {![llength $rows]} {
+    utl::error FLW 74 "no row for the $what"
+  }
+  set taken [dict create]
   foreach row $rows {
-    lassign $row y low high site orient
-    set x [::nearest_free [dict get $taken $y] $low $high $width $site [expr {$target - $width / 2}]]
-    if {$x eq ""} continue
-    if {$choice eq "" || abs($x - $target) < abs([lindex $choice 1] - $target)} {
-      set choice [list $y $x $orient]
+    dict set taken [lindex $row 0] {}
+  }
+  set obstacles {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} { lappend obstacles [$inst getBBox] }
+  }
+  foreach blockage [$block getBlockages] {
+    lappend obstacles [$blockage getBBox]
+  }
+  foreach bounds $obstacles {
+    foreach row $rows {
+      set y [lindex $row 0]
+      if {[$bounds yMin] <= $y && [$bounds yMax] > $y} {
+        dict lappend taken $y [list [$bounds xMin] [$bounds xMax]]
+      }
     }
   }
-  if {$choice eq ""} {
-    utl::error FLW 75 "the north strip is full at [$inst getName]"
+
+  # targets: a cell on a port's net stands under that port, the others at the mean of those ports
+  set placed {}
+  set unplaced {}
+  foreach inst $members {
+    set xs [::port_x $inst]
+    if {[llength $xs]} {
+      lappend placed [list $inst [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
+    } else {
+      lappend unplaced $inst
+    }
   }
-  lassign $choice y x orient
-  dict lappend taken $y [list $x [expr {$x + $width}]]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus FIRM
+  if {![llength $placed]} {
+    utl::error FLW 72 "no cell of the $what is on a port's net"
+  }
+  set centre [expr {[tcl::mathop::+ {*}[lmap entry $placed {lindex $entry 1}]] / [llength $placed]}]
+  foreach inst $unplaced {
+    lappend placed [list $inst $centre]
+  }
+
+  foreach entry [lsort -real -index 1 $placed] {
+    lassign $entry inst target
+    set target [expr {min(max($target, $x_low), $x_high)}]
+    set width [[$inst getMaster] getWidth]
+    set choice ""
+    foreach row $rows {
+      lassign $row y low high site orient
+      set x [::nearest_free [dict get $taken $y] $low $high $width $site [expr {$target - $width / 2}]]
+      if {$x eq ""} continue
+      set cost [expr {abs($x + $width / 2 - $target) + ($y_high - $y)}]
+      if {$choice eq "" || $cost < [lindex $choice 3]} {
+        set choice [list $y $x $orient $cost]
+      }
+    }
+    if {$choice eq ""} {
+      utl::error FLW 75 "the $what is full at [$inst getName]"
+    }
+    lassign $choice y x orient
+    dict lappend taken $y [list $x [expr {$x + $width}]]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+  }
+  return [llength $members]
 }
-utl::info FLW 73 "[llength $placed] L2 port cells in the north strip, [format %.2f [expr {$strip_low / double($units)}]]\
-  to [format %.2f [expr {$strip_high / double($units)}]] um, [llength $rows] rows"
+
+# fill pin registers in the strip
+set count [::pack [::members $::env(NORTH_STRIP_CELLS)] [list [$core xMin] $strip_low [$core xMax] $strip_high] \
+  "north strip"]
+utl::info FLW 73 "$count L2 fill cells in the north strip, [format %.2f [expr {$strip_low / double($units)}]] to\
+  [format %.2f [expr {$strip_high / double($units)}]] um"
+
+# the request stage in the north end of the channel under its pins, NORTH_CHANNEL_DEPTH um deep
+set members [::members $::env(NORTH_CHANNEL_CELLS)]
+set xs {}
+foreach inst $members {
+  lappend xs {*}[::port_x $inst]
+}
+set pin_x [expr {[tcl::mathop::+ {*}$xs] / max(1, [llength $xs])}]
+set channel ""
+foreach left $partitions {
+  foreach right $partitions {
+    if {[$left yMax] + $halo != $strip_low || [$right yMax] + $halo != $strip_low} continue
+    if {[$left xMax] <= $pin_x && $pin_x <= [$right xMin] && [$right xMin] - [$left xMax] < 50 * $units} {
+      set channel [list [expr {[$left xMax] + $halo}] [expr {[$right xMin] - $halo}]]
+    }
+  }
+}
+if {$channel eq ""} {
+  utl::error FLW 77 "no channel under the request pins at [expr {$pin_x / double($units)}] um"
+}
+lassign $channel channel_low channel_high
+set depth [expr {int($::env(NORTH_CHANNEL_DEPTH) * $units)}]
+set count [::pack $members [list $channel_low [expr {$strip_high - $depth}] $channel_high $strip_high] "north channel"]
+utl::info FLW 78 "$count L2 request cells in the channel from [format %.2f [expr {$channel_low / double($units)}]] to\
+  [format %.2f [expr {$channel_high / double($units)}]] um"

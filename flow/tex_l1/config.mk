@@ -49,9 +49,12 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/tex_l1/pdn.tcl
 # -278 ps and -118 ps
 export PLACE_DENSITY = 0.40
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/scan_join.tcl
-# the L2 port registers and the request output stage stand in the north strip under their pins
+# the fill's pin registers stand in the north strip under their pins, the request stage in the north end of the
+# channel under its pins
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/port_strip.tcl
-export NORTH_STRIP_CELLS = u_fill_port.pin_* u_l2_req_port.*
+export NORTH_STRIP_CELLS = u_fill_port.pin_*
+export NORTH_CHANNEL_CELLS = u_l2_req_port.*
+export NORTH_CHANNEL_DEPTH = 60
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/place_pins.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/check_supply.tcl
 export IO_PLACER_V = M7
@@ -79,9 +82,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # the layers are set again ahead of global routing, since the floorplan stored the platform's adjustment
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/tex_l1/fastroute.tcl
-# the first full pass leaves repair to the ECO on the routed database, since repair at global routing
-# ran for over 40 minutes on the top
-export SKIP_INCREMENTAL_REPAIR = 1
+# repair with global-route parasitics ahead of detailed routing, which costs less than the ECO's full re-route
+# (about 1.5 h in run R3); it ran for over 40 minutes in run R1, when setup was missed by 2.7 ns
+export SKIP_INCREMENTAL_REPAIR = 0
 # detailed routing is bounded to iterations 0 to 8, and what is left stands in the DRC report
 export DETAILED_ROUTE_END_ITERATION = 8
 # the platform has no antenna diode, so the flow's repair loop after detailed routing could only run the router again
