@@ -118,6 +118,17 @@ typical only and derated by 10%, so every slack here is an estimate.
      - 0 after iteration 6; sign-off 0
      - 26,168 routed (3,989 um2)
 
+   * - R4
+     - ``tex_l1``
+     - c248ebe (RTL of a821ffd)
+     - tree and its repair; global routing stopped with overflow
+     - -108.6 (flow, placement parasitics)
+     - -4,414.7
+     - +10.0 (flow, after hold repair with 10 ps of margin)
+     - 22,465 (global route)
+     - not routed
+     - not counted
+
 Records of the runs that decided something:
 
 - ``top_place_p1.rst``: the first placed top, over its size limit, which led to the grant
@@ -134,3 +145,7 @@ Records of the runs that decided something:
   sign-off.
 - ``route_r3.rst``: the partition signed off, which decided the clock nets' spacing rule,
   the partition grid and the ECO's extraction.
+- ``tree_r4.rst``: the top's clock trunk and L2 port registers, which decided the request
+  stage's enable multiplexers and its place in the channel.
+- ``bist_gatesim.rst``: memory BIST from the TAP on run R3's final netlists, clean and with
+  a stuck data bit.

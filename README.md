@@ -11,12 +11,14 @@ AHB-Lite, and memory BIST is started from an IEEE 1149.1 TAP.
 ![routed top](runs/tex_l1_route_small.png)
 
 The design is not signed off. The partition passes its whole sign-off run (run R3,
-`runs/route_r3.rst`, SIGNOFF PASS recorded in `runs/signoff.csv`). The top's last whole
-sign-off run is R2's (`runs/route_r2.rst`), whose detailed routing was bounded and
-whose partition views were written without wire parasitics, and every open item of the
-top stands in `signoff/pending` with its figure. The RTL is frozen at commit 8ee7702
-(specification, section RTL freeze), with a die of 641.0 x 262.0 um (167,942 um2) and
-partitions of 135 x 92 um.
+`runs/route_r3.rst`, SIGNOFF PASS recorded in `runs/signoff.csv`), and passed it again,
+29 checks, once the die-area goals were locked (commit cf58aa9). The top's last whole
+sign-off run is R2's (`runs/route_r2.rst`). Run R4 (`runs/tree_r4.rst`) rebuilt the top
+with the partitions' clock trunk and the L2 port registers beside their pins, and
+stopped at global routing with overflow; every open item of the top stands in
+`signoff/pending` with its figure. The RTL was frozen at commit 8ee7702 (specification,
+section RTL freeze), and the top's RTL has changed since with reasons in its commits.
+The die is 641.0 x 262.0 um (167,942 um2) and a partition 135 x 92 um.
 
 ## Targets
 
@@ -25,15 +27,17 @@ from the sign-off command's runs of `bench`, `coverage` and `mutants`. Partition
 figures of run R3 come from its whole sign-off run (recorded at 998d53d in
 `runs/signoff.csv`) and from the project's scripts on the same database. Top figures
 of run R2 come from its whole sign-off run (recorded at 75b90c2) and from `make measure
-MEASURE_STAGE=6_final` on the R2 databases. Slack that rests on the typical-only SRAM
-models is an estimate.
+MEASURE_STAGE=6_final` on the R2 databases. Top figures of run R4 come from `make
+measure-clock MEASURE_STAGE=4_cts` on its tree database (RTL of a821ffd, flow of c248ebe).
+Slack that rests on the typical-only SRAM models is an estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 900 MHz | partition setup +22.4 ps (R3); top setup -163 ps at 166 endpoints (R2) | sign-off |
 | hold at every corner | met | partition +0.87 ps (R3); top -142 ps at 1,965 endpoints (slow) and 2,174 (fast), partition outputs to the return stations (R2) | sign-off |
-| hit latency, pin to pin | at most 12 cycles | 12 | bench run latency, 176196e |
-| hit throughput | at least 62 bytes per cycle | 64.0 | bench run peak, 176196e |
+| hit latency, pin to pin | at most 12 cycles | 12 | bench run latency, 910752e |
+| hit throughput | at least 62 bytes per cycle | 64.0 | bench run peak, 910752e |
+| peak workload | every bank hitting, a fill each cycle, both lanes busy | 2.00 returns, 1.00 fill and 1.00 L2 read per cycle | bench run workload, 910752e |
 | coverage | 90% of lines and branches | 100% and 99.8% (top), 100% and 100% (partition) | coverage, 0bb4de9 |
 | mutants caught | 26 of 30 and 14 of 20 | 28 and 20 (top), 29 and 17 (partition) | mutants, 176196e |
 | gate-level simulation | every bench run on both netlists | all runs pass at both levels, BIST included, from random and all-ones starts | sign-off gatesim, partition R3, top R2 |
@@ -42,12 +46,13 @@ models is an estimate.
 | channels between partitions | at most 12 um | 11.88 um | run R2, `make measure-floorplan` |
 | partition size | 22,000 cells, limit 44,000 | 19,722 by the sign-off count; 26,168 routed with taps, tree and hold buffers | run R3 |
 | top size | 16,000 cells, limit 48,000 synthesized logic | 39,905 synthesized; 56,765 routed | runs R1 and R2 |
-| clock insertion and skew | none set | partition registers 252.2 to 318.4 ps, 66.2 ps of skew (R3); top registers 713.3 to 982.7 ps, 426.9 ps of skew across both levels (R2), slow corner | `make measure-clock` |
+| clock insertion and skew | partition clock pins within 20 ps, boundary paths within 60 ps, at most 566 top hold buffers (the project's own) | partition registers 252.2 to 318.4 ps (R3); top after its tree (R4, slow corner): partition pins 0.0 ps apart, boundary skew 76.4 ps (48.1 ps fast), 8,784 hold buffers, top registers 399.3 to 529.5 ps | `make measure-clock` |
 | static IR drop | at most 3% per rail, shared as 2.0% top and 0.4% partition at peak | partition 0.274% VDD, 0.201% VSS (R3); top 4.71% VDD, 5.60% VSS (R2) | sign-off ir |
-| scan | full scan, 16 chains, no chain mixing clocks | partition 4 chains of 5,584 flops (R3) and top 16 chains of 53,980 flops (R2) shifted through in simulation of the final netlists; 76 tck flops out | `make scan-sim` |
+| scan | full scan, 16 chains, no chain mixing clocks, within 10% of each other | partition 4 chains of 5,584 flops (R3) and top 16 chains of 53,980 flops (R2) shifted through in simulation of the final netlists; 76 tck flops out; the top's clk chains are now 3,504 and 4,188 flops (19.5% apart, R4 placement) | `make scan-sim`, `scripts/check_floorplan.py` |
 | flat timing across the levels | met | slow corner setup -169.1 ps (169 endpoints), hold -47.6 ps (560); fast corner setup +50.7 ps, hold -60.6 ps (1,276) | run R2, `make flat-timing` |
 | routing and GDS | both levels, no violation | partition routed clean to GDS (R3); top 11,189 violations after 2 iterations (R2) | runs R2 and R3 |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 27 checks (R3); top 19 pass, 12 open in R2 | `runs/signoff.csv`, `signoff/pending` |
+| memory BIST on the final netlists | every macro flagged when faulty | clean run done with no fail flag, a stuck data bit in bank 3 flagged alone (R3 netlists) | `make bist-gatesim`, `runs/bist_gatesim.rst` |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 29 checks (R3 database, cf58aa9); top 19 pass, 12 open in R2 | `runs/signoff.csv`, `signoff/pending` |
 
 ## Protocol models
 
