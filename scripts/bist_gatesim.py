@@ -111,25 +111,6 @@ def bench_sources(revision, top_netlist, work):
     return sources, revision
 
 
-def write_sequential_models(path):
-    # the same functions as the scan shift models without their clock-to-output delay, because Verilator settles
-    # the clock tree before any flop updates
-    lines = ["`timescale 1ns/1ps"]
-    for name in re.findall(r"^module\s+(\w+)", scan.SEQUENTIAL_MODELS.read_text(), re.M):
-        family = re.match(r"([A-Z]+)x", name)[1]
-        if family == "ICG":
-            lines.append(f"module {name} (output GCLK, input ENA, input SE, input CLK);\n"
-                         "  reg enable;\n"
-                         "  always @(CLK or ENA or SE) if (!CLK) enable = ENA | SE;\n"
-                         "  assign GCLK = CLK & enable;\n"
-                         "endmodule")
-            continue
-        output, inputs, body = scan.SEQUENTIAL_BEHAVIOUR[family]
-        ports = ", ".join([f"output reg {output}"] + [f"input {pin}" for pin in inputs.split()])
-        lines.append(f"module {name} ({ports});\n{body.replace('#{delay} ', '')}endmodule")
-    path.write_text("\n".join(lines) + "\n")
-
-
 # follows the bench's TAP from its pins and prints every BIST_STATUS read as shifted out of tdo
 MONITOR = """`timescale 1ns/1ps
 module bist_status_monitor (input wire tck, input wire tms, input wire tdi, input wire tdo, input wire trst_n);
@@ -376,7 +357,7 @@ def main():
     scan.simulation_copy(arguments.top_netlist, top_copy)
     scan.simulation_copy(arguments.partition_netlist, partition_copy)
     sequential = work / "sequential_cells.v"
-    write_sequential_models(sequential)
+    scan.write_sequential_models(sequential, delay=False)
     monitor = work / "bist_status_monitor.sv"
     monitor.write_text(MONITOR)
     configuration = work / "partition.vlt"

@@ -390,8 +390,9 @@ SEQUENTIAL_BEHAVIOUR = {
 CLOCK_TO_OUTPUT = 0.05
 
 
-def write_sequential_models(path):
-    lines = ["`timescale 1ns/10ps"]
+# without the delay, for Verilator, which settles the clock tree before any flop updates
+def write_sequential_models(path, delay=True):
+    lines = ["`timescale 1ns/10ps" if delay else "`timescale 1ns/1ps"]
     for name in re.findall(r"^module\s+(\w+)", SEQUENTIAL_MODELS.read_text(), re.M):
         family = re.match(r"([A-Z]+)x", name)[1]
         if family == "ICG":
@@ -403,7 +404,8 @@ def write_sequential_models(path):
             continue
         output, inputs, body = SEQUENTIAL_BEHAVIOUR[family]
         ports = ", ".join([f"output reg {output}"] + [f"input {pin}" for pin in inputs.split()])
-        lines.append(f"module {name} ({ports});\n{body.format(delay=CLOCK_TO_OUTPUT)}endmodule")
+        body = body.format(delay=CLOCK_TO_OUTPUT) if delay else body.replace("#{delay} ", "")
+        lines.append(f"module {name} ({ports});\n{body}endmodule")
     path.write_text("\n".join(lines) + "\n")
 
 
