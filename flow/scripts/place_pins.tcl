@@ -21,6 +21,28 @@ foreach group $plan_pins {
   set free [lmap name $free {if {$name in $names} continue; set name}]
 
   set side [dict get $group side]
+
+  # a group over several stretches takes them in bit order, each a share in proportion to its length
+  if {[dict exists $group stretches]} {
+    set names [lsort -dictionary $names]
+    set stretches [dict get $group stretches]
+    set total 0.0
+    foreach {low high} $stretches {
+      set total [expr {$total + $high - $low}]
+    }
+    set first 0
+    set done 0.0
+    foreach {low high} $stretches {
+      set done [expr {$done + $high - $low}]
+      set last [expr {int(round([llength $names] * $done / $total)) - 1}]
+      set part [lrange $names $first $last]
+      if {[llength $part]} {
+        set_io_pin_constraint -pin_names $part -region $side:$low-$high
+      }
+      set first [expr {$last + 1}]
+    }
+    continue
+  }
   set low [dict get $group low]
   set high [dict get $group high]
   # a spread group is cut into equal stretches in bit order, so that the bus fans out along the whole edge

@@ -1,9 +1,9 @@
-# The L2 port registers stand beside their pins on the north edge as firm cells, which every later legalisation
+# The L2 port registers stand under their pins on the north edge as firm cells, which every later legalisation
 # leaves alone. Global placement pulls them towards the spine, where their loads are, which put the fill registers
-# 100 um behind the north partitions from their pins (run R2). The fill's pin registers go to the north strip,
-# each under its pin, and the request stage to the north end of the channel under its pins: spread along the
-# strip, its own wiring overflowed the strip's 1.8 um and spilled over the partitions (22,465 overflow at global
-# routing, run R4).
+# 100 um behind the north partitions from their pins (run R2). In the 1.8 um north strip their clock, scan and
+# repair wiring overflowed and spilled over the partitions, which block M2 to M6 (22,465 overflow at global
+# routing in run R4, 11,271 in R5 with the request stage moved out), so both go to channel ends and the east
+# column's north end, which have every layer.
 source $::env(FLOORPLAN_PLAN)
 
 set block [ord::get_db_block]
@@ -109,19 +109,21 @@ proc ::nearest_free {intervals low high width site target} {
 
 # cells take the free sites nearest their targets in the rows of a box, nearest the box's top first, and are
 # then firm; taps, other firm cells and placement blockages are kept clear
-proc ::pack {members box what} {
-  lassign $box x_low y_low x_high y_high
+proc ::pack {members boxes what} {
   set block [ord::get_db_block]
   foreach inst $members {
     $inst setPlacementStatus PLACED
   }
   set rows {}
-  foreach row [$block getRows] {
-    set bounds [$row getBBox]
-    if {[$bounds yMin] < $y_low || [$bounds yMax] > $y_high} continue
-    set site [[$row getSite] getWidth]
-    set low [expr {[$bounds xMin] + int(ceil(max(0, $x_low - [$bounds xMin]) / double($site))) * $site}]
-    lappend rows [list [$bounds yMin] $low [expr {min([$bounds xMax], $x_high)}] $site [$row getOrient]]
+  foreach box $boxes {
+    lassign $box x_low y_low x_high y_high
+    foreach row [$block getRows] {
+      set bounds [$row getBBox]
+      if {[$bounds yMin] < $y_low || [$bounds yMax] > $y_high} continue
+      set site [[$row getSite] getWidth]
+      set low [expr {[$bounds xMin] + int(ceil(max(0, $x_low - [$bounds xMin]) / double($site))) * $site}]
+      lappend rows [list [$bounds yMin] $low [expr {min([$bounds xMax], $x_high)}] $site [$row getOrient] $y_high]
+    }
   }
   if {![llength $rows]} {
     utl::error FLW 74 "no row for the $what"
@@ -167,14 +169,13 @@ proc ::pack {members box what} {
 
   foreach entry [lsort -real -index 1 $placed] {
     lassign $entry inst target
-    set target [expr {min(max($target, $x_low), $x_high)}]
     set width [[$inst getMaster] getWidth]
     set choice ""
     foreach row $rows {
-      lassign $row y low high site orient
+      lassign $row y low high site orient top
       set x [::nearest_free [dict get $taken $y] $low $high $width $site [expr {$target - $width / 2}]]
       if {$x eq ""} continue
-      set cost [expr {abs($x + $width / 2 - $target) + ($y_high - $y)}]
+      set cost [expr {abs($x + $width / 2 - $target) + ($top - $y)}]
       if {$choice eq "" || $cost < [lindex $choice 3]} {
         set choice [list $y $x $orient $cost]
       }
@@ -191,11 +192,29 @@ proc ::pack {members box what} {
   return [llength $members]
 }
 
-# fill pin registers in the strip
-set count [::pack [::members $::env(NORTH_STRIP_CELLS)] [list [$core xMin] $strip_low [$core xMax] $strip_high] \
-  "north strip"]
-utl::info FLW 73 "$count L2 fill cells in the north strip, [format %.2f [expr {$strip_low / double($units)}]] to\
-  [format %.2f [expr {$strip_high / double($units)}]] um"
+# the fill's pin registers under their pins: the north ends of the channels, NORTH_FILL_DEPTH um deep, and the
+# east column above its macros
+set north [lsort -integer -index 0 [lmap box $partitions {
+  if {[$box yMax] + $halo != $strip_low} continue
+  list [$box xMin] [$box xMax]
+}]]
+set depth [expr {int($::env(NORTH_FILL_DEPTH) * $units)}]
+set boxes {}
+foreach left [lrange $north 0 end-1] right [lrange $north 1 end] {
+  lappend boxes [list [expr {[lindex $left 1] + $halo}] [expr {$strip_high - $depth}] [expr {[lindex $right 0] - $halo}] \
+    $strip_high]
+}
+set east_low [expr {[lindex $north end 1] + $halo}]
+set east_bottom [$core yMin]
+foreach inst [$block getInsts] {
+  set bounds [$inst getBBox]
+  if {[string match fake* [[$inst getMaster] getName]] && [$bounds xMax] > $east_low} {
+    set east_bottom [expr {max($east_bottom, [$bounds yMax] + $halo)}]
+  }
+}
+lappend boxes [list $east_low $east_bottom [$core xMax] $strip_high]
+set count [::pack [::members $::env(NORTH_FILL_CELLS)] $boxes "fill's pin registers"]
+utl::info FLW 73 "$count L2 fill cells under their pins in [llength $boxes] boxes"
 
 # the request stage in the north end of the channel under its pins, NORTH_CHANNEL_DEPTH um deep
 set members [::members $::env(NORTH_CHANNEL_CELLS)]
@@ -218,6 +237,7 @@ if {$channel eq ""} {
 }
 lassign $channel channel_low channel_high
 set depth [expr {int($::env(NORTH_CHANNEL_DEPTH) * $units)}]
-set count [::pack $members [list $channel_low [expr {$strip_high - $depth}] $channel_high $strip_high] "north channel"]
+set count [::pack $members [list [list $channel_low [expr {$strip_high - $depth}] $channel_high $strip_high]] \
+  "north channel"]
 utl::info FLW 78 "$count L2 request cells in the channel from [format %.2f [expr {$channel_low / double($units)}]] to\
   [format %.2f [expr {$channel_high / double($units)}]] um"

@@ -49,10 +49,11 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/tex_l1/pdn.tcl
 # -278 ps and -118 ps
 export PLACE_DENSITY = 0.40
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/scan_join.tcl
-# the fill's pin registers stand in the north strip under their pins, the request stage in the north end of the
-# channel under its pins
+# the L2 port registers stand under their pins: the fill's in the outer north channels and the east column's north
+# end, the request stage in the middle channel
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/port_strip.tcl
-export NORTH_STRIP_CELLS = u_fill_port.pin_*
+export NORTH_FILL_CELLS = u_fill_port.pin_*
+export NORTH_FILL_DEPTH = 40
 export NORTH_CHANNEL_CELLS = u_l2_req_port.*
 export NORTH_CHANNEL_DEPTH = 60
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/place_pins.tcl
