@@ -129,6 +129,17 @@ typical only and derated by 10%, so every slack here is an estimate.
      - not routed
      - not counted
 
+   * - R5
+     - ``tex_l1``
+     - ba7b673
+     - tree and its repair; global routing stopped with overflow
+     - -54.9 (flow, placement parasitics)
+     - -2,673.3
+     - +10.0 (flow, after hold repair with 10 ps of margin)
+     - 11,271 after 10 extra iterations (global route)
+     - not routed
+     - not counted
+
 Records of the runs that decided something:
 
 - ``top_place_p1.rst``: the first placed top, over its size limit, which led to the grant
@@ -145,7 +156,8 @@ Records of the runs that decided something:
   sign-off.
 - ``route_r3.rst``: the partition signed off, which decided the clock nets' spacing rule,
   the partition grid and the ECO's extraction.
-- ``tree_r4.rst``: the top's clock trunk and L2 port registers, which decided the request
-  stage's enable multiplexers and its place in the channel.
+- ``tree_r4.rst``: the top's clock trunk and L2 port registers (runs R4 and R5), which
+  decided the request stage's enable multiplexers and the L2 port registers' places in
+  the channels.
 - ``bist_gatesim.rst``: memory BIST from the TAP on run R3's final netlists, clean and with
   a stuck data bit.

@@ -1,6 +1,6 @@
-========================================================
-Run R4: the top's clock trunk and L2 port registers
-========================================================
+=================================================================
+Runs R4 and R5: the top's clock trunk and L2 port registers
+=================================================================
 
 R4 built the top again from synthesis around the signed-off partition (run R3) with
 the RTL of commit a821ffd and the flow of commit c248ebe (the request stage still with
@@ -154,8 +154,48 @@ where the partitions block M2 to M6. The flow now packs the request stage into t
 north end of the channel under its pins, 7.9 um wide and 60 um deep, and keeps the
 strip for the fill's pin registers, whose nets run straight down on M7.
 
+Run R5
+------
+
+R5 (commit ba7b673) took the request stage's registers with enable multiplexers and the
+stage in the middle channel's north end, and was otherwise R4. After the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R4
+     - R5
+   * - setup, slow corner (flow, placement parasitics)
+     - -108.6 ps, TNS -4,414.7 ps
+     - -54.9 ps, TNS -2,673.3 ps
+   * - worst setup endpoint
+     - request stage's clock-gate enable
+     - lane 0's fourth return buffer, ``wdata_in[48]``
+   * - hold endpoints before repair, buffers inserted
+     - 3,580, 8,784
+     - 3,720, 9,652
+   * - boundary skew, slow and fast
+     - 76.4 ps, 48.1 ps
+     - 105.2 ps, 64.6 ps
+   * - partition pins, delay stages ahead of the register tree
+     - 0.0 ps apart, 5
+     - 0.0 ps apart, 4
+
+The request stage's flop inputs from ``l2_req_ready`` missed by 46.5 ps and the fill's
+pin registers by 50.3 ps. Global routing again needed extra iterations. The congestion
+report after ten of them read 11,271 overflow, 9,726 of it over banks 1 and 2 and 686 in
+the middle channel, and the nets over the partitions included the ``l2_fill_data`` port
+nets. The fill's 266 pin registers in the 1.8 um strip brought their clock leaves, scan
+chain, scan enable and hold buffers into six rows, whose horizontal tracks could not
+carry them. R5 was stopped after 14 extra iterations. Commit 61c3fde moves the fill
+pins over the outer north channels and the east column's north end, and their
+registers below them.
+
 What was not run
 ----------------
 
-No detailed routing, ECO, sign-off run or flat timing was made on R4. The trunk was
-sized at the slow corner only (design review, row L4).
+No detailed routing, ECO, sign-off run or flat timing was made on R4 or R5. The trunk
+was sized at the slow corner only (design review, row L4). The boundary skew grew from
+R4 to R5 while the partition pins stayed matched, because the top registers on boundary
+paths spread more in the register tree (92.5 to 107.8 ps).
