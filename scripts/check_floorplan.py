@@ -172,15 +172,19 @@ def check_pins(block, plan, die):
         groups[index].append((bterm.getName(), box))
 
     for index, group in enumerate(plan["pins"]):
-        side, low, high = group["side"], group["low"], group["high"]
+        side = group["side"]
+        stretches = group.get("stretches") or [group["low"], group["high"]]
+        stretches = list(zip(stretches[0::2], stretches[1::2]))
+        low, high = stretches[0][0], stretches[-1][1]
         along = []
         for name, (x0, y0, x1, y1) in groups[index]:
             touches = {"left": x0 <= die[0] + EDGE_TOLERANCE, "right": x1 >= die[2] - EDGE_TOLERANCE,
                        "bottom": y0 <= die[1] + EDGE_TOLERANCE, "top": y1 >= die[3] - EDGE_TOLERANCE}[side]
             position = (y0 + y1) / 2 if side in ("left", "right") else (x0 + x1) / 2
             along.append(position)
-            if not touches or not low - EDGE_TOLERANCE <= position <= high + EDGE_TOLERANCE:
-                fail(f"pins: {name} at ({x0}, {y0}) is off its stretch {side} {low}-{high}")
+            inside = any(start - EDGE_TOLERANCE <= position <= end + EDGE_TOLERANCE for start, end in stretches)
+            if not touches or not inside:
+                fail(f"pins: {name} at ({x0}, {y0}) is off its stretches {side} {stretches}")
         if group.get("spread") and along and max(along) - min(along) < 0.8 * (high - low):
             fail(f"pins: {group['pattern']} spans {max(along) - min(along):.1f} um of the {high - low:.1f} um it should spread over")
 
