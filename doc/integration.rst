@@ -64,9 +64,9 @@ to its own stretch of an edge, set by ``scripts/floorplan.py`` and placed by
    * - north
      - M7
      - 267
-     - ``l2_fill_*``, spread in bit order
-     - x 15.0 to 590.6
-     - x 48.8 to 556.0
+     - ``l2_fill_*``, in bit order
+     - x 150.0 to 161.9, 443.7 to 455.6 and 590.6 to 639.9
+     - not yet placed in a routed run
    * - north
      - M7
      - 55
@@ -82,9 +82,10 @@ to its own stretch of an edge, set by ``scripts/floorplan.py`` and placed by
 
 The request pins lie across the spine, lane 0 in its north half. The return pins of
 lane 0 leave from the north half of the east edge and those of lane 1 from the south
-half. The ``l2_fill_*`` pins are cut into 16 equal groups in bit order along the north
-row of partitions, so that each group runs straight down M7. The ``l2_req_*`` pins
-stand over the channel between partition columns 1 and 2.
+half. The ``l2_fill_*`` pins stand in bit order over the channels between partition
+columns 0 and 1 and between 2 and 3 and over the east column's north end, each stretch
+taking a share in proportion to its length. The ``l2_req_*`` pins stand over the
+channel between partition columns 1 and 2.
 
 Each pin is a 0.032 by 0.069 um shape, and pins stand at least 0.128 um apart. Within
 its stretch the order of the pins is chosen by the pin placer in each run, except for
@@ -93,9 +94,10 @@ pin position.
 
 The port registers stand next to their pins. The request input registers stand in the
 15 um strip at the west end of the spine, and the return output registers in the east
-column. The fill port's pin registers and the L2 request output stage stand in the
-5 um north strip, each under its pins, and a full cycle carries each fill down to the
-spine and each L2 read up from it. ``l2_req_ready`` feeds only the output stage.
+column. The fill port's pin registers and the L2 request output stage stand under
+their pins, in the north ends of the channels and above the east column's register
+files, and a full cycle carries each fill down to the spine and each L2 read up from
+it. ``l2_req_ready`` feeds only the output stage.
 
 Clocks
 ======

@@ -423,8 +423,8 @@ L2 ==
 
 ``l2_req_valid``, ``l2_req_addr`` and ``l2_req_id`` come from the output register of
 the L2 request port, and ``l2_req_ready`` goes only to that port's own logic. The
-request port and the fill pin registers stand in the north edge strip beside the pins,
-with a full ``clk`` cycle to the spine. Once ``l2_req_valid`` is high, it stays high
+request port and the fill pin registers stand in the north ends of the channels
+below their pins, with a full ``clk`` cycle to the spine. Once ``l2_req_valid`` is high, it stays high
 with the same ``l2_req_addr`` and ``l2_req_id`` until the edge at which
 ``l2_req_ready`` is high. Only ``rst_n`` withdraws it without a transfer, and L2 must
 accept that. While ``l2_req_ready`` stays high, one read can be taken at every edge.

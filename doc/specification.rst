@@ -860,17 +860,20 @@ inward, the four tag SRAMs sit near the spine edge, and the miss entries and out
 queue lie between them and the pins. A partition has 988 signal pins on its 135 um
 spine edge, one per 137 nm, on M3 and M5.
 
-The request input stage sits at the west end of the spine. The ``l2_fill_*`` pins are
-spread along the north edge over the north row, and the fill port's pin registers
-stand in the north strip under their pins, in a placement region that holds them
-there. The ``l2_req_*`` pins (55) stand at the middle of the north edge over the
-channel between columns 1 and 2, with the request output stage under them in the same
-strip. From the strip a full cycle carries each fill down M7 to the fill register in
+The request input stage sits at the west end of the spine. The ``l2_fill_*`` pins
+stand in bit order over the channel between columns 0 and 1, the channel between
+columns 2 and 3 and the east column's north end, about 73 um of the north edge, and
+the fill port's pin registers stand under them in the channels' north ends and above
+the east column's register files. The ``l2_req_*`` pins (55) stand over the channel
+between columns 1 and 2, with the request output stage under them in that channel's
+north end. The flow places these registers after global placement and holds them as
+firm cells. A full cycle carries each fill down the channels to the fill register in
 the spine, and each L2 read up from the miss port in the spine. The pin-to-register
-paths are then a few micrometres long, and the 610 ps budget leaves 468 ps for them.
-(The first full pass let placement put the fill register in the spine, 100 um behind
-the north partitions from its pins, where its input paths missed the budget by 250
-ps, run R3.) The lane units sit with
+paths are then short, and the 610 ps budget leaves 468 ps for them. (The first full
+pass let placement put the fill register in the spine, 100 um behind the north
+partitions from its pins, where its input paths missed the budget by 250 ps, run R3.
+The 1.8 um strip between the north partitions and the die edge was tried next, and its
+rows could not carry the registers' clock, scan and repair wiring, runs R4 and R5.) The lane units sit with
 their ten macros in the east column, lane 0 in the north half with its returns leaving
 from the north half of the east edge, and lane 1 in the south half. The AHB slave, TAP
 and BIST controller sit at the middle of the south edge.
