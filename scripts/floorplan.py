@@ -145,8 +145,9 @@ def top_plan(bank):
     middle_channel = (round(first_x + column_pitch + bank_width, 4), round(first_x + 2 * column_pitch, 4))
     channel_centre = (middle_channel[0] + middle_channel[1]) / 2
     south_middle = (round(channel_centre - 30.0, 4), round(channel_centre + 30.0, 4))
-    # the fill pins stand over the outer channels and the east column's north end, where their registers can
-    # stand under them; the middle channel is the request stage's
+    # the fill data pins stand over the outer channels and the east column's north end, where their registers can
+    # stand under them; the middle channel is the request stage's, and the fill's valid and id stand there too,
+    # since the stage counts the fills owed
     fill_stretches = []
     for column in (0, 2):
         fill_stretches += [round(first_x + column * column_pitch + bank_width, 4),
@@ -157,6 +158,7 @@ def top_plan(bank):
         dict(pattern="req1_*", side="left", low=spine[0], high=spine_middle),
         dict(pattern="ret0_*", side="right", low=middle, high=core[3]),
         dict(pattern="ret1_*", side="right", low=core[1], high=middle),
+        dict(pattern="l2_fill_[iv]*", side="top", low=middle_channel[0], high=middle_channel[1]),
         dict(pattern="l2_fill_*", side="top", stretches=fill_stretches),
         dict(pattern="l2_req_*", side="top", low=middle_channel[0], high=middle_channel[1]),
         dict(pattern="*", side="bottom", low=south_middle[0], high=south_middle[1]),

@@ -26,6 +26,8 @@ if {$strip_high - $strip_low < 4 * $row_height} {
   utl::error FLW 70 "the north strip is [expr {($strip_high - $strip_low) / double($units)}] um tall"
 }
 
+# the cells that match, and the buffers and inverters between them and their ports, which placement put on the
+# way to where the cells stood before (run R6: pin to spine and back, -130.1 ps)
 proc ::members {patterns} {
   set members {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -39,7 +41,12 @@ proc ::members {patterns} {
   if {![llength $members]} {
     utl::error FLW 71 "no cell matches $patterns"
   }
-  return $members
+  set chain {}
+  foreach inst $members {
+    ::port_x $inst
+    lappend chain {*}$::port_chain
+  }
+  return [lsort -unique [concat $members $chain]]
 }
 
 # a cell on a port's net, or behind a buffer or inverter on it, stands under that port; the others stand at the
@@ -47,6 +54,8 @@ proc ::members {patterns} {
 proc ::port_x {inst} {
   set xs {}
   set nets {}
+  set ::port_chain {}
+  set through [dict create]
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] in {SE SI CLK} || [$iterm getNet] eq "NULL"} continue
     if {[[$iterm getNet] getSigType] eq "SIGNAL"} { lappend nets [$iterm getNet] }
@@ -63,6 +72,7 @@ proc ::port_x {inst} {
       foreach iterm [$net getITerms] {
         set other [$iterm getInst]
         if {$other eq $inst || ![regexp {^(BUF|INV|HB)} [[$other getMaster] getName]]} continue
+        dict set through [$other getName] [list $other $depth]
         foreach pin [$other getITerms] {
           if {[$pin getNet] ne "NULL" && [$pin getNet] ne $net && [[$pin getNet] getSigType] eq "SIGNAL"} {
             lappend next [$pin getNet]
@@ -72,6 +82,12 @@ proc ::port_x {inst} {
     }
     if {[llength $xs]} break
     set nets $next
+  }
+  # the buffers on the way to a port, when one was found
+  if {[llength $xs]} {
+    dict for {name entry} $through {
+      lappend ::port_chain [lindex $entry 0]
+    }
   }
   return $xs
 }
