@@ -140,6 +140,17 @@ typical only and derated by 10%, so every slack here is an estimate.
      - not routed
      - not counted
 
+   * - R6
+     - ``tex_l1``
+     - 1b92987
+     - tree and its repair; global routing stopped with overflow
+     - -130.1 (flow, placement parasitics)
+     - -4,408.2
+     - -8.5 (flow, after hold repair)
+     - 10,247 after 5 extra iterations (global route)
+     - not routed
+     - not counted
+
 Records of the runs that decided something:
 
 - ``top_place_p1.rst``: the first placed top, over its size limit, which led to the grant
@@ -156,7 +167,7 @@ Records of the runs that decided something:
   sign-off.
 - ``route_r3.rst``: the partition signed off, which decided the clock nets' spacing rule,
   the partition grid and the ECO's extraction.
-- ``tree_r4.rst``: the top's clock trunk and L2 port registers (runs R4 and R5), which
+- ``tree_r4.rst``: the top's clock trunk and L2 port registers (runs R4 to R6), which
   decided the request stage's enable multiplexers and the L2 port registers' places in
   the channels.
 - ``bist_gatesim.rst``: memory BIST from the TAP on run R3's final netlists, clean and with

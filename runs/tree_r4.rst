@@ -1,6 +1,6 @@
-=================================================================
-Runs R4 and R5: the top's clock trunk and L2 port registers
-=================================================================
+=====================================================================
+Runs R4 to R6: the top's clock trunk and L2 port registers
+=====================================================================
 
 R4 built the top again from synthesis around the signed-off partition (run R3) with
 the RTL of commit a821ffd and the flow of commit c248ebe (the request stage still with
@@ -192,10 +192,34 @@ carry them. R5 was stopped after 14 extra iterations. Commit 61c3fde moves the f
 pins over the outer north channels and the east column's north end, and their
 registers below them.
 
+Run R6
+------
+
+R6 (commit 1b92987) put the fill pins over the outer channels and the east column's
+north end, with their registers below them. After the tree, setup was -130.1 ps (TNS
+-4,408.2 ps) and hold -8.5 ps after repair (3,367 endpoints, 9,482 buffers). The worst
+path ran from ``l2_fill_data[56]`` to its pin register through buffers that global
+placement had put on the way to the register's first place in the spine::
+
+   l2_fill_data[56] (in)              17.4 fF         64.6   1377.1
+   wire11152/Y (BUFx12f_ASAP7_75t_SL) 40.5 fF         42.8   1419.9
+   place28613/Y (BUFx6f_ASAP7_75t_SL) 17.0 fF        180.7   1600.5
+   wire29552/Y (BUFx16f_ASAP7_75t_SL) 39.5 fF         62.5   1663.0
+   u_fill_port.pin_data[56]/D                 329.3 ps slew  1772.0
+   slack                                                      -130.1
+
+Global routing needed extra iterations again. After five of them the congestion report
+read 10,247 overflow, now vertical over the north partitions of columns 1 to 3 (9,617),
+on buffer nets of about 135 global-routing cells each, the height of a partition: the
+same pin-to-spine-and-back wiring. R6 was stopped there. Commit d110978 packs those
+buffers with their registers, and puts the fill's valid and id pins over the middle
+channel beside the request stage, whose count of fills owed missed by 97.3 ps from the
+valid's register in the east column.
+
 What was not run
 ----------------
 
-No detailed routing, ECO, sign-off run or flat timing was made on R4 or R5. The trunk
+No detailed routing, ECO, sign-off run or flat timing was made on R4 to R6. The trunk
 was sized at the slow corner only (design review, row L4). The boundary skew grew from
 R4 to R5 while the partition pins stayed matched, because the top registers on boundary
 paths spread more in the register tree (92.5 to 107.8 ps).
