@@ -203,7 +203,10 @@ proc ::pack {members boxes what} {
     dict lappend taken $y [list $x [expr {$x + $width}]]
     $inst setOrient $orient
     $inst setLocation $x $y
-    $inst setPlacementStatus FIRM
+    # buffers stay movable, since repair resizes them later (148 overlaps at detailed placement in run R7)
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus FIRM
+    }
   }
   return [llength $members]
 }
