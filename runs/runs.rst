@@ -151,6 +151,17 @@ typical only and derated by 10%, so every slack here is an estimate.
      - not routed
      - not counted
 
+   * - R7
+     - ``tex_l1``
+     - d110978
+     - tree and its repair; global routing still in extra iterations
+     - -75.7 (flow, placement parasitics)
+     - not read
+     - -47.1 (flow, after hold repair)
+     - 11,752 after 5 extra iterations (global route)
+     - not routed
+     - not counted
+
 Records of the runs that decided something:
 
 - ``top_place_p1.rst``: the first placed top, over its size limit, which led to the grant
@@ -167,7 +178,7 @@ Records of the runs that decided something:
   sign-off.
 - ``route_r3.rst``: the partition signed off, which decided the clock nets' spacing rule,
   the partition grid and the ECO's extraction.
-- ``tree_r4.rst``: the top's clock trunk and L2 port registers (runs R4 to R6), which
+- ``tree_r4.rst``: the top's clock trunk and L2 port registers (runs R4 to R7), which
   decided the request stage's enable multiplexers and the L2 port registers' places in
   the channels.
 - ``bist_gatesim.rst``: memory BIST from the TAP on run R3's final netlists, clean and with

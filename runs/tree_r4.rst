@@ -1,5 +1,5 @@
 =====================================================================
-Runs R4 to R6: the top's clock trunk and L2 port registers
+Runs R4 to R7: the top's clock trunk and L2 port registers
 =====================================================================
 
 R4 built the top again from synthesis around the signed-off partition (run R3) with
@@ -216,10 +216,26 @@ buffers with their registers, and puts the fill's valid and id pins over the mid
 channel beside the request stage, whose count of fills owed missed by 97.3 ps from the
 valid's register in the east column.
 
+Run R7
+------
+
+R7 (commit d110978) packed the 544 buffers between the fill pins and their registers
+with the registers. As firm cells they overlapped their neighbours once repair had
+resized them (148 overlaps at detailed placement), so they were freed on the placed
+database by a one-off script and the flow went on from there; commit d4777d0 leaves
+them movable in the flow itself. After the tree, setup was -75.7 ps and hold -47.1 ps
+after repair (3,206 endpoints, 9,382 buffers), the worst setup paths again at the fill's
+pin registers. Global routing needed extra iterations; after five the report read
+11,752 overflow, 9,505 of it vertical over the north partitions of columns 1 to 3. The
+nets there run between repair's wire buffers in the north strip and at the spine's edge,
+for example ``net31376`` from ``wire31380`` at (385.1, 259.2) to ``wire31381`` at
+(355.1, 162.0), straight over bank 2. Which signals they carry was not traced before
+the session ended; R7 was still in global routing.
+
 What was not run
 ----------------
 
-No detailed routing, ECO, sign-off run or flat timing was made on R4 to R6. The trunk
+No detailed routing, ECO, sign-off run or flat timing was made on R4 to R7. The trunk
 was sized at the slow corner only (design review, row L4). The boundary skew grew from
 R4 to R5 while the partition pins stayed matched, because the top registers on boundary
 paths spread more in the register tree (92.5 to 107.8 ps).

@@ -13,7 +13,7 @@ AHB-Lite, and memory BIST is started from an IEEE 1149.1 TAP.
 The design is not signed off. The partition passes its whole sign-off run (run R3,
 `runs/route_r3.rst`, SIGNOFF PASS recorded in `runs/signoff.csv`), and passed it again,
 29 checks, once the die-area goals were locked (commit cf58aa9). The top's last whole
-sign-off run is R2's (`runs/route_r2.rst`). Runs R4 to R6 (`runs/tree_r4.rst`) rebuilt
+sign-off run is R2's (`runs/route_r2.rst`). Runs R4 to R7 (`runs/tree_r4.rst`) rebuilt
 the top with the partitions' clock trunk and the L2 port registers beside their pins,
 and stopped at global routing with overflow; every open item of the top stands in
 `signoff/pending` with its figure. The RTL was frozen at commit 8ee7702 (specification,
