@@ -10,26 +10,49 @@ proc ::clock_driver {inst} {
   return ""
 }
 
+# the scan input that a net reaches, directly or through buffers that placement's repair put on it (run R7: the
+# walk stopped at the first such buffer, and hold repair strings up to a few dozen of them, so most of each chain kept the order that it had before the tree), with
+# those buffers
+proc ::scan_successor {net} {
+  set buffers {}
+  set frontier [list $net]
+  for {set depth 0} {$depth < 64 && [llength $frontier]} {incr depth} {
+    set next_frontier {}
+    foreach n $frontier {
+      foreach iterm [$n getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} { return [list $inst $buffers] }
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          set out [[$inst findITerm Y] getNet]
+          if {$out eq "NULL"} continue
+          lappend buffers $inst
+          lappend next_frontier $out
+        }
+      }
+    }
+    set frontier $next_frontier
+  }
+  return [list "" {}]
+}
+
 # the chains as stitched, from each scan input to its scan output
 set chains {}
+set scan_buffers {}
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
   set flops {}
   set net [$bterm getNet]
   set head ""
   while {1} {
-    set next ""
-    set buffer ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
-      if {[string match BUF* [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} { set buffer [$iterm getInst] }
-    }
-    if {$next eq "" && $buffer ne "" && ![llength $flops]} {
-      set net [[$buffer findITerm Y] getNet]
-      continue
-    }
+    lassign [::scan_successor $net] next buffers
     if {$next eq ""} break
-    if {$head eq ""} { set head $net }
+    if {$head eq ""} {
+      # the port's own buffers stay, and the chain starts at the net of the first flop's scan input
+      set head [[$next findITerm SI] getNet]
+    } else {
+      lappend scan_buffers {*}$buffers
+    }
     lappend flops $next
     set net [[$next findITerm QN] getNet]
   }
@@ -44,11 +67,23 @@ dict for {index chain} $chains {
   lassign $chain head flops end_net
   # a chain that passes three partition chains holds no top flop and goes straight to a partition
   if {![llength $flops]} {
+    # through the port's buffers, if placement's repair gave it any
     set partition_input 0
-    foreach iterm [$end_net getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]]} {
-        set partition_input 1
+    set frontier [list $end_net]
+    for {set depth 0} {$depth < 64 && [llength $frontier] && !$partition_input} {incr depth} {
+      set next_frontier {}
+      foreach net $frontier {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          if {[[$inst getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]]} {
+            set partition_input 1
+          } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+            lappend next_frontier [[$inst findITerm Y] getNet]
+          }
+        }
       }
+      set frontier $next_frontier
     }
     if {!$partition_input} {
       utl::error FLW 43 "scan_in\[$index\] leads to no scan flop and no partition"
@@ -91,4 +126,28 @@ dict for {index chain} $chains {
     set previous [[$flop findITerm QN] getNet]
   }
 }
-utl::info FLW 42 "scan chains stitched again by clock leaf, $moved scan inputs moved"
+
+# repair's buffers that fed a moved scan input and now feed nothing go; the repair after the tree buffers the new
+# nets as they need
+set removed 0
+set scan_buffers [lmap inst [lsort -unique $scan_buffers] { $inst getName }]
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach name $scan_buffers {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set out [[$inst findITerm Y] getNet]
+    set loads 0
+    if {$out ne "NULL"} {
+      foreach iterm [$out getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+      incr loads [llength [$out getBTerms]]
+    }
+    if {$loads} continue
+    odb::dbInst_destroy $inst
+    if {$out ne "NULL"} { odb::dbNet_destroy $out }
+    incr removed
+    set changed 1
+  }
+}
+utl::info FLW 42 "scan chains stitched again by clock leaf, $moved scan inputs moved, $removed buffers left without a load removed"

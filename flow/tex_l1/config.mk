@@ -48,10 +48,9 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/tex_l1/pdn.tcl
 # 400 um (426 nets over 50 um, -2.7 ns setup and -1.4 ns hold with global-route parasitics); at 0.40, 41 nets,
 # -278 ps and -118 ps
 export PLACE_DENSITY = 0.40
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/scan_join.tcl
 # the L2 port registers stand under their pins: the fill's in the outer north channels and the east column's north
-# end, the request stage in the middle channel
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/port_strip.tcl
+# end, the request stage in the middle channel; the scan chains are stitched after that move
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/post_global_place.tcl
 export NORTH_FILL_CELLS = u_fill_port.pin_*
 export NORTH_FILL_DEPTH = 40
 export NORTH_CHANNEL_CELLS = u_l2_req_port.*
