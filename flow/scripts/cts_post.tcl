@@ -106,6 +106,11 @@ source $::env(PROJECT_SDC)
 if {[llength $::detached_partition_clocks]} {
   source [file join [file dirname [info script]] clock_trunk.tcl]
   global_connect
+  # port registers that the register tree clocks late get taps from the trunk's port stage
+  if {[info exists ::env(CLOCK_TAP_PORTS)] && $::env(CLOCK_TAP_PORTS) ne ""} {
+    source [file join [file dirname [info script]] clock_taps.tcl]
+    global_connect
+  }
 }
 estimate_parasitics -placement
 

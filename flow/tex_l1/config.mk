@@ -73,6 +73,9 @@ export CLOCK_TRUNK_DELAY = BUFx4_ASAP7_75t_L
 # at most this many um of wire a stage, which keeps the trunk's slew under the 60 ps limit at the typical corner
 export CLOCK_TRUNK_SEGMENT = 37
 export CLOCK_TRUNK_VIEW = $(BANK_VIEWS)/tex_l1_bank_slow.lib
+# port registers of clk more than CLOCK_TAP_TOLERANCE ps after their median get taps of their own
+export CLOCK_TAP_PORTS = req* ret* l2_*
+export CLOCK_TAP_TOLERANCE = 20
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
