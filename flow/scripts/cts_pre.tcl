@@ -1,3 +1,7 @@
+# a level that asks for it moves repair's cells off its partitions ahead of each legalisation (evacuate.tcl)
+if {[info exists ::env(EVACUATE_OBSTACLES)] && $::env(EVACUATE_OBSTACLES)} {
+  source [file join [file dirname [info script]] evacuate.tcl]
+}
 # The tree builder gives SRAMs a macro tree of their own, which clocks them far from their registers.
 # Their clock pins leave the clock net here and join the register tree's nearest leaf after it is built.
 source $::env(LAYER_PARASITICS_FILE)

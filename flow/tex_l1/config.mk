@@ -57,6 +57,9 @@ export NORTH_CHANNEL_CELLS = u_l2_req_port.*
 export NORTH_CHANNEL_DEPTH = 60
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/place_pins.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/check_supply.tcl
+# repair's buffers that stand on a partition move off it ahead of every legalisation
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/evacuate.tcl
+export EVACUATE_OBSTACLES = 1
 export IO_PLACER_V = M7
 export IO_PLACER_H = M6
 

@@ -11,3 +11,6 @@ foreach net [[ord::get_db_block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
+
+# repair at global routing puts buffers over the partitions too
+source [file join [file dirname [info script]] .. scripts evacuate.tcl]

@@ -1,0 +1,74 @@
+# Repair puts its buffers along each net's Steiner tree, with no regard for what stands there, and a net from a
+# north port register to the spine crosses a north partition. Legalisation then has to find room within its
+# displacement limit (about 27 um), which the partition's 92 um and the north strip's blockage deny: run R9's
+# detailed placement failed on 518 such buffers. Every detailed_placement after this file is sourced first moves
+# each movable cell that stands on a partition, macro or blockage to the nearest free point beyond that obstacle's
+# edge. Sourced from the hooks ahead of each step that legalises (detailed placement, clock tree, global routing).
+proc ::evacuate_obstacles {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set margin [expr {$units / 2}]
+  set core [$block getCoreArea]
+  set halo [expr {2 * $units}]
+  set obstacles {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend obstacles [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] \
+      [expr {[$box yMax] + $halo}]]
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set moved 0
+  set stuck 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set inside ""
+    foreach obstacle $obstacles {
+      lassign $obstacle x0 y0 x1 y1
+      if {$cx >= $x0 && $cx < $x1 && $cy >= $y0 && $cy < $y1} { set inside $obstacle; break }
+    }
+    if {$inside eq ""} continue
+    lassign $inside x0 y0 x1 y1
+    set candidates [list [list [expr {$x0 - $margin}] $cy] [list [expr {$x1 + $margin}] $cy] \
+      [list $cx [expr {$y0 - $margin}]] [list $cx [expr {$y1 + $margin}]]]
+    set best ""
+    set distance 0
+    foreach candidate $candidates {
+      lassign $candidate x y
+      if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} continue
+      set blocked 0
+      foreach obstacle $obstacles {
+        lassign $obstacle ox0 oy0 ox1 oy1
+        if {$x >= $ox0 && $x < $ox1 && $y >= $oy0 && $y < $oy1} { set blocked 1; break }
+      }
+      if {$blocked} continue
+      set d [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$best eq "" || $d < $distance} {
+        set best $candidate
+        set distance $d
+      }
+    }
+    if {$best eq ""} {
+      incr stuck
+      continue
+    }
+    lassign $best x y
+    $inst setLocation [expr {round($x - ($cx - [$box xMin]))}] [expr {round($y - ($cy - [$box yMin]))}]
+    incr moved
+  }
+  utl::info FLW 103 "$moved cells moved off partitions, macros and blockages ahead of legalisation, $stuck with no free edge"
+}
+
+if {[info commands ::legalise_in_place] eq ""} {
+  rename detailed_placement ::legalise_in_place
+  proc ::detailed_placement {args} {
+    ::evacuate_obstacles
+    uplevel 1 [list ::legalise_in_place {*}$args]
+  }
+}
