@@ -91,7 +91,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/tex_l1/fastroute.tcl
 # repair with global-route parasitics ahead of detailed routing, which costs less than the ECO's full re-route
 # (about 1.5 h in run R3); it ran for over 40 minutes in run R1, when setup was missed by 2.7 ns
 export SKIP_INCREMENTAL_REPAIR = 0
-# detailed routing is bounded to iterations 0 to 8, and what is left stands in the DRC report
-export DETAILED_ROUTE_END_ITERATION = 8
+# detailed routing is bounded to iterations 0 to 20, and what is left stands in the DRC report; run R3 left 8
+# violations after iteration 8, and iterations on so few markers take a minute or two
+export DETAILED_ROUTE_END_ITERATION = 20
 # the platform has no antenna diode, so the flow's repair loop after detailed routing could only run the router again
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
