@@ -2,14 +2,57 @@
 # north port register to the spine crosses a north partition. Legalisation then has to find room within its
 # displacement limit (about 27 um), which the partition's 92 um and the north strip's blockage deny: run R9's
 # detailed placement failed on 518 such buffers. Every detailed_placement after this file is sourced first moves
-# each movable cell that stands on a partition, macro or blockage to the nearest free point beyond that obstacle's
-# edge. Sourced from the hooks ahead of each step that legalises (detailed placement, clock tree, global routing).
+# each movable cell that stands on a partition, macro or blockage to a free point just beyond one of that obstacle's
+# edges: the one that keeps its nets shortest, the spine's side where that ties. Run R9, which took the nearest edge, put the inverters behind the east
+# column's fill registers at the channel west of bank 3, and their nets crossed the partition, which has no
+# east-west layer (15,998 overflow after five extra iterations of global routing). Sourced from the hooks ahead of
+# each step that legalises (detailed placement, clock tree, global routing).
+# the half-perimeter of a cell's nets with the cell's centre at x y; nets of more than 64 pins count as equal
+proc ::net_length {inst x y} {
+  set total 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] > 64} continue
+    set x0 $x
+    set x1 $x
+    set y0 $y
+    set y1 $y
+    foreach other $iterms {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst} continue
+      set box [$other_inst getBBox]
+      set ox [expr {([$box xMin] + [$box xMax]) / 2}]
+      set oy [expr {([$box yMin] + [$box yMax]) / 2}]
+      set x0 [expr {min($x0, $ox)}]
+      set x1 [expr {max($x1, $ox)}]
+      set y0 [expr {min($y0, $oy)}]
+      set y1 [expr {max($y1, $oy)}]
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        set x0 [expr {min($x0, [$box xMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+      }
+    }
+    set total [expr {$total + ($x1 - $x0) + ($y1 - $y0)}]
+  }
+  return $total
+}
+
 proc ::evacuate_obstacles {} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set margin [expr {$units / 2}]
   set core [$block getCoreArea]
   set halo [expr {2 * $units}]
+  # between edges that give equal lengths, the one nearer the spine along the core's middle wins, since a net that
+  # leaves the spine for a north or south edge has to come back round the partition
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
   set obstacles {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -48,7 +91,7 @@ proc ::evacuate_obstacles {} {
         if {$x >= $ox0 && $x < $ox1 && $y >= $oy0 && $y < $oy1} { set blocked 1; break }
       }
       if {$blocked} continue
-      set d [expr {abs($x - $cx) + abs($y - $cy)}]
+      set d [expr {[::net_length $inst $x $y] + abs($y - $middle) / 4}]
       if {$best eq "" || $d < $distance} {
         set best $candidate
         set distance $d

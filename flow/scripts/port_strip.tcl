@@ -178,10 +178,35 @@ proc ::pack {members boxes what} {
   if {![llength $placed]} {
     utl::error FLW 72 "no cell of the $what is on a port's net"
   }
-  set centre [expr {[tcl::mathop::+ {*}[lmap entry $placed {lindex $entry 1}]] / [llength $placed]}]
-  foreach inst $unplaced {
-    lappend placed [list $inst $centre]
+  # a cell with no port of its own, such as the inverter behind a register's inverted output, stands with the
+  # member that it shares a net with; run R9 put those of the east column's registers at the mean of all the
+  # group's ports, in the channel west of bank 3, and their nets crossed the partition
+  set targets [dict create]
+  foreach entry $placed {
+    dict set targets [[lindex $entry 0] getName] [lindex $entry 1]
   }
+  set centre [expr {[tcl::mathop::+ {*}[lmap entry $placed {lindex $entry 1}]] / [llength $placed]}]
+  set inherited 0
+  foreach inst $unplaced {
+    set target ""
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      foreach other [$net getITerms] {
+        set name [[$other getInst] getName]
+        if {[dict exists $targets $name]} { set target [dict get $targets $name]; break }
+      }
+      if {$target ne ""} break
+    }
+    if {$target eq ""} {
+      set target $centre
+    } else {
+      incr inherited
+    }
+    lappend placed [list $inst $target]
+  }
+  utl::info FLW 104 "$what: $inherited cells without a port of their own stand with a member that shares a net,\
+    [expr {[llength $unplaced] - $inherited}] at the group's centre"
 
   foreach entry [lsort -real -index 1 $placed] {
     lassign $entry inst target
