@@ -82,15 +82,26 @@ proc ::evacuate_obstacles {} {
       [list $cx [expr {$y0 - $margin}]] [list $cx [expr {$y1 + $margin}]]]
     set best ""
     set distance 0
-    foreach candidate $candidates {
+    foreach candidate $candidates direction {west east south north} {
       lassign $candidate x y
-      if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} continue
-      set blocked 0
-      foreach obstacle $obstacles {
-        lassign $obstacle ox0 oy0 ox1 oy1
-        if {$x >= $ox0 && $x < $ox1 && $y >= $oy0 && $y < $oy1} { set blocked 1; break }
+      # a point that lands on the next obstacle steps on past it, as the register files' column beside bank 3
+      for {set step 0} {$step < 8} {incr step} {
+        set blocked ""
+        foreach obstacle $obstacles {
+          lassign $obstacle ox0 oy0 ox1 oy1
+          if {$x >= $ox0 && $x < $ox1 && $y >= $oy0 && $y < $oy1} { set blocked $obstacle; break }
+        }
+        if {$blocked eq ""} break
+        lassign $blocked ox0 oy0 ox1 oy1
+        switch $direction {
+          west { set x [expr {$ox0 - $margin}] }
+          east { set x [expr {$ox1 + $margin}] }
+          south { set y [expr {$oy0 - $margin}] }
+          north { set y [expr {$oy1 + $margin}] }
+        }
       }
-      if {$blocked} continue
+      if {$blocked ne ""} continue
+      if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} continue
       set d [expr {[::net_length $inst $x $y] + abs($y - $middle) / 4}]
       if {$best eq "" || $d < $distance} {
         set best $candidate

@@ -72,3 +72,41 @@ foreach row [$block getRows] {
   incr cut
 }
 utl::info FLW 95 "$strips strips between a partition and the core's north edge kept free of cells, $cut rows cut there"
+
+# The outer channels between partitions of one row hold no cell either, but at their north ends, where the L2 fill
+# registers stand (NORTH_FILL_DEPTH). Global placement put cells there that connect the spine to the east column,
+# where they stand level with their loads in a straight line across the partition next door, which has no east-west
+# layer: the register files' write data and the east column's fill inverters in run R10 (11,892 overflow after
+# five extra iterations of global routing, over banks 3 and 7). The middle channel keeps the request stage and the
+# clock trunk's climb from the clk pin.
+if {[info exists ::env(NORTH_FILL_DEPTH)]} {
+  set units [$block getDbUnitsPerMicron]
+  set fill_depth [expr {int($::env(NORTH_FILL_DEPTH) * $units)}]
+  set rows_of [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [string match fake* [$master getName]]} continue
+    set box [$inst getBBox]
+    dict lappend rows_of [$box yMin] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set channels 0
+  dict for {y boxes} $rows_of {
+    set boxes [lsort -integer -index 0 $boxes]
+    set count [llength $boxes]
+    for {set index 0} {$index < $count - 1} {incr index} {
+      # the middle channel of a row of four stays open
+      if {$index == $count / 2 - 1} continue
+      lassign [lindex $boxes $index] - y0 x0 y1
+      set x1 [lindex [lindex $boxes [expr {$index + 1}]] 0]
+      set low [expr {$y0 - $halo}]
+      set high [expr {$y1 + $halo}]
+      # a north row's channel leaves its north end to the fill registers
+      if {$y1 + $halo + 4 * $halo >= [$core yMax]} {
+        set high [expr {min($high, [$core yMax] - $fill_depth)}]
+      }
+      odb::dbBlockage_create $block [expr {$x0 + $halo}] $low [expr {$x1 - $halo}] $high
+      incr channels
+    }
+  }
+  utl::info FLW 105 "$channels outer channels between partitions kept free of cells, the north ends aside"
+}
