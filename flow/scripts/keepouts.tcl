@@ -19,7 +19,7 @@ foreach inst [$block getInsts] {
 # port registers stand, stay open.
 set core [$block getCoreArea]
 set strips 0
-set strip_boxes {}
+set cut_boxes {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] || [string match fake* [$master getName]]} continue
@@ -28,50 +28,12 @@ foreach inst [$block getInsts] {
   if {[$core yMax] - [$box yMax] - $halo > 4 * $halo} continue
   odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMax] + $halo}] \
     [expr {[$box xMax] + $halo}] [$core yMax]
-  lappend strip_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMax] + $halo}] [expr {[$box xMax] + $halo}]]
+  lappend cut_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMax] + $halo}] [expr {[$box xMax] + $halo}] \
+    [$core yMax]]
   incr strips
 }
 
-# the rows in those strips are cut there too, so that no tap cell stands in them and legalisation finds no site
-set cut 0
-foreach row [$block getRows] {
-  set bounds [$row getBBox]
-  set pieces [list [list [$bounds xMin] [$bounds xMax]]]
-  foreach strip $strip_boxes {
-    lassign $strip x0 y0 x1
-    if {[$bounds yMin] < $y0} continue
-    set next {}
-    foreach piece $pieces {
-      lassign $piece low high
-      if {$x1 <= $low || $x0 >= $high} { lappend next $piece; continue }
-      if {$x0 > $low} { lappend next [list $low $x0] }
-      if {$x1 < $high} { lappend next [list $x1 $high] }
-    }
-    set pieces $next
-  }
-  if {[llength $pieces] == 1 && [lindex $pieces 0] eq [list [$bounds xMin] [$bounds xMax]]} continue
-  set site [$row getSite]
-  set width [$site getWidth]
-  set spacing [$row getSpacing]
-  set name [$row getName]
-  set orient [$row getOrient]
-  set direction [$row getDirection]
-  set origin_x [lindex [$row getOrigin] 0]
-  set y [lindex [$row getOrigin] 1]
-  odb::dbRow_destroy $row
-  set index 0
-  foreach piece $pieces {
-    lassign $piece low high
-    # sites stay on the row's own grid
-    set first [expr {$origin_x + int(ceil(($low - $origin_x) / double($spacing))) * $spacing}]
-    set count [expr {int(($high - $first) / $spacing)}]
-    if {$count < 1} continue
-    odb::dbRow_create $block ${name}_$index $site $first $y $orient $direction $count $spacing
-    incr index
-  }
-  incr cut
-}
-utl::info FLW 95 "$strips strips between a partition and the core's north edge kept free of cells, $cut rows cut there"
+utl::info FLW 95 "$strips strips between a partition and the core's north edge kept free of cells"
 
 # The outer channels between partitions of one row hold no cell either, but at their north ends, where the L2 fill
 # registers stand (NORTH_FILL_DEPTH). Global placement put cells there that connect the spine to the east column,
@@ -105,8 +67,50 @@ if {[info exists ::env(NORTH_FILL_DEPTH)]} {
         set high [expr {min($high, [$core yMax] - $fill_depth)}]
       }
       odb::dbBlockage_create $block [expr {$x0 + $halo}] $low [expr {$x1 - $halo}] $high
+      lappend cut_boxes [list [expr {$x0 + $halo}] $low [expr {$x1 - $halo}] $high]
       incr channels
     }
   }
   utl::info FLW 105 "$channels outer channels between partitions kept free of cells, the north ends aside"
 }
+
+# the rows under those blockages are cut there too, so that no tap or end cap stands in them and legalisation finds
+# no site there
+set cut 0
+foreach row [$block getRows] {
+  set bounds [$row getBBox]
+  set pieces [list [list [$bounds xMin] [$bounds xMax]]]
+  foreach cut_box $cut_boxes {
+    lassign $cut_box x0 y0 x1 y1
+    if {[$bounds yMax] <= $y0 || [$bounds yMin] >= $y1} continue
+    set next {}
+    foreach piece $pieces {
+      lassign $piece low high
+      if {$x1 <= $low || $x0 >= $high} { lappend next $piece; continue }
+      if {$x0 > $low} { lappend next [list $low $x0] }
+      if {$x1 < $high} { lappend next [list $x1 $high] }
+    }
+    set pieces $next
+  }
+  if {[llength $pieces] == 1 && [lindex $pieces 0] eq [list [$bounds xMin] [$bounds xMax]]} continue
+  set site [$row getSite]
+  set spacing [$row getSpacing]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set direction [$row getDirection]
+  set origin_x [lindex [$row getOrigin] 0]
+  set y [lindex [$row getOrigin] 1]
+  odb::dbRow_destroy $row
+  set index 0
+  foreach piece $pieces {
+    lassign $piece low high
+    # sites stay on the row's own grid
+    set first [expr {$origin_x + int(ceil(($low - $origin_x) / double($spacing))) * $spacing}]
+    set count [expr {int(($high - $first) / $spacing)}]
+    if {$count < 1} continue
+    odb::dbRow_create $block ${name}_$index $site $first $y $orient $direction $count $spacing
+    incr index
+  }
+  incr cut
+}
+utl::info FLW 106 "$cut rows cut under [llength $cut_boxes] blockages of the strip and channels"
