@@ -69,6 +69,14 @@ proc ::evacuate_obstacles {} {
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
+    # the tree builder can leave a buffer on the core's edge, half outside it (run R11, over the north strip)
+    set dx [expr {max(0, [$core xMin] - [$box xMin]) - max(0, [$box xMax] - [$core xMax])}]
+    set dy [expr {max(0, [$core yMin] - [$box yMin]) - max(0, [$box yMax] - [$core yMax])}]
+    if {$dx != 0 || $dy != 0} {
+      lassign [$inst getLocation] lx ly
+      $inst setLocation [expr {$lx + $dx}] [expr {$ly + $dy}]
+      set box [$inst getBBox]
+    }
     set cx [expr {([$box xMin] + [$box xMax]) / 2}]
     set cy [expr {([$box yMin] + [$box yMax]) / 2}]
     set inside ""
