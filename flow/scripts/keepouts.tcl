@@ -35,46 +35,26 @@ foreach inst [$block getInsts] {
 
 utl::info FLW 95 "$strips strips between a partition and the core's north edge kept free of cells"
 
-# The outer channels between partitions of one row hold no cell either, but at their north ends, where the L2 fill
-# registers stand (NORTH_FILL_DEPTH). Global placement put cells there that connect the spine to the east column,
-# where they stand level with their loads in a straight line across the partition next door, which has no east-west
-# layer: the register files' write data and the east column's fill inverters in run R10 (11,892 overflow after
-# five extra iterations of global routing, over banks 3 and 7). The middle channel keeps the request stage and the
-# clock trunk's climb from the clk pin.
+# The outer channels between partitions of one row hold no cell during global placement either, but at their north
+# ends, where the L2 fill registers stand (NORTH_FILL_DEPTH). Global placement put cells there that connect the spine
+# to the east column, where they stand level with their loads in a straight line across the partition next door,
+# which has no east-west layer: the register files' write data and the east column's fill inverters in run R10
+# (11,892 overflow after five extra iterations of global routing, over banks 3 and 7). The middle channel keeps the
+# request stage and the clock trunk's climb from the clk pin. post_global_place.tcl lifts these blockages again,
+# since the clock tree needs the channels to reach the fill registers: with them kept (run R11) its buffers were moved
+# out of the channels and the top registers' insertion grew from 708 to 1,060 ps.
 if {[info exists ::env(NORTH_FILL_DEPTH)]} {
-  set units [$block getDbUnitsPerMicron]
-  set fill_depth [expr {int($::env(NORTH_FILL_DEPTH) * $units)}]
-  set rows_of [dict create]
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock] || [string match fake* [$master getName]]} continue
-    set box [$inst getBBox]
-    dict lappend rows_of [$box yMin] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
+  source [file join [file dirname [info script]] channels.tcl]
   set channels 0
-  dict for {y boxes} $rows_of {
-    set boxes [lsort -integer -index 0 $boxes]
-    set count [llength $boxes]
-    for {set index 0} {$index < $count - 1} {incr index} {
-      # the middle channel of a row of four stays open
-      if {$index == $count / 2 - 1} continue
-      lassign [lindex $boxes $index] - y0 x0 y1
-      set x1 [lindex [lindex $boxes [expr {$index + 1}]] 0]
-      set low [expr {$y0 - $halo}]
-      set high [expr {$y1 + $halo}]
-      # a north row's channel leaves its north end to the fill registers
-      if {$y1 + $halo + 4 * $halo >= [$core yMax]} {
-        set high [expr {min($high, [$core yMax] - $fill_depth)}]
-      }
-      odb::dbBlockage_create $block [expr {$x0 + $halo}] $low [expr {$x1 - $halo}] $high
-      lappend cut_boxes [list [expr {$x0 + $halo}] $low [expr {$x1 - $halo}] $high]
-      incr channels
-    }
+  foreach channel [::outer_channels $block] {
+    odb::dbBlockage_create $block {*}$channel
+    incr channels
   }
-  utl::info FLW 105 "$channels outer channels between partitions kept free of cells, the north ends aside"
+  utl::info FLW 105 "$channels outer channels between partitions kept free of cells in global placement, the north\
+    ends aside"
 }
 
-# the rows under those blockages are cut there too, so that no tap or end cap stands in them and legalisation finds
+# the rows under the strip's blockages are cut there too, so that no tap or end cap stands in them and legalisation finds
 # no site there
 set cut 0
 foreach row [$block getRows] {
@@ -113,4 +93,4 @@ foreach row [$block getRows] {
   }
   incr cut
 }
-utl::info FLW 106 "$cut rows cut under [llength $cut_boxes] blockages of the strip and channels"
+utl::info FLW 106 "$cut rows cut under [llength $cut_boxes] blockages of the strip"

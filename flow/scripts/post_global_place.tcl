@@ -4,3 +4,21 @@
 # partitions.
 source [file join [file dirname [info script]] port_strip.tcl]
 source [file join [file dirname [info script]] scan_join.tcl]
+
+# the outer channels' blockages served global placement only (keepouts.tcl)
+if {[info exists ::env(NORTH_FILL_DEPTH)]} {
+  source [file join [file dirname [info script]] channels.tcl]
+  set block [ord::get_db_block]
+  set lifted 0
+  foreach channel [::outer_channels $block] {
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $channel} {
+        odb::dbBlockage_destroy $blockage
+        incr lifted
+        break
+      }
+    }
+  }
+  utl::info FLW 107 "$lifted blockages of the outer channels lifted after global placement"
+}
