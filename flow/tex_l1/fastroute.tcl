@@ -1,5 +1,11 @@
 # the east column between the lanes' register files overflowed by 46 edges at the platform's 25% adjustment
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.15
+# Where the spine meets the east column, the partitions block M2 to M6 and the register files M1 to M4, so every net
+# between the spine and the east column's north and south ends runs on M5 to M7 there. Runs R12 read 500 to 790
+# overflow after 15 to 20 extra iterations at 15%, all at x 585 to 600 um beside banks 3 and 7.
+if {[info exists ::env(UPPER_LAYER_ADJUSTMENT)]} {
+  set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) $::env(UPPER_LAYER_ADJUSTMENT)
+}
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
