@@ -336,3 +336,19 @@ fF/um), and are estimates.
      - Proposed. The allowance is set from the rail with fewer bumps, 12.6 mV / 9.4 mA
        = 1.34 ohm, for both rails.
      - sign-off's ``ir`` on the top
+   * - L7
+     - serious
+     - The east column places the lanes' register files in two columns, 8.36 um wide,
+       with their pins facing a 26.5 um middle between them (x 603.0 to 629.5 um). The
+       west column stands between the spine and that middle from y 63.3 to 198.5 um,
+       and over a register file only M5 to M7 run, M6 alone east and west. Every net
+       between the lanes' logic in the spine and the register files' pins, the return
+       pins on the east edge and any lane logic placed in the middle crosses the west
+       column on M6 or through the three 4 um gaps between its files. Global routing of
+       run R12 read 531 overflow after 20 extra iterations, all at x 585 to 600 um,
+       on nets of the lanes' wave logic placed on both sides.
+     - Proposed. The flow keeps the middle free during global placement, so that only
+       the register files' own pins cross (run R13). If that does not clear it, the
+       plan turns the west column so that the files face the spine, or moves it to the
+       column's north and south ends, where the fill registers now stand.
+     - global routing of the top (runs R12 and R13)

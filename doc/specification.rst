@@ -574,6 +574,14 @@ top registers that exchange data with the partitions. Those are the top register
 the fanout of partition outputs and in the fanin of partition inputs, and their mean
 arrival is the target.
 
+Port registers of ``clk`` (those on paths from and to the ``req*``, ``ret*`` and ``l2_*``
+ports) must be clocked within 5% of the period of their mean arrival. A leaf of the
+register tree whose port registers arrive more than 20 ps after their median, with no
+clock gate above it, leaves the tree and hangs on a tap of its own: a chain of matched
+stages from the trunk's stage at the ``clk`` pin, laid over free ground only, with
+delay stages at its head sized to that median. The fill registers in the east column's
+north end are the usual case, since the tree reaches that corner last.
+
 The four ``STATUS`` fields are levels, and each crosses into ``hclk`` through its own
 ``tex_l1_sync``. A read can therefore combine fields sampled one ``hclk`` cycle apart.
 
@@ -873,7 +881,20 @@ paths are then short, and the 610 ps budget leaves 468 ps for them. (The first f
 pass let placement put the fill register in the spine, 100 um behind the north
 partitions from its pins, where its input paths missed the budget by 250 ps, run R3.
 The 1.8 um strip between the north partitions and the die edge was tried next, and its
-rows could not carry the registers' clock, scan and repair wiring, runs R4 and R5.) The lane units sit with
+rows could not carry the registers' clock, scan and repair wiring, runs R4 and R5.)
+
+Since a partition blocks M2 to M6 and leaves only M7, which runs north and south, no
+net can cross a partition east to west, and a cell that stands beside one connects
+only along the edge it stands on. The flow therefore keeps three kinds of ground free
+of cells. The strip above each north partition is blocked and its rows are cut. The
+outer channels (between columns 0 and 1 and between columns 2 and 3, north ends aside)
+are blocked during global placement, which would otherwise put the register files'
+write-data buffers there, level with their loads across the partition; the clock tree
+and repair may use them afterwards. Any cell that repair or the tree builder leaves on
+a partition, macro or blockage moves, before each legalisation, past the edge that
+keeps its nets shortest, the spine's side where lengths tie (runs R8 to R11).
+
+The lane units sit with
 their ten macros in the east column, lane 0 in the north half with its returns leaving
 from the north half of the east edge, and lane 1 in the south half. The AHB slave, TAP
 and BIST controller sit at the middle of the south edge.

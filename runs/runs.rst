@@ -162,6 +162,61 @@ typical only and derated by 10%, so every slack here is an estimate.
      - not routed
      - not counted
 
+   * - R8
+     - ``tex_l1``
+     - 28d886f
+     - tree and its repair; global routing stopped with overflow
+     - -68.0 (flow, placement parasitics)
+     - not read
+     - +4.4 (flow, after hold repair)
+     - 23,762 after 5 extra iterations (global route)
+     - not routed
+     - not counted
+
+   * - R9
+     - ``tex_l1``
+     - 2155090
+     - tree and its repair; global routing stopped with overflow
+     - -48.5 (flow, placement parasitics)
+     - not read
+     - +10.0 (flow, after hold repair)
+     - 15,998 after 5, 3,989 after 25 extra iterations (global route)
+     - not routed
+     - not counted
+
+   * - R10
+     - ``tex_l1``
+     - 8a0baaa
+     - global routing failed after 30 extra iterations
+     - -47.5 (flow, placement parasitics)
+     - not read
+     - +10.0 (flow, after hold repair)
+     - 446 after 30 extra iterations (global route)
+     - not routed
+     - not counted
+
+   * - R11
+     - ``tex_l1``
+     - 27da2c2
+     - tree and hold repair (23,407 buffers); stopped
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not counted
+
+   * - R12
+     - ``tex_l1``
+     - f78bec0
+     - tree and its repair; global routing stopped with overflow
+     - -51.1 (flow, placement parasitics)
+     - not read
+     - +10.0 (flow, after hold repair)
+     - 531 after 20 extra iterations (global route)
+     - not routed
+     - not counted
+
 Records of the runs that decided something:
 
 - ``top_place_p1.rst``: the first placed top, over its size limit, which led to the grant
@@ -183,3 +238,6 @@ Records of the runs that decided something:
   the channels.
 - ``bist_gatesim.rst``: memory BIST from the TAP on run R3's final netlists, clean and with
   a stuck data bit.
+- ``route_r8.rst``: runs R8 to R13, which decided the scan chains' stitching after the L2
+  port registers move, the keep-outs of the north strip and the channels, the moves off
+  the partitions ahead of legalisation and the clock taps for late port registers.
