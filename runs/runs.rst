@@ -238,6 +238,10 @@ Records of the runs that decided something:
   the channels.
 - ``bist_gatesim.rst``: memory BIST from the TAP on run R3's final netlists, clean and with
   a stuck data bit.
+- ``ir_maps.rst`` with ``tex_l1_bank_VDD_ir.png`` and ``tex_l1_bank_VSS_ir.png``: the
+  partition's rails at 1.25 times peak from run R3's whole sign-off run, written by
+  ``scripts/ir_maps.py --partition`` alone; the top's maps wait for a sign-off run of a
+  routed top of this RTL.
 - ``route_r8.rst``: runs R8 to R13, which decided the scan chains' stitching after the L2
   port registers move, the keep-outs of the north strip and the channels, the moves off
   the partitions ahead of legalisation and the clock taps for late port registers.
