@@ -78,15 +78,6 @@ proc ::ungated {leaf} {
   return 0
 }
 
-# a stage point is free where no partition, macro or blockage with its halo covers it
-proc ::free_point {x y obstacles} {
-  foreach box $obstacles {
-    lassign $box x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return 0 }
-  }
-  return 1
-}
-
 proc ::path_points {x0 y0 x1 y1 horizontal_first} {
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   set pieces [expr {max(1, int(ceil($length / double($::segment))))}]
@@ -110,18 +101,8 @@ proc ::path_points {x0 y0 x1 y1 horizontal_first} {
   return $points
 }
 
-set halo [expr {2 * $::units}]
-set obstacles {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  lappend obstacles [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] \
-    [expr {[$box yMax] + $halo}]]
-}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
+source [file join [file dirname [info script]] obstacles.tcl]
+set obstacles [::placement_obstacles $block]
 
 set pins [::port_register_pins $::env(CLOCK_TAP_PORTS)]
 if {![dict size $pins]} {
@@ -231,7 +212,7 @@ foreach cluster $clusters {
     set candidate [::path_points $::port_x $::port_y $cx $cy $horizontal_first]
     set free 1
     foreach point $candidate {
-      if {![::free_point {*}$point $obstacles]} { set free 0; break }
+      if {[::obstacle_at {*}$point $obstacles] ne ""} { set free 0; break }
     }
     if {$free} { set points $candidate; break }
   }

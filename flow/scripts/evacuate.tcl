@@ -7,6 +7,8 @@
 # column's fill registers at the channel west of bank 3, and their nets crossed the partition, which has no
 # east-west layer (15,998 overflow after five extra iterations of global routing). Sourced from the hooks ahead of
 # each step that legalises (detailed placement, clock tree, global routing).
+source [file join [file dirname [info script]] obstacles.tcl]
+
 # the half-perimeter of a cell's nets with the cell's centre at x y; nets of more than 64 pins count as equal
 proc ::net_length {inst x y} {
   set total 0
@@ -49,21 +51,10 @@ proc ::evacuate_obstacles {} {
   set units [$block getDbUnitsPerMicron]
   set margin [expr {$units / 2}]
   set core [$block getCoreArea]
-  set halo [expr {2 * $units}]
   # between edges that give equal lengths, the one nearer the spine along the core's middle wins, since a net that
   # leaves the spine for a north or south edge has to come back round the partition
   set middle [expr {([$core yMin] + [$core yMax]) / 2}]
-  set obstacles {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    lappend obstacles [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] \
-      [expr {[$box yMax] + $halo}]]
-  }
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
+  set obstacles [::placement_obstacles $block]
   set moved 0
   set stuck 0
   foreach inst [$block getInsts] {
@@ -79,11 +70,7 @@ proc ::evacuate_obstacles {} {
     }
     set cx [expr {([$box xMin] + [$box xMax]) / 2}]
     set cy [expr {([$box yMin] + [$box yMax]) / 2}]
-    set inside ""
-    foreach obstacle $obstacles {
-      lassign $obstacle x0 y0 x1 y1
-      if {$cx >= $x0 && $cx < $x1 && $cy >= $y0 && $cy < $y1} { set inside $obstacle; break }
-    }
+    set inside [::obstacle_at $cx $cy $obstacles]
     if {$inside eq ""} continue
     lassign $inside x0 y0 x1 y1
     set candidates [list [list [expr {$x0 - $margin}] $cy] [list [expr {$x1 + $margin}] $cy] \
@@ -94,11 +81,7 @@ proc ::evacuate_obstacles {} {
       lassign $candidate x y
       # a point that lands on the next obstacle steps on past it, as the register files' column beside bank 3
       for {set step 0} {$step < 8} {incr step} {
-        set blocked ""
-        foreach obstacle $obstacles {
-          lassign $obstacle ox0 oy0 ox1 oy1
-          if {$x >= $ox0 && $x < $ox1 && $y >= $oy0 && $y < $oy1} { set blocked $obstacle; break }
-        }
+        set blocked [::obstacle_at $x $y $obstacles]
         if {$blocked eq ""} break
         lassign $blocked ox0 oy0 ox1 oy1
         switch $direction {
