@@ -482,14 +482,18 @@ figure. Those that matter to integration are below.
      - ``tdo`` settles up to 311.6 ps later in ``shift`` than its budget allows
    * - clocks
      - clock slew up to 179 ps against 60 ps, port registers up to 160 ps from their
-       mean against 55.6 ps, R2
+       mean against 55.6 ps, R2; with taps for late port registers, 646.7 to 712.8 ps
+       after the tree in R12 (flow's own timing, slow corner)
      - the insertion delay of the views is not yet the final one
    * - static drop at the top
      - 4.71% VDD and 5.60% VSS against 2.0%, R2 whole run
      - the top's grid is not signed off, and the bump plan may still change with it
    * - routing, DRC, LVS of the top
-     - 8 violations after detailed routing, R3, not yet read by sign-off
-     - the layout view is not yet clean
+     - 8 violations after detailed routing, R3, not yet read by sign-off; the top of the
+       current RTL has not passed global routing (R12: 531 overflow where the spine
+       meets the east column, design review row L7)
+     - the layout view is not yet clean, and the east column's floorplan may still
+       change
    * - equivalence, structure, logic checks of the top
      - passed on the top's tree database, not yet on a routed top
      - the netlist view is not yet proven against the RTL
