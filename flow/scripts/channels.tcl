@@ -1,6 +1,6 @@
 # The outer channels between partitions of one row, as boxes {x0 y0 x1 y1} inside the partitions' keep-outs: the
 # channels of a north row end NORTH_FILL_DEPTH um below the core's top, and the middle channel of each row is left
-# out; and the middle of the east column between its two columns of register files. Used by keepouts.tcl, which blocks them for global placement, and post_global_place.tcl, which lifts them.
+# out. Used by keepouts.tcl, which blocks them for global placement, and post_global_place.tcl, which lifts them.
 proc ::outer_channels {block} {
   set units [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -28,31 +28,6 @@ proc ::outer_channels {block} {
         set high [expr {min($high, [$core yMax] - $fill_depth)}]
       }
       lappend channels [list [expr {$x0 + $halo}] $low [expr {$x1 - $halo}] $high]
-    }
-  }
-  # the middle of the east column, between the lanes' two columns of register files: global placement stood the
-  # lanes' wave logic there as well as in the spine, and their nets crossed the west column of register files, where
-  # only M5 to M7 run (run R12: 531 overflow after 20 extra iterations of global routing, at x 585 to 600 um)
-  set west {}
-  set east {}
-  foreach inst [$block getInsts] {
-    if {![string match fake* [[$inst getMaster] getName]]} continue
-    set box [$inst getBBox]
-    if {[$box xMin] < ([$core xMin] + [$core xMax]) / 2} continue
-    lappend west [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  if {[llength $west]} {
-    set split [expr {([tcl::mathfunc::min {*}[lmap box $west {lindex $box 0}]] + [$core xMax]) / 2}]
-    set inner {}
-    set outer {}
-    foreach box $west {
-      if {[lindex $box 0] < $split} { lappend inner $box } else { lappend outer $box }
-    }
-    if {[llength $inner] && [llength $outer]} {
-      lappend channels [list [expr {[tcl::mathfunc::max {*}[lmap box $inner {lindex $box 2}]] + $halo}] \
-        [tcl::mathfunc::min {*}[lmap box [concat $inner $outer] {lindex $box 1}]] \
-        [expr {[tcl::mathfunc::min {*}[lmap box $outer {lindex $box 0}]] - $halo}] \
-        [tcl::mathfunc::max {*}[lmap box [concat $inner $outer] {lindex $box 3}]]]
     }
   }
   return $channels
