@@ -347,8 +347,10 @@ fF/um), and are estimates.
        column on M6 or through the three 4 um gaps between its files. Global routing of
        run R12 read 531 overflow after 20 extra iterations, all at x 585 to 600 um,
        on nets of the lanes' wave logic placed on both sides.
-     - Proposed. The flow keeps the middle free during global placement, so that only
-       the register files' own pins cross (run R13). If that does not clear it, the
-       plan turns the west column so that the files face the spine, or moves it to the
+     - Trial. Keeping the middle free during global placement crowded the lanes'
+       logic into the spine's east end (run R13: setup -274.1 ps after the tree, 6,991
+       overflow after five extra iterations). The west column now faces the spine
+       (run R14), so that only the east column's files and the return pins are reached
+       across it. If that does not clear it, the west column moves to the east
        column's north and south ends, where the fill registers now stand.
-     - global routing of the top (runs R12 and R13)
+     - global routing of the top (runs R12 to R14)

@@ -861,7 +861,10 @@ The width is 15 + 4 x 135 + 3 x 12 + 50 = 641 um and the height 5 + 92 + 68 + 92
 262 um. The 135 x 92 um outline holds 12,420 um\ :sup:`2`, so the estimate of 22,000
 cells places at 53% and 54% is reached at 22,700 cells. A lane's five macros, split
 three and two between its columns, stand at most 3 x 28.0 = 84 um tall in its 131 um
-half of the east edge.
+half of the east edge. Both columns face west: the west column's pins face the spine,
+where the lanes' logic stands, and the east column's the 26.5 um between the columns.
+(Facing each other, as first planned, every net to the west column's files crossed the
+column itself, over which only M5 to M7 run; design review, row L7.)
 
 In a partition the two data SRAMs stand at the far corners with their pins facing
 inward, the four tag SRAMs sit near the spine edge, and the miss entries and output
