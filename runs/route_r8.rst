@@ -1,4 +1,4 @@
-Runs R8 to R11: scan chains, the north strip and channels, and clock taps
+Runs R8 to R14: scan chains, the north strip and channels, and clock taps
 ========================================================================
 
 R8 to R11 rebuilt the top from its placement around the signed-off partition (run R3),
@@ -84,9 +84,17 @@ from 15% to 5% or 10% on R12's tree database (``UPPER_LAYER_ADJUSTMENT``) read 1
 and 1,201 (10%) after 20 iterations, and 1,297 after 25 at 10%, no better. Each was stopped before
 its thirtieth iteration.
 
-R13 (e19f7e9) also blocks the middle of the east column
-during global placement, so that the lanes' logic stands in the spine and only the
-register files' own pins cross the west column.
+R13 (e19f7e9) also blocked the middle of the east column during global placement, so
+that the lanes' logic would stand in the spine and only the register files' own pins
+cross the west column. The logic crowded the spine's east end instead: setup read
+-274.1 ps after the tree (R12 -51.1), 6,757 hold buffers were inserted, and global
+routing read 6,991 overflow after five extra iterations and 2,589 after ten, the most
+east-west at x 550 to 600 um. A variant at placement density 0.36 read 9,232 and 2,709.
+Both were stopped.
+
+R14 (dca0771) keeps R12's flow and turns the west column
+of register files from MY to R0, so that their pins face the spine (design review, row
+L7).
 
 Clock taps
 ----------
@@ -163,6 +171,6 @@ register tree's spread sets, did not improve, and neither target is met.
 What was not run
 ----------------
 
-No run from R8 to R13 reached detailed routing, so there is no routed database of this
+No run from R8 to R14 reached detailed routing, so there is no routed database of this
 RTL, no sign-off run of the top, no ECO and no flat timing. The taps and the trunk are
 sized at the slow corner only.

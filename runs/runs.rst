@@ -217,6 +217,17 @@ typical only and derated by 10%, so every slack here is an estimate.
      - not routed
      - not counted
 
+   * - R13
+     - ``tex_l1``
+     - e19f7e9
+     - tree and its repair; global routing stopped with overflow
+     - -274.1 (flow, placement parasitics)
+     - not read
+     - +10.0 (flow, after hold repair)
+     - 2,589 after 10 extra iterations (global route)
+     - not routed
+     - not counted
+
 Records of the runs that decided something:
 
 - ``top_place_p1.rst``: the first placed top, over its size limit, which led to the grant
@@ -242,6 +253,6 @@ Records of the runs that decided something:
   partition's rails at 1.25 times peak from run R3's whole sign-off run, written by
   ``scripts/ir_maps.py --partition`` alone; the top's maps wait for a sign-off run of a
   routed top of this RTL.
-- ``route_r8.rst``: runs R8 to R13, which decided the scan chains' stitching after the L2
+- ``route_r8.rst``: runs R8 to R14, which decided the scan chains' stitching after the L2
   port registers move, the keep-outs of the north strip and the channels, the moves off
   the partitions ahead of legalisation and the clock taps for late port registers.

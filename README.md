@@ -15,7 +15,7 @@ The design is not signed off. The partition passes its whole sign-off run (run R
 29 checks, once the die-area goals were locked (commit cf58aa9). The top's last whole
 sign-off run is R2's (`runs/route_r2.rst`). Runs R4 to R7 (`runs/tree_r4.rst`) rebuilt
 the top with the partitions' clock trunk and the L2 port registers beside their pins,
-and runs R8 to R13 (`runs/route_r8.rst`) with the scan chains stitched after those
+and runs R8 to R14 (`runs/route_r8.rst`) with the scan chains stitched after those
 registers move, the north strip and outer channels kept free of cells, and clock taps
 for late port registers. Each stopped at global routing with overflow, the last (R12)
 with 531 after 20 extra iterations where the spine meets the east column, so no
