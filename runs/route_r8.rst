@@ -92,9 +92,14 @@ routing read 6,991 overflow after five extra iterations and 2,589 after ten, the
 east-west at x 550 to 600 um. A variant at placement density 0.36 read 9,232 and 2,709.
 Both were stopped.
 
-R14 (dca0771) keeps R12's flow and turns the west column
-of register files from MY to R0, so that their pins face the spine (design review, row
-L7).
+R14 (dca0771) keeps R12's flow and turns the west column of register files from MY to
+R0, so that their pins face the spine (design review, row L7). After the tree setup read
+-34.2 ps (R12 -51.1), 6,210 hold buffers were inserted, and the taps held clk's port
+registers at 671.5 to 751.1 ps, none over 55.6 ps from their mean of 718.6 ps. Global
+routing read 6,255 overflow after five extra iterations, 1,025 after ten and 876 after
+15, now most of it east-west over the west column of register files (x 590 to 600 um, y
+100 to 160 um), where only M6 runs in that direction; it was stopped there to try the
+upper layers' reserve on its tree database.
 
 Clock taps
 ----------

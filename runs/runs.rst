@@ -228,6 +228,17 @@ typical only and derated by 10%, so every slack here is an estimate.
      - not routed
      - not counted
 
+   * - R14
+     - ``tex_l1``
+     - dca0771
+     - tree and its repair; global routing stopped with overflow
+     - -34.2 (flow, placement parasitics)
+     - not read
+     - +10.0 (flow, after hold repair)
+     - 876 after 15 extra iterations (global route)
+     - not routed
+     - not counted
+
 Records of the runs that decided something:
 
 - ``top_place_p1.rst``: the first placed top, over its size limit, which led to the grant
