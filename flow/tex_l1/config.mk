@@ -88,6 +88,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # the layers are set again ahead of global routing, since the floorplan stored the platform's adjustment
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/tex_l1/fastroute.tcl
+# M5 to M7 keep a 5% reserve, not 15%: over the west column of register files they alone cross, and run R14 read
+# 876 overflow after 15 extra iterations at 15%, 0 after 25 at 5% (and 1 after 20 at none)
+export UPPER_LAYER_ADJUSTMENT = 0.05
 # repair with global-route parasitics ahead of detailed routing, which costs less than the ECO's full re-route
 # (about 1.5 h in run R3); it ran for over 40 minutes in run R1, when setup was missed by 2.7 ns
 export SKIP_INCREMENTAL_REPAIR = 0

@@ -1,8 +1,9 @@
 # the east column between the lanes' register files overflowed by 46 edges at the platform's 25% adjustment
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.15
 # Where the spine meets the east column, the partitions block M2 to M6 and the register files M1 to M4, so every net
-# between the spine and the east column's north and south ends runs on M5 to M7 there. Runs R12 read 500 to 790
-# overflow after 15 to 20 extra iterations at 15%, all at x 585 to 600 um beside banks 3 and 7.
+# between the spine and the east column's north and south ends runs on M5 to M7 there, and over the west column of
+# register files they alone cross it. Run R14 read 876 overflow after 15 extra iterations at 15%, at x 590 to 600
+# um; at 5% it read none after 25 (UPPER_LAYER_ADJUSTMENT in the level's config).
 if {[info exists ::env(UPPER_LAYER_ADJUSTMENT)]} {
   set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) $::env(UPPER_LAYER_ADJUSTMENT)
 }
