@@ -101,6 +101,30 @@ routing read 6,255 overflow after five extra iterations, 1,025 after ten and 876
 100 to 160 um), where only M6 runs in that direction; it was stopped there to try the
 upper layers' reserve on its tree database.
 
+Global routing again on R14's tree database, with the reserve of M5 to M7 lowered from
+15% (commit b64149d)::
+
+   5%:   5,581 after 5 extra iterations, 623 after 10, 279 after 15, 15 after 20, 0 after 25
+   none: 5,274 after 5 extra iterations, 279 after 10, 122 after 15, 1 after 20
+
+At 5% the final report read no overflow on any layer::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M5             1969444        282707           14.35%             0 /  0 /  0
+   M6             1645763        367601           22.34%             0 /  0 /  0
+   M7             1279786         32609            2.55%             0 /  0 /  0
+   Total         11365127       2702081           23.78%             0 /  0 /  0
+
+The repair that follows global routing then stopped: ``repair_design`` legalises its own
+buffers as it goes, inside the command, where ``evacuate.tcl`` does not reach, and two
+of its wire buffers found no row (``DPL-0036``). With no reserve its repair ran, but at
+about 1,000 of 61,527 nets every two minutes, and was stopped. Global routing at 5% was
+therefore run once more without the repair (``SKIP_INCREMENTAL_REPAIR=1``): no overflow
+after 25 iterations, in 11.5 minutes. Detailed routing of that database was started
+at the end of the session (10 threads, iterations 0 to 20) and had not finished when
+these records were written; its result, and the timing that the repair at global
+routing would have given, are not known.
+
 Clock taps
 ----------
 
@@ -176,6 +200,7 @@ register tree's spread sets, did not improve, and neither target is met.
 What was not run
 ----------------
 
-No run from R8 to R14 reached detailed routing, so there is no routed database of this
-RTL, no sign-off run of the top, no ECO and no flat timing. The taps and the trunk are
+No run from R8 to R14 had finished detailed routing when these records were written, so
+there is no routed database of this RTL, no sign-off run of the top, no ECO and no flat
+timing. The taps and the trunk are
 sized at the slow corner only.

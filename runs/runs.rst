@@ -235,8 +235,8 @@ typical only and derated by 10%, so every slack here is an estimate.
      - -34.2 (flow, placement parasitics)
      - not read
      - +10.0 (flow, after hold repair)
-     - 876 after 15 extra iterations (global route)
-     - not routed
+     - 876 after 15 extra iterations (global route); 0 after 25 with a 5% reserve on M5 to M7 (b64149d), without the repair at global routing
+     - detailed routing started, not read
      - not counted
 
 Records of the runs that decided something:

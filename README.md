@@ -17,10 +17,12 @@ sign-off run is R2's (`runs/route_r2.rst`). Runs R4 to R7 (`runs/tree_r4.rst`) r
 the top with the partitions' clock trunk and the L2 port registers beside their pins,
 and runs R8 to R14 (`runs/route_r8.rst`) with the scan chains stitched after those
 registers move, the north strip and outer channels kept free of cells, and clock taps
-for late port registers. Each stopped at global routing with overflow, the last (R12)
-with 531 after 20 extra iterations where the spine meets the east column, so no
-routed top of this RTL exists; every open item of the top stands in `signoff/pending`
-with its figure. The RTL was frozen at commit 8ee7702 (specification,
+for late port registers. Up to R13 each stopped at global routing with overflow. R14,
+with the lanes' west column of register files turned to face the spine and a 5%
+reserve on M5 to M7, reached global routing with no overflow (without the repair at
+global routing, which could not legalise its own buffers); its detailed routing was
+started at the end of the session and not read, so no routed top of this RTL exists
+yet. Every open item of the top stands in `signoff/pending` with its figure. The RTL was frozen at commit 8ee7702 (specification,
 section RTL freeze), and the top's RTL has changed since with reasons in its commits.
 The die is 641.0 x 262.0 um (167,942 um2) and a partition 135 x 92 um.
 
