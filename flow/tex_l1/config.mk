@@ -91,9 +91,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/tex_l1/fastroute.tcl
 # M5 to M7 keep a 5% reserve, not 15%: over the west column of register files they alone cross, and run R14 read
 # 876 overflow after 15 extra iterations at 15%, 0 after 25 at 5% (and 1 after 20 at none)
 export UPPER_LAYER_ADJUSTMENT = 0.05
-# repair with global-route parasitics ahead of detailed routing, which costs less than the ECO's full re-route
-# (about 1.5 h in run R3); it ran for over 40 minutes in run R1, when setup was missed by 2.7 ns
-export SKIP_INCREMENTAL_REPAIR = 0
+# no repair at global routing: repair_design there legalises its own buffers inside the command, where
+# evacuate.tcl does not reach, and in run R14 two of its wire buffers over the partitions found no row (DPL-0036);
+# what is left goes to the ECO stage on the routed database
+export SKIP_INCREMENTAL_REPAIR = 1
 # detailed routing is bounded to iterations 0 to 20, and what is left stands in the DRC report; run R3 left 8
 # violations after iteration 8, and iterations on so few markers take a minute or two
 export DETAILED_ROUTE_END_ITERATION = 20
