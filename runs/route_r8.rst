@@ -101,6 +101,13 @@ routing read 6,255 overflow after five extra iterations, 1,025 after ten and 876
 100 to 160 um), where only M6 runs in that direction; it was stopped there to try the
 upper layers' reserve on its tree database.
 
+R14's placement (``tex_l1_place_r14.png``, drawn by ``flow/scripts/save_picture.tcl`` from
+its placed database) shows the outer channels empty but at their north ends, the
+request stage in the middle channel, and the lanes' logic dense in the spine's east
+end and in the east column.
+
+.. image:: tex_l1_place_r14.png
+
 Global routing again on R14's tree database, with the reserve of M5 to M7 lowered from
 15% (commit b64149d)::
 
