@@ -128,9 +128,19 @@ of its wire buffers found no row (``DPL-0036``). With no reserve its repair ran,
 about 1,000 of 61,527 nets every two minutes, and was stopped. Global routing at 5% was
 therefore run once more without the repair (``SKIP_INCREMENTAL_REPAIR=1``): no overflow
 after 25 iterations, in 11.5 minutes. Detailed routing of that database was started
-at the end of the session (10 threads, iterations 0 to 20) and had not finished when
-these records were written; its result, and the timing that the repair at global
-routing would have given, are not known.
+at the end of the session (10 threads, iterations 0 to 20). Iteration 0 took 19.2
+minutes with a peak of 22.4 GB and left 44,669 violations (R2 47,914)::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    661      0    449      0    547      0     31      0
+   EOL                  0   1584      0    569      0    510      0    307      0    104      0      9
+   Metal Spacing       28    807      0   1985      0    701      0    991      0   3354      0     12
+   Recheck             22   2751      0   1730      0    622      0    252      0    225      0      5
+   Short                0   3648    169   4819     47   1442     63    816     93    869      3     29
+   eolKeepOut           0   7491      0   1764      0   2980      0   1276      0    877      0     27
+
+The later iterations had not finished when these records were written; their result,
+and the timing that the repair at global routing would have given, are not known.
 
 Clock taps
 ----------
