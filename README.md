@@ -117,7 +117,7 @@ through placement, the top's synthesis, the early sign-off run of each level, an
 | `make early` | `signoff run --early` on each level |
 | `make check-floorplan` | holds the placed levels to the floorplan and scan targets |
 | `make pictures` | writes the placement pictures to `runs/`, or the routed ones with `PICTURE_STAGE=6_final` |
-| `make signoff` | builds both levels to their hand-off views, runs the whole sign-off of each, then `make own-checks` |
+| `make signoff` | rebuilds both levels to GDS with their ECOs and hand-off views, then runs the whole sign-off of each level and the checks of `make own-checks`. Work that does not depend on other work runs beside it on fixed thread counts, and each item's log and exit status go to `build/release` |
 | `make own-checks` | scan shift simulation of each level, the four-state simulation, flat timing and `make measure` |
 | `make four-state`, `make scan-sim`, `make flat-timing`, `make measure` | the project's own checks, each first seen to fail on its case in `tests/cases/` |
 | `make bench-cases` | runs the testbench's reset run on `tests/cases/bench_reset_with_fills_owed.args`, which asserts `rst_n` with fills owed, and requires its epoch rule monitor to fail it |
