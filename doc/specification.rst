@@ -714,106 +714,266 @@ completion or early, the core initializes again before ready rises.
 Size
 ====
 
+Size is counted in standard cells, with taps, endcaps and fill left out and the macros
+counted apart. The requirement's estimate of 192,000 cells is eight partitions of
+22,000 and a top of 16,000. The figures below come from the top's synthesis in run R14
+(commit dca0771) and from the partition's synthesis and routed database in run R3
+(commit 998d53d). The RTL of both levels is unchanged since those runs. The top's
+routed count waits for the top's routed run. ``make size-table`` gives every figure in
+this section, and takes the top's routed database as ``SIZE_TOP_ROUTED``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 30 26
+   :widths: 18 11 21 14 16 20
 
    * - level
+     - first estimate
      - plan
-     - measured
+     - synthesized
+     - routed
      - limit in sign-off
-   * - ``tex_l1_bank``
-     - 22,000 as placed, at 32 miss entries
-     - 21,132 synthesized, 21,486 placed (run P2)
+   * - ``tex_l1_bank``, each
+     - 22,000
+     - 26,168 as routed
+     - 21,126 (run R3)
+     - 26,168 (run R3)
      - 44,000
    * - ``tex_l1`` own logic
-     - about 40,000 synthesized
-     - 39,887 synthesized (commit 8ee7702), 45,317 placed (run P2)
+     - 16,000
+     - 40,836 as synthesized, and the tree, hold and repair cells of the top's routed run
+     - 40,836 (run R14)
+     - waiting for the top's routed run
      - 32,000 (synthesis may hold 1.5 times that)
-   * - whole design
-     - about 217,000 as placed
-     - 217,205 placed (run P2)
+   * - whole design, top and 8 partitions
+     - 192,000
+     - 250,180, and the top's tree, hold and repair cells
+     - 209,844
+     - waiting for the top's routed run
      - none
 
-The first plan gave eight partitions of 22,000 and a top of 16,000, the 192,000 cells
-of the requirement. The macros' inputs need about five hold buffers each. A bank has 2 x 138
-data macro inputs and 4 x 53 tag inputs, 488 in all, which is about 2,400 buffers, so
-synthesis aims near 19,500 cells a partition. The top's ten macros have 784 inputs,
-about 3,900 buffers.
+The planned size is 26,168 cells for each partition as routed and 40,836 cells of top
+logic as synthesized, 250,180 cells in all, 30% over the requirement's 192,000. The
+top's clock tree, hold and repair buffers come on top of this figure. They are read
+from the top's routed run and are not estimated here. The design has the 58 SRAM
+macros of the plan, six in each partition and ten at the top. No function was removed
+to approach the first figure, and no logic was added to reach a size. The plan's
+holding registers on the return lane were replaced by grants (the design review, row
+C1), which removed 11,088 flip-flops from the top. The earlier figure of about 217,000
+cells counted both levels after placement, before clock trees and hold repair (run
+P2).
 
-Miss entries are the bank's largest item. ``MISS_ENTRIES`` is set within 16 to 48 so
-that the partition as placed comes nearest 22,000. At the planned 32 the partition
-synthesizes to 21,132 cells and places at 21,486 before the clock tree (placement run
-P2, commit e68288e), so the parameter stays at 32.
+Miss entries are the partition's largest unit as routed, 7,212 cells or about 225 an
+entry, so the smallest accepted ``MISS_ENTRIES`` (16) would bring a partition to about
+22,600 cells. The parameter stays at 32 and the plan takes the measured size, because
+fewer entries would trade miss capacity for cells and the RTL is frozen.
 
-The top came out at about 40,000 cells synthesized against the first plan's 16,000,
-and the design at about 217,000 cells as placed before the clock tree, 13% over the
-requirement's 192,000. The plan is corrected to these measured sizes, which closes the
-item. No function was removed to approach the first figure, and no logic was added to
-reach a size. The plan's holding registers on the return lane were replaced by grants
-(the design review, row C1), which removed 11,088 flip-flops from the top.
-
-The table gives the top's cells by unit. The flow's synthesis of the frozen RTL
-(commit 8ee7702) gives 39,887 standard cells, the count that sign-off reads, and 39,905
-with the 18 macros. The counts by unit were read from the flattened netlist of a rerun
-of the same synthesis. A flip-flop belongs to the unit in its instance name, and any
-other cell to the unit of the net it drives, else of the cells it feeds, else of the
-cells that feed it. Kept as separate modules, the same units synthesize to 43,555
-cells, because no logic is then shared across their boundaries.
+The first plan expected about five hold buffers on each macro input, about 2,400 a
+partition, and aimed synthesis near 19,500 cells. Run R3 has 3,304 hold buffers, of
+which only 215 stand before the data macros. Most of the others count with the fill
+registers, the miss entries and the output and request queues. The clock tree
+adds 1,398 cells, 705 of them in the miss entries, whose 32 entries have five gated
+clocks each. Repair adds 1,744 buffers and ties, and the flow removes 1,403 of the
+buffers that synthesis placed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 10 12 60
+   :widths: 46 18 18
 
-   * - unit
-     - cells
-     - flip-flops
+   * - ``tex_l1_bank`` cells by class (run R3)
+     - synthesized
+     - routed
+   * - logic
+     - 10,648
+     - 10,647
+   * - flip-flops and clock gates
+     - 5,762
+     - 5,762
+   * - buffers and inverters from synthesis
+     - 4,716
+     - 3,313
+   * - clock tree
+     - 0
+     - 1,398
+   * - hold buffers
+     - 0
+     - 3,304
+   * - repair, port buffers and ties
+     - 0
+     - 1,744
+   * - all
+     - 21,126
+     - 26,168
+
+The routed partition also holds 1,578 taps and endcaps and 45,607 fill cells, which
+are not counted.
+
+A cell that synthesis named after its instance path belongs to that unit. Every
+flip-flop and clock gate is named so. Any other cell belongs to the unit whose
+registers alone feed it, else to the unit that most of its loads belong to. A cell that
+feeds only pins or partitions takes the unit of its drivers. Clock tree, hold and
+repair cells follow the same rule. Logic that combines the registers of two units is
+therefore counted where it is registered. The pipe's figure holds the miss entries'
+read multiplexers, which return an entry's set, way and waiters by the pipe's entry
+index. The return merges have no registers, and their OR of the station registers
+counts with the stations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 11 9 11 52
+
+   * - ``tex_l1_bank`` unit (run R3)
+     - synthesized
+     - routed
+     - flip-flops and clock gates
      - what takes the cells
+   * - miss entries
+     - 5,733
+     - 7,212
+     - 2,424
+     - 32 entries of about 75 flip-flops (set, way, sector, state and four waiters of
+       lane, node and slot), the searches for a free, a filled and an unsent entry in
+       one cycle, the waiter lookup against every entry, and five gated clocks an entry.
+   * - output queues, 2
+     - 4,629
+     - 6,148
+     - 1,636
+     - Per lane two queued returns and the output register, 269 bits each (sector, node
+       and slot), and the choice of the output among them and a fresh hit.
+   * - pipe
+     - 5,250
+     - 4,976
+     - 190
+     - Slot arbitration between fill, replay, L2 send and requests, four 34-bit tag
+       compares with forwarding of the last allocation, and the miss entries' read
+       multiplexers.
+   * - request queues, 2
+     - 1,659
+     - 2,341
+     - 558
+     - Per lane an input register and four entries of 53 bits (address, node and
+       slot), and the selection of the head.
+   * - fill
+     - 794
+     - 2,100
+     - 521
+     - Fill input register and write register, 256 bits each. Hold buffers are 930 of
+       the routed cells.
+   * - sets
+     - 2,018
+     - 2,016
+     - 379
+     - Sector valid bits and pseudo-LRU state of 32 sets (11 bits each), the read of a
+       set's row with forwarding of the updates, and the victim choice.
+   * - BIST engines, 2
+     - 587
+     - 538
+     - 38
+     - March C- engines of the data and the tag macros.
+   * - data arrays, 2
+     - 279
+     - 579
+     - 0
+     - Two 256x128 macros. The wrappers' BIST multiplexers on 138 inputs each, and 215
+       hold buffers.
+   * - tag arrays, 4
+     - 71
+     - 156
+     - 0
+     - Four 32x46 macros and the wrappers' BIST multiplexers.
+   * - bank logic
+     - 106
+     - 102
+     - 16
+     - Registered reset, invalidation and BIST control and results.
+   * - all
+     - 21,126
+     - 26,168
+     - 5,762
+     - and 6 macros
+
+The top's table has its routed column waiting for the top's routed run. The wave lists
+and the lane units take 21,284 of the top's 40,836 cells, and with the request inputs
+most of the difference from the first plan's 16,000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 11 11 11 50
+
+   * - ``tex_l1`` unit (run R14)
+     - synthesized
+     - flip-flops and clock gates
+     - routed
+     - what takes the cells
+   * - wave lists, 32
+     - 14,993
+     - 2,464
+     - waiting
+     - 16 a lane. Each holds its wave's head and second node with slot and tag, the
+       second's next node, the tail node and five flags (77 flip-flops), compares each
+       arrival with its head and second, and chooses its next state between the table
+       read and the request. Wakeup and select read this state in every cycle, so it
+       cannot sit in a macro.
    * - lane units, 2
-     - 22,473
-     - 4,018
-     - The state of each of the 16 waves in flip-flops, 77 a wave and 1,232 a lane:
-       head and second nodes with their slot and tag, the second's next node, the tail
-       node and five flags. Wakeup compares each arrival with the head and second of
-       every wave, and select reads every wave's awake flag, in one cycle, so this
-       state cannot sit in a macro. Also a done flag per node (128), the arrival and
-       output data registers (2 x 256) and the one-cycle select.
-   * - request inputs, 2
-     - 5,608
-     - 1,082
-     - Input register and skid entry (2 x 63 bits), the free maps of nodes and slots
-       (127 and 64 bits) with the search for a free entry in one cycle, the tail node
-       of each wave (16 x 7 bits) and the bank credit counters (8 x 3 bits).
+     - 6,291
+     - 1,558
+     - waiting
+     - Per lane the done flags of 128 nodes, the arrival and output data registers
+       (2 x 256 bits), the request and stage registers, the grant multiplexers over 16
+       waves, the one-cycle select and the credits. Each lane has five macros, the
+       completion table and four return buffers.
    * - return stations, 8
-     - 5,388
+     - 6,460
      - 2,306
+     - waiting
      - A 270-bit station register each, the choice between the column's two banks,
-       grants and the owner counter.
+       slot ownership and grants, and the OR of the return merges.
+   * - request inputs, 2
+     - 5,106
+     - 1,086
+     - waiting
+     - Input register and skid entry (2 x 63 bits), the free maps of 128 nodes and 64
+       slots with the search for a free one in one cycle, the tail node of each wave
+       (16 x 7 bits), the bank credit counters and the launch register.
    * - miss port
-     - 2,445
-     - 834
-     - A miss queue of two 46-bit entries per bank, the round-robin arbiter and the L2
-       request register.
-   * - test
-     - 1,403
-     - 182
-     - TAP and its data registers, BIST controller and the top's two BIST engines.
+     - 2,443
+     - 854
+     - waiting
+     - A miss queue of two 46-bit entries per bank, the round-robin arbiter, the send
+       register and its credits.
+   * - L2 request port
+     - 1,276
+     - 221
+     - waiting
+     - The ``l2_req_*`` output register and three waiting entries of 53 bits, and the
+       count of fills owed.
    * - fill port
-     - 1,087
+     - 1,088
      - 537
-     - Pin registers and fill register, 256 data bits each, and the epoch check.
+     - waiting
+     - Pin register and fill register, 256 data bits each, and the epoch check.
+   * - test
+     - 1,347
+     - 182
+     - waiting
+     - TAP and its data registers, BIST controller and the top's two BIST engines.
    * - register slave
-     - 918
-     - 207
-     - AHB-Lite slave, registers and counters, the crossing and the core's reset and
+     - 1,039
+     - 222
+     - waiting
+     - AHB-Lite slave, registers and counters, the crossing, and the core's reset and
        initialization control.
    * - spine
-     - 565
+     - 793
      - 218
-     - Spine middle registers of both request lanes (2 x 84 bits) and the registers
-       that return freed nodes and slots.
-
-The lane units and the request inputs take most of the difference from the first plan.
+     - waiting
+     - Spine middle registers of both request lanes (2 x 84 bits), the registers that
+       return bank credits and freed nodes and slots to the west, and the spine's reset
+       delay.
+   * - all
+     - 40,836
+     - 9,648
+     - waiting for the top's routed run
+     - and 10 macros, with the 8 partitions
 
 Floorplan
 =========
