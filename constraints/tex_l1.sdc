@@ -85,25 +85,25 @@ set_output_delay {*}$core -max [dict get $budgets l2] $l2_outputs
 set_output_delay {*}$core -min 0 $l2_outputs
 
 # scan, half a clk cycle each way; scan_en settles long before a capture, so in the flow its tree gets the whole cycle
-# chain 15 holds the hclk flops alone, so its ports are timed against hclk
+# chain 16 holds the hclk flops alone, so its ports are timed against hclk
 set scan_budget [expr {[dict get $periods clk] / 2}]
 set fabric [at_mean_arrival hclk]
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 15} {incr chain} {
+for {set chain 0} {$chain < 16} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
 set_input_delay {*}$core -max $scan_budget $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_input_delay {*}$fabric -max $scan_budget [get_ports {scan_in[15]}]
-set_input_delay {*}$fabric -min 0 [get_ports {scan_in[15]}]
+set_input_delay {*}$fabric -max $scan_budget [get_ports {scan_in[16]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[16]}]
 set_input_delay {*}$core -max [expr {$mode eq "flow" ? 0 : $scan_budget}] [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_output_delay {*}$core -max $scan_budget $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_output_delay {*}$fabric -max $scan_budget [get_ports {scan_out[15]}]
-set_output_delay {*}$fabric -min 0 [get_ports {scan_out[15]}]
+set_output_delay {*}$fabric -max $scan_budget [get_ports {scan_out[16]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[16]}]
 if {$mode eq "func"} {
   # scan_out only carries the last flop of a chain to the tester, which does not sample it in functional operation
   set_false_path -to [get_ports scan_out*]

@@ -7,7 +7,7 @@ bank partitions (``tex_l1_bank``) and 58 SRAM macros inside. It sits between the
 texture address unit on its west edge and the texture filter unit on its east edge,
 with L2 to the north and the fabric, test and clock pins to the south. It has one
 supply, VDD and VSS, which enters only through bumps over the die. It has three
-asynchronous clocks, three resets and an IEEE 1149.1 TAP, and full scan in 16 chains.
+asynchronous clocks, three resets and an IEEE 1149.1 TAP, and full scan in 17 chains.
 
 What is seen at the ports and registers is given in the interface specification, and
 the design behind it in the specification. These notes give what chip integration must
@@ -75,7 +75,7 @@ to its own stretch of an edge, set by ``scripts/floorplan.py`` and placed by
      - x 298.5 to 308.6
    * - south
      - M7
-     - 129
+     - 131
      - ``clk``, ``rst_n``, AHB-Lite, TAP, ``scan_*``, ``test_mode``
      - x 272.8 to 332.8
      - x 272.9 to 332.7
@@ -120,7 +120,7 @@ Clocks
      - south, x 327.8
      - 2.0 ns (500 MHz)
      - 10 ns
-     - AHB-Lite slave and the fabric side of its crossing, scan chain 15
+     - AHB-Lite slave and the fabric side of its crossing, scan chain 16
    * - ``tck``
      - south, x 323.0
      - 20.0 ns (50 MHz)
@@ -196,7 +196,7 @@ every output as loaded with 5 fF.
      - 2.5 ns
      - launched on the falling edge of ``tck``
    * - ``scan_in``, ``scan_out``, ``scan_en``
-     - ``clk``, ``hclk`` for chain 15
+     - ``clk``, ``hclk`` for chain 16
      - 555 ps
      - 5 ns
      - half the ``clk`` period
@@ -322,37 +322,34 @@ Test
 
 Scan is full, except for the 76 flops on ``tck`` (TAP controller, instruction register,
 TAP data registers and the synchronizer of the BIST done flag), which the tester reaches
-through the TAP. The 16 chains run from ``scan_in[c]`` to ``scan_out[c]``, and no chain
+through the TAP. The 17 chains run from ``scan_in[c]`` to ``scan_out[c]``, and no chain
 mixes clocks. ``test_mode`` is 1 in ``shift`` and ``capture`` and tied to 0 in
 operation. ``scan_en`` is 1 in ``shift`` and 0 otherwise.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 12 74
+   :widths: 14 12 56 18
 
    * - chain
      - clock
      - contents
-   * - 2\ *b* + *h*, *b* = 0 to 5, *h* = 0, 1
+     - flops
+   * - 2\ *b* + *h*, *b* = 0 to 7, *h* = 0, 1
      - ``clk``
-     - a segment of the top's ``clk`` flops, then chains 2\ *h* and 2\ *h* + 1 of
+     - a sixteenth of the top's ``clk`` flops, then chains 2\ *h* and 2\ *h* + 1 of
        bank *b*
-   * - 12
-     - ``clk``
-     - top segment, chains 0 and 1 of bank 6
-   * - 13
-     - ``clk``
-     - top segment, chains 2 and 3 of bank 6, chain 3 of bank 7
-   * - 14
-     - ``clk``
-     - top segment, chains 0 to 2 of bank 7
-   * - 15
+     - 3,384 or 3,385
+   * - 16
      - ``hclk``
      - the top's ``hclk`` flops alone
+     - 60
 
-The flow stitches the flops by location, so chain lengths are those of the final
-netlist. Run R2 shifted 53,980 scan flops through all 16 chains in simulation of the
-routed top's netlist.
+The flop counts are derived in the specification, section Test, from run R14's
+placement. The flow stitches the flops by location, so the final lengths are those of
+the hand-off netlist. A load and unload takes as many shift cycles as the longest chain
+has flops, and chain 16, much shorter, shifts alongside the others. Run R2 shifted
+53,980 scan flops through the 16 chains that the top had then, in simulation of the
+routed top's netlist. No top with 17 chains has been built yet.
 
 The TAP follows IEEE 1149.1 on ``tck`` with a 4-bit instruction register. It has
 IDCODE (selected after reset), BIST_START, BIST_STATUS and BYPASS. Codes, data

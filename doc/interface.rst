@@ -347,23 +347,24 @@ Test
      - static
      - 1 in ``shift`` and ``capture``, 0 in ``func``
    * - ``scan_in``
-     - 16
+     - 17
      - in
-     - ``clk``
+     - ``clk``, ``hclk`` for bit 16
      - 5 ns at 10 ns
      - chain inputs
    * - ``scan_out``
-     - 16
+     - 17
      - out
-     - ``clk``
+     - ``clk``, ``hclk`` for bit 16
      - 5 ns at 10 ns
      - chain outputs, not timed in ``func``
 
 In ``shift`` and ``capture`` the three clocks run at 10 ns and all ports have 5 ns
-each way. Chain 2\ *b* + *h* (*h* = 0, 1) runs from ``scan_in[2b+h]`` through the
-chains 2\ *h* and 2\ *h* + 1 of bank *b*, and through segments of the top, to
-``scan_out[2b+h]``. The TAP controller, instruction register and BIST request are not
-on a chain.
+each way. Chain 2\ *b* + *h* (*b* = 0 to 7, *h* = 0, 1) runs from ``scan_in[2b+h]``
+through a segment of the top's ``clk`` flops and the chains 2\ *h* and 2\ *h* + 1 of
+bank *b* to ``scan_out[2b+h]``. Chain 16 runs from ``scan_in[16]`` through the top's
+``hclk`` flops to ``scan_out[16]``. The TAP controller, instruction register and BIST
+request are not on a chain.
 
 Requests
 ========

@@ -671,20 +671,42 @@ Test
 Scan is full except for the 76 flops on ``tck``: the TAP controller and instruction
 register, which ``trst_n`` clears asynchronously, the TAP's data registers and the
 synchronizer of the BIST done flag. They stay out because the tester reaches them
-through the TAP itself, which must keep working while the chains shift. Each
-partition has four chains and the top joins them into 16 chains between
-``scan_in[15:0]`` and ``scan_out[15:0]``. No chain mixes clocks. For banks 0 to 5, top
-chain 2\ *b* + *h* (*h* = 0, 1) runs from ``scan_in[2b+h]`` through chains 2\ *h* and
-2\ *h* + 1 of bank *b* to ``scan_out[2b+h]``. Chain 12 passes chains 0 and 1 of bank 6,
-chain 13 chains 2 and 3 of bank 6 and chain 3 of bank 7, and chain 14 chains 0 to 2 of
-bank 7. Chain 15 holds the ``hclk`` flops of the top alone and does not end on a
-synchronizer's first stage. The flow stitches the flops by location and places the
-top's ``clk`` flops ahead of the partitions on the 13 chains that pass two partition
-chains, so that chains 0 to 12 hold 3,504 flops and chains 13 and 14, with three
-partition chains each, 4,188. A partition chain holds 1,396 flops and is not split, so
-32 of them on 15 chains leave the longest chain 19.5% above the shortest. Balance
-within 10% would need partition chains of unequal length, which the signed-off
-partition does not have.
+through the TAP itself, which must keep working while the chains shift.
+
+Each partition has four chains, and the top has 17 between ``scan_in[16:0]`` and
+``scan_out[16:0]``. No chain mixes clocks. Each of the 16 ``clk`` chains takes a
+sixteenth of the top's ``clk`` flops and then passes two partition chains. Chain 16
+holds the top's ``hclk`` flops alone and does not end on a synchronizer's first stage.
+The flow stitches the top's flops by location after the first placement and joins
+them ahead of the partitions' chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 10 38
+
+   * - chain
+     - ports
+     - clock
+     - contents
+   * - 2\ *b* + *h*, *b* = 0 to 7, *h* = 0, 1
+     - ``scan_in[2b+h]``, ``scan_out[2b+h]``
+     - ``clk``
+     - a sixteenth of the top's ``clk`` flops, then chains 2\ *h* and 2\ *h* + 1 of
+       bank *b*
+   * - 16
+     - ``scan_in[16]``, ``scan_out[16]``
+     - ``hclk``
+     - the top's ``hclk`` flops
+
+The chain lengths follow from the flop counts. A partition has 5,584 scan flops in
+four chains of 1,396, and a partition chain is not split. Two of them give every
+``clk`` chain 2,792 flops, so the 32 partition chains fill the 16 chains evenly. The
+placement of run R14 has 9,487 top ``clk`` flops, shared as 593 on 15 chains and 592
+on one. Each ``clk`` chain therefore holds 3,384 or 3,385 flops, and the longest is
+0.03% over the shortest, within the 10% target. A load and unload takes 3,385 shift
+cycles, 33.9 us at 100 MHz. The 60 ``hclk`` flops of the same placement make chain 16
+far shorter, but it shifts in parallel with the others and sets no part of the shift
+time, so the balance target applies to the ``clk`` chains.
 
 Memory BIST runs March C- at speed on ``clk``, one operation per cycle, with solid 0
 and solid 1 backgrounds. Each partition has two engines (the data pair, 256 x 128, and

@@ -56,8 +56,8 @@ module tex_l1
 
   input  logic                scan_en,
   input  logic                test_mode,
-  input  logic [15:0]         scan_in,
-  output logic [15:0]         scan_out
+  input  logic [16:0]         scan_in,
+  output logic [16:0]         scan_out
 );
 
   localparam int COLUMNS = BANKS / 2;
@@ -826,20 +826,15 @@ module tex_l1
     .stat_miss    (stat_miss[7])
   );
 
-  // scan: top chain 2b+h passes bank b chains 2h and 2h+1 up to bank 5
-  for (genvar b = 0; b < BANKS - 2; b++) begin : g_scan
+  // scan: top chain 2b+h passes bank b chains 2h and 2h+1
+  for (genvar b = 0; b < BANKS; b++) begin : g_scan
     assign bank_scan_in[b] = {bank_scan_out[b][2], scan_in[2*b+1], bank_scan_out[b][0], scan_in[2*b]};
     assign scan_out[2*b] = bank_scan_out[b][1];
     assign scan_out[2*b+1] = bank_scan_out[b][3];
   end
 
-  // chain 15 is left to the hclk flops, which the flow stitches alone, so bank 7 takes chains 13 and 14
-  assign bank_scan_in[6] = {bank_scan_out[6][2], scan_in[13], bank_scan_out[6][0], scan_in[12]};
-  assign scan_out[12] = bank_scan_out[6][1];
-  assign bank_scan_in[7] = {bank_scan_out[6][3], bank_scan_out[7][1], bank_scan_out[7][0], scan_in[14]};
-  assign scan_out[13] = bank_scan_out[7][3];
-  assign scan_out[14] = bank_scan_out[7][2];
-  assign scan_out[15] = scan_in[15];
+  // chain 16 is left to the hclk flops, which the flow stitches alone
+  assign scan_out[16] = scan_in[16];
 
   // return stations, edge 7, one per column and lane
   for (genvar i = 0; i < LANES; i++) begin : g_return

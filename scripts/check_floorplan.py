@@ -11,9 +11,11 @@ import floorplan  # noqa: E402
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 PLATFORM = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
-# routing layers and scan chains of each level, from the specification
+# routing layers, scan chains and their balance, from the specification
 TOP_LAYER = {"tex_l1_bank": "M6", "tex_l1": "M7"}
-CHAINS = {"tex_l1_bank": 4, "tex_l1": 16}
+CHAINS = {"tex_l1_bank": 4, "tex_l1": 17}
+PARTITION_CHAINS_PER_CHAIN = 2
+CHAIN_BALANCE = 0.10
 UTILIZATION_BAND = 0.10
 EDGE_TOLERANCE = 0.5
 
@@ -357,20 +359,28 @@ def check_chains(block, level):
         if clock == "clk":
             lengths.append(len(chain) + sum(inner[pin] for pin in partitions))
             own.append(len(chain))
+            if level == "tex_l1" and len(partitions) != PARTITION_CHAINS_PER_CHAIN:
+                fail(f"chains: {bterm.getName()} passes {len(partitions)} partition chains, "
+                     f"the specification's {PARTITION_CHAINS_PER_CHAIN}")
         foreign = [inst.getName() for inst in chain if clock_port(inst.findITerm("CLK").getNet()) != clock]
         if foreign:
             fail(f"chains: {bterm.getName()} holds {len(foreign)} flops not clocked by {clock}, first {foreign[0]}")
     missing = [inst.getName() for inst in flops if inst.getName() not in on_chain]
     if missing:
         fail(f"chains: {len(missing)} scan flops on no chain, first {missing[0]}")
-    # Partition chains are whole, so the clk chains of the top cannot all be even. A chain that takes flops of
-    # the level itself must then be no more than one flop longer than the shortest chain.
+    # the level's own clk flops shared within one flop, and the longest chain within the balance target
     if lengths:
-        crowded = [index for index, length in enumerate(lengths) if own[index] and length > min(lengths) + 1]
-        if crowded:
-            fail(f"chains: lengths {lengths} are not balanced, chain {crowded[0]} takes "
-                 f"{own[crowded[0]]} flops of its own and is {lengths[crowded[0]] - min(lengths)} longer than the shortest")
-    print(f"chains: {len(lengths)} of {lengths}, {own} of them the level's own")
+        if max(own) - min(own) > 1:
+            fail(f"chains: the level's own flops are shared {min(own)} to {max(own)} over the chains")
+        print(f"chains: {len(lengths)} of {lengths}, {own} of them the level's own")
+        if not min(lengths):
+            fail(f"chains: chain {lengths.index(0)} holds no flop")
+            return
+        spread = max(lengths) / min(lengths) - 1
+        print(f"chains: the longest {100 * spread:.2f}% over the shortest")
+        if spread > CHAIN_BALANCE:
+            fail(f"chains: the longest chain holds {max(lengths)} flops, {100 * spread:.1f}% over the shortest "
+                 f"({min(lengths)}), against {100 * CHAIN_BALANCE:.0f}%")
 
 
 def main():

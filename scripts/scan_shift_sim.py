@@ -15,7 +15,7 @@ PHYSICAL_MODELS = [PLATFORM / "verilog" / "stdcell" / "empty.v"]
 KIT_MACRO_MODELS = [PLATFORM / "verilog" / "fakeram_256x128.v", PLATFORM / "verilog" / "fakeram_32x46.v"]
 MACRO_MODELS = KIT_MACRO_MODELS + [ROOT / "rtl" / "models" / "fakeregfile_128x64.v",
                                    ROOT / "rtl" / "models" / "fakeregfile_64x64.v"]
-CHAINS = {"tex_l1_bank": 4, "tex_l1": 16}
+CHAINS = {"tex_l1_bank": 4, "tex_l1": 17}
 PARTITION = "tex_l1_bank"
 # shift mode runs every clock from its own pin with one waveform
 CLOCKS = ("clk", "hclk", "tck")

@@ -85,8 +85,8 @@ module tex_l1_tb;
   logic tdo;
   logic scan_en;
   logic test_mode;
-  logic [15:0] scan_in;
-  logic [15:0] scan_out;
+  logic [16:0] scan_in;
+  logic [16:0] scan_out;
 
   tex_l1 dut (
     .clk          (clk),
@@ -1508,7 +1508,7 @@ module tex_l1_tb;
     hwdata = 32'h0;
     scan_en = 1'b0;
     test_mode = 1'b0;
-    scan_in = 16'h0;
+    scan_in = 17'h0;
     wait_edges(12);
     #(0.3);
     trst_n = 1'b1;

@@ -29,7 +29,7 @@ proc ::chain_flops {previous list} {
   return $previous
 }
 
-# chains 0 to 14 enter a partition, chain 2b+h at partition b's scan input 2h, bank 7 taking 14 at its input 0
+# chains 0 to 15 enter a partition, chain 2b+h at partition b's scan input 2h
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "tex_l1_bank" && [regexp {(\d+)} [$inst getName] -> number]} {
@@ -53,45 +53,40 @@ proc ::partition_chains {bank input} {
   utl::error FLW 35 "the chain through [$bank getName] scan_out\[$input\] does not end"
 }
 
+# A chain that does not pass exactly two partition chains stops the flow, since an even share of the top's clk
+# flops balances the chains only when every clk chain passes two.
 set chains {}
-for {set chain 0} {$chain < 15} {incr chain} {
+for {set chain 0} {$chain < 16} {incr chain} {
   set bank [dict get $banks [expr {$chain / 2}]]
-  set input [expr {$chain == 14 ? 0 : 2 * ($chain % 2)}]
-  lappend chains [list [lindex [$bank getLocation] 0] $chain $bank $input [::partition_chains $bank $input]]
+  set input [expr {2 * ($chain % 2)}]
+  set passes [::partition_chains $bank $input]
+  if {$passes != 2} {
+    utl::error FLW 38 "chain $chain passes $passes partition chains from [$bank getName] scan_in\[$input\], not 2"
+  }
+  lappend chains [list [lindex [$bank getLocation] 0] $chain $bank $input]
 }
 set chains [lsort -integer -index 0 [lsort -integer -index 1 $chains]]
 
-# Thirty-two partition chains on fifteen chains leave two chains with three of them, which are longer than the
-# others even without top flops, since a partition chain holds more flops than a fifteenth of the top's. The top's
-# clk flops are therefore shared out only among the chains that pass the fewest partition chains.
-set fewest [tcl::mathfunc::min {*}[lmap entry $chains {lindex $entry 4}]]
-set takers {}
-foreach entry $chains {
-  if {[lindex $entry 4] == $fewest} { lappend takers $entry }
-}
+# each takes a sixteenth of the top's clk flops ahead of its partition, served west to east by its partition's column
 set list [dict get $flops clk]
 set count [llength $list]
 set order 0
 set shares {}
 foreach entry $chains {
-  lassign $entry -> chain bank input passes
-  if {$passes != $fewest} {
-    lappend shares "$chain:0"
-    continue
-  }
+  lassign $entry -> chain bank input
   set pin [$bank findITerm "scan_in\[$input\]"]
   set previous [$pin getNet]
-  set first [expr {$order * $count / [llength $takers]}]
-  set last [expr {($order + 1) * $count / [llength $takers] - 1}]
+  set first [expr {$order * $count / [llength $chains]}]
+  set last [expr {($order + 1) * $count / [llength $chains] - 1}]
 
   $pin disconnect
   $pin connect [::chain_flops $previous [lrange $list $first $last]]
   lappend shares "$chain:[expr {$last - $first + 1}]"
   incr order
 }
-utl::info FLW 36 "top clk flops on chains 0 to 14: [join [lsort -dictionary $shares] { }]"
+utl::info FLW 36 "top clk flops on chains 0 to 15: [join [lsort -dictionary $shares] { }]"
 
-# chain 15 holds the hclk flops alone; it must not end on a synchronizer's first stage, which would pass a
+# chain 16 holds the hclk flops alone; it must not end on a synchronizer's first stage, which would pass a
 # metastable value straight to the tester
 set list [dict get $flops hclk]
 if {[llength $list]} {
@@ -100,12 +95,12 @@ if {[llength $list]} {
   }
   set list [concat [lreplace $list $index $index] [list [lindex $list $index]]]
   if {[string match *stage1* [[lindex $list end 2] getName]]} {
-    utl::error FLW 34 "chain 15 still ends on a synchronizer's first stage"
+    utl::error FLW 34 "chain 16 still ends on a synchronizer's first stage"
   }
-  set port [$block findBTerm "scan_out\[15\]"]
+  set port [$block findBTerm "scan_out\[16\]"]
   set previous [$port getNet]
   $port disconnect
   set tail [::chain_flops $previous $list]
   $port connect $tail
 }
-utl::info FLW 32 "$count clk scan flops of the top joined ahead of the partitions' chains on [llength $takers] chains, [llength $list] hclk scan flops in chain 15"
+utl::info FLW 32 "$count clk scan flops of the top joined ahead of the partitions' chains on [llength $chains] chains, [llength $list] hclk scan flops in chain 16"

@@ -56,7 +56,7 @@ foreach bterm [$block getBTerms] {
     lappend flops $next
     set net [[$next findITerm QN] getNet]
   }
-  dict set chains $index [list $head $flops $net]
+  dict set chains $index [list $head $flops]
 }
 
 # each chain keeps its flops, taken leaf by leaf in a serpentine over the leaves' buffers, then along each leaf
@@ -64,33 +64,11 @@ set units [$block getDbUnitsPerMicron]
 set band [expr {20 * $units}]
 set moved 0
 dict for {index chain} $chains {
-  lassign $chain head flops end_net
-  # a chain that passes three partition chains holds no top flop and goes straight to a partition
+  lassign $chain head flops
   if {![llength $flops]} {
-    # through the port's buffers, if placement's repair gave it any
-    set partition_input 0
-    set frontier [list $end_net]
-    for {set depth 0} {$depth < 64 && [llength $frontier] && !$partition_input} {incr depth} {
-      set next_frontier {}
-      foreach net $frontier {
-        foreach iterm [$net getITerms] {
-          if {![$iterm isInputSignal]} continue
-          set inst [$iterm getInst]
-          if {[[$inst getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]]} {
-            set partition_input 1
-          } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
-            lappend next_frontier [[$inst findITerm Y] getNet]
-          }
-        }
-      }
-      set frontier $next_frontier
-    }
-    if {!$partition_input} {
-      utl::error FLW 43 "scan_in\[$index\] leads to no scan flop and no partition"
-    }
-    continue
+    utl::error FLW 43 "scan_in\[$index\] leads to no scan flop"
   }
-  # the last flop keeps its place, since its output drives the scan output
+  # the last flop keeps its place, since its output drives the partition's scan input or the scan output
   set last [lindex $flops end]
   set leaves {}
   foreach flop [lrange $flops 0 end-1] {

@@ -55,7 +55,7 @@ module tex_l1_four_state_tb;
   logic tdi = 1'b0;
   logic trst_n = 1'b0;
   logic tdo;
-  logic [15:0] scan_out;
+  logic [16:0] scan_out;
 
   // a single slave, so the bus ready is the slave's own
   assign hready = hreadyout;
@@ -109,7 +109,7 @@ module tex_l1_four_state_tb;
     .tdo          (tdo),
     .scan_en      (1'b0),
     .test_mode    (1'b0),
-    .scan_in      (16'h0000),
+    .scan_in      (17'h00000),
     .scan_out     (scan_out)
   );
 
