@@ -47,10 +47,15 @@ bank-route: bank-cts
 	$(BANK_FLOW) route
 
 # repairs what the routed database still misses, and leaves it alone when nothing does; ECO_REPORT_ONLY=1 only
-# reports
+# reports. The report session extracts the SPEF that the repairing session times with, so that the repairing
+# session keeps the router's patches and routes only the nets that it touched
 ECO_REPORT_ONLY ?= 0
+eco = $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_report ECO_REPORT_ONLY=1 && \
+  if [ $(ECO_REPORT_ONLY) != 1 ]; then $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+    ECO_SPEF=$(CURDIR)/$(2)/5_4_eco_before.spef; fi
+
 bank-eco: bank-route
-	$(BANK_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_REPORT_ONLY=$(ECO_REPORT_ONLY)
+	$(call eco,$(BANK_FLOW),$(BANK_RESULTS))
 
 bank-final: bank-eco
 	$(BANK_FLOW) finish
@@ -91,7 +96,7 @@ top-route: top-cts
 	$(TOP_FLOW) route
 
 top-eco: top-route
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_REPORT_ONLY=$(ECO_REPORT_ONLY)
+	$(call eco,$(TOP_FLOW),$(TOP_RESULTS))
 
 top-final: top-eco
 	$(TOP_FLOW) finish

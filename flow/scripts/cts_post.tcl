@@ -111,13 +111,29 @@ if {[llength $::detached_partition_clocks]} {
     source [file join [file dirname [info script]] clock_taps.tcl]
     global_connect
   }
+  # the port budgets count from the register nearest the mean arrival, which the trunk and the taps have moved;
+  # sign-off picks that register on the finished tree, so the repair below times against the same one
+  array unset ::clock_arrival::chosen
+  source $::env(PROJECT_SDC)
+  foreach key [array names ::clock_arrival::chosen] {
+    lassign [split $key ,] clock label
+    utl::info FLW 57 "port budgets of $clock count from $label"
+  }
 }
 estimate_parasitics -placement
 
 # the tree builder clones clock gates, which loads their enables and scan enables after the placement's repair
 # (one enable net ran 290 um with 1.08 ns of slew in run R3), so slew and capacitance are repaired again here
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing_helper -max_buffer_percent 40
+repair_timing_helper -setup -max_buffer_percent 40
+
+# hold repair strings BUFx2 cells, the best delay for their area outside the delay cells that the platform bars;
+# in run R14 1,766 of them packed the 24 um at the L2 fill pins to 79% and left 5,046 of the 5,416 routing
+# violations there, so the delay cells are freed for this repair alone
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
+repair_timing_helper -hold -max_buffer_percent 40
+set_dont_use $delay_cells
 set result [catch { detailed_placement } msg]
 if {$result != 0} {
   error "detailed placement after the tree's repair failed: $msg"

@@ -9,7 +9,18 @@ read_db $routed
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 source $::env(LAYER_PARASITICS_FILE)
-extract_for_timing $::env(RESULTS_DIR)/5_4_eco_before.spef
+
+# extraction drops the router's patches from the wires that the session keeps, so the repairing session reads the
+# report session's SPEF and routes only the nets it touched; without one it extracts and routes every net afresh
+set incremental [expr {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""}]
+if {$incremental} {
+  if {![file exists $::env(ECO_SPEF)]} {
+    utl::error FLW 56 "ECO: $::env(ECO_SPEF) is missing, run the report session first"
+  }
+  read_spef_corners $::env(ECO_SPEF)
+} else {
+  extract_for_timing $::env(RESULTS_DIR)/5_4_eco_before.spef
+}
 source $::env(PROJECT_SDC)
 set block [ord::get_db_block]
 
@@ -114,7 +125,11 @@ for {set round 1} {$round <= 3} {incr round} {
 
 repair_design -slew_margin 10 -cap_margin 10
 # detailed routing afresh moves hold by a few ps, so hold is repaired to a margin that outlasts it
-repair_timing -setup_margin 10 -hold_margin 15 -verbose
+repair_timing -setup -setup_margin 10 -verbose
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
+repair_timing -hold -setup_margin 10 -hold_margin 15 -verbose
+set_dont_use $delay_cells
 
 # repair_timing can leave a hold endpoint that it gives up on (RSZ-0064); a delay cell in front of that pin alone
 # mends it
@@ -133,9 +148,9 @@ foreach inst $locked {
   }
 }
 
-# nets whose pins changed, or whose cells moved or changed size, are routed again globally; detailed routing
-# then starts afresh from every net's guides, since run R3's first ECO, routing only those nets among the kept
-# wires, read 361,775 violations halfway through its first iteration
+# nets whose pins changed, or whose cells moved or changed size, are routed again globally; after extraction in
+# this session detailed routing starts afresh from every net's guides, since run R3's first ECO, routing only
+# those nets among wires that had lost their patches, read 361,775 violations halfway through its first iteration
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -162,9 +177,11 @@ utl::info FLW 52 "ECO: $changed nets to route again"
 # the routed wires already fill the layers to the level's adjustments, so the few new routes may cross a full
 # edge and are left to the detailed router
 global_route -end_incremental -allow_congestion
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+if {!$incremental} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \

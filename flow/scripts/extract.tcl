@@ -4,6 +4,10 @@ proc extract_for_timing {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
+  read_spef_corners $spef
+}
+
+proc read_spef_corners {spef} {
   if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
     foreach corner $::env(CORNERS) {
       read_spef -corner $corner $spef
