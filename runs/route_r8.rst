@@ -139,8 +139,8 @@ minutes with a peak of 22.4 GB and left 44,669 violations (R2 47,914)::
    Short                0   3648    169   4819     47   1442     63    816     93    869      3     29
    eolKeepOut           0   7491      0   1764      0   2980      0   1276      0    877      0     27
 
-The later iterations had not finished when these records were written; their result,
-and the timing that the repair at global routing would have given, are not known.
+The later iterations and what they showed are in ``route_r15.rst``. The timing that the
+repair at global routing would have given is not known.
 
 Clock taps
 ----------

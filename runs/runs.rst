@@ -236,7 +236,29 @@ typical only and derated by 10%, so every slack here is an estimate.
      - not read
      - +10.0 (flow, after hold repair)
      - 876 after 15 extra iterations (global route); 0 after 25 with a 5% reserve on M5 to M7 (b64149d), without the repair at global routing
-     - detailed routing started, not read
+     - 5,416 after iteration 5 of detailed routing (stopped), 5,046 of them at the L2 fill pins
+     - not counted
+
+   * - R15
+     - ``tex_l1_bank``
+     - bfe5a7c
+     - rebuilt to GDS on a new machine, signed off whole
+     - +19.2 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - 0
+     - 0
+     - 3,877 um2 (sign-off)
+
+   * - R15
+     - ``tex_l1``
+     - bfe5a7c
+     - tree with hold repair by delay cells, global routing; detailed routing started
+     - -38.3 (flow, placement parasitics)
+     - not read
+     - +10.0 (flow, after hold repair)
+     - 0 after 25 extra iterations (global route)
+     - see ``route_r15.rst``
      - not counted
 
 Records of the runs that decided something:
@@ -260,6 +282,9 @@ Records of the runs that decided something:
   the channels.
 - ``bist_gatesim.rst``: memory BIST from the TAP on run R3's final netlists, clean and with
   a stuck data bit.
+- ``route_r15.rst``: R14's detailed routing, stalled at the L2 fill pins by hold buffers,
+  and run R15, which decided the hold repair by delay cells and the port budgets counted
+  from the finished tree.
 - ``ir_maps.rst`` with ``tex_l1_bank_VDD_ir.png`` and ``tex_l1_bank_VSS_ir.png``: the
   partition's rails at 1.25 times peak from run R3's whole sign-off run, written by
   ``scripts/ir_maps.py --partition`` alone; the top's maps wait for a sign-off run of a

@@ -10,19 +10,20 @@ AHB-Lite, and memory BIST is started from an IEEE 1149.1 TAP.
 
 ![routed top](runs/tex_l1_route_small.png)
 
-The design is not signed off. The partition passes its whole sign-off run (run R3,
-`runs/route_r3.rst`, SIGNOFF PASS recorded in `runs/signoff.csv`), and passed it again,
-29 checks, once the die-area goals were locked (commit cf58aa9). The top's last whole
-sign-off run is R2's (`runs/route_r2.rst`). Runs R4 to R7 (`runs/tree_r4.rst`) rebuilt
-the top with the partitions' clock trunk and the L2 port registers beside their pins,
-and runs R8 to R14 (`runs/route_r8.rst`) with the scan chains stitched after those
-registers move, the north strip and outer channels kept free of cells, and clock taps
-for late port registers. Up to R13 each stopped at global routing with overflow. R14,
-with the lanes' west column of register files turned to face the spine and a 5%
-reserve on M5 to M7, reached global routing with no overflow (without the repair at
-global routing, which could not legalise its own buffers); its detailed routing was
-started at the end of the session and not read, so no routed top of this RTL exists
-yet. Every open item of the top stands in `signoff/pending` with its figure. The RTL was frozen at commit 8ee7702 (specification,
+The design is not signed off. The partition passes its whole sign-off run: run R3
+(`runs/route_r3.rst`), and run R15, rebuilt from committed files at commit bfe5a7c
+(SIGNOFF PASS, 28 checks, recorded in `runs/signoff.csv`). The top's last whole sign-off
+run is R2's (`runs/route_r2.rst`). Runs R4 to R14 (`runs/tree_r4.rst`,
+`runs/route_r8.rst`) rebuilt the top with the partitions' clock trunk, the L2 port
+registers beside their pins, the scan chains stitched after they move, keep-outs in the
+north strip and outer channels, and clock taps for late port registers. R14 reached
+global routing with no overflow, but its detailed routing stalled at 5,416 violations,
+nearly all among hold buffers at the L2 fill pins (`runs/route_r15.rst`). R15 repairs
+hold with delay cells (1,277 inserted by its tree step against R14's 6,210) and has a scan chain of its
+own for the `hclk` flops; it reached global routing with no overflow and its detailed
+routing read 39,350 violations after iteration 0, with the later iterations not read, so
+no routed top of this RTL exists yet. Every open item of the top stands in
+`signoff/pending` with its figure. The RTL was frozen at commit 8ee7702 (specification,
 section RTL freeze), and the top's RTL has changed since with reasons in its commits.
 The die is 641.0 x 262.0 um (167,942 um2) and a partition 135 x 92 um.
 
@@ -33,8 +34,8 @@ from the sign-off command's runs of `bench`, `coverage` and `mutants`. Partition
 figures of run R3 come from its whole sign-off run (recorded at 998d53d in
 `runs/signoff.csv`) and from the project's scripts on the same database. Top figures
 of run R2 come from its whole sign-off run (recorded at 75b90c2) and from `make measure
-MEASURE_STAGE=6_final` on the R2 databases. Top figures of runs R4 and R12 come from `make
-measure-clock` on their tree databases (RTL of a821ffd, flow of c248ebe and f78bec0).
+MEASURE_STAGE=6_final` on the R2 databases. Top figures of run R15 come from `make measure-clock` and `make check-floorplan` on its
+tree and placed databases (commit bfe5a7c).
 Slack that rests on the typical-only SRAM models is an estimate.
 
 | target | specification | measured | source |
@@ -52,13 +53,13 @@ Slack that rests on the typical-only SRAM models is an estimate.
 | channels between partitions | at most 12 um | 11.88 um | run R2, `make measure-floorplan` |
 | partition size | 22,000 cells, limit 44,000 | 19,722 by the sign-off count; 26,168 routed with taps, tree and hold buffers | run R3 |
 | top size | 16,000 cells, limit 48,000 synthesized logic | 39,905 synthesized; 56,765 routed | runs R1 and R2 |
-| clock insertion and skew | partition clock pins within 20 ps, boundary paths within 60 ps, at most 566 top hold buffers (the project's own) | partition registers 252.2 to 318.4 ps (R3); top after its tree (R12, slow corner): partition pins 0.0 ps apart, boundary skew 121.8 ps (74.9 ps fast), 6,055 hold buffers; port registers of clk 646.7 to 712.8 ps with taps, none over 55.6 ps from their mean (flow's own timing) | `make measure-clock`, `flow/scripts/clock_taps.tcl` |
+| clock insertion and skew | partition clock pins within 20 ps, boundary paths within 60 ps, at most 566 top hold buffers (the project's own) | partition registers 252.2 to 318.4 ps (R3); top after its tree (R15, slow corner): partition pins 0.0 ps apart, boundary skew 202.8 ps (125.3 ps fast), 2,280 hold cells; port registers of clk 687.4 to 768.6 ps with taps, none over 55.6 ps from their mean (flow's own timing) | `make measure-clock`, `flow/scripts/clock_taps.tcl` |
 | static IR drop | at most 3% per rail, shared as 2.0% top and 0.4% partition at peak | partition 0.274% VDD, 0.201% VSS (R3); top 4.71% VDD, 5.60% VSS (R2) | sign-off ir |
-| scan | full scan, 16 chains, no chain mixing clocks, within 10% of each other | partition 4 chains of 5,584 flops (R3) and top 16 chains of 53,980 flops (R2) shifted through in simulation of the final netlists; 76 tck flops out; the top's clk chains are now 3,504 and 4,188 flops (19.5% apart, R4 placement) | `make scan-sim`, `scripts/check_floorplan.py` |
+| scan | full scan, no chain mixing clocks, within 10% of each other | partition 4 chains of 5,584 flops (R3) and top 16 chains of 53,980 flops (R2) shifted through in simulation of the final netlists; 76 tck flops out; the top now has 17 chains, 16 of clk with 3,384 or 3,385 flops (0.03% apart, R15 placement) and one of hclk | `make scan-sim`, `scripts/check_floorplan.py` |
 | flat timing across the levels | met | slow corner setup -169.1 ps (169 endpoints), hold -47.6 ps (560); fast corner setup +50.7 ps, hold -60.6 ps (1,276) | run R2, `make flat-timing` |
 | routing and GDS | both levels, no violation | partition routed clean to GDS (R3); top 11,189 violations after 2 iterations (R2) | runs R2 and R3 |
 | memory BIST on the final netlists | every macro flagged when faulty | clean run done with no fail flag, a stuck data bit in bank 3 flagged alone (R3 netlists) | `make bist-gatesim`, `runs/bist_gatesim.rst` |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 29 checks (R3 database, cf58aa9); top 19 pass, 12 open in R2 | `runs/signoff.csv`, `signoff/pending` |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 28 checks (R15 database, bfe5a7c); top 19 pass, 12 open in R2 | `runs/signoff.csv`, `signoff/pending` |
 
 ## Hand-off views
 
