@@ -12,16 +12,17 @@ import scan_shift_sim as scan
 ROOT = scan.ROOT
 BENCH = ["rtl/tex_l1_pkg.sv", "tb/tex_l1_tb.sv"]
 BENCH_TOP = "tex_l1_tb"
+BENCH_DUT = "dut"
 PARTITION = "tex_l1_bank"
 # the bench's BIST run as the sign-off runs it, with the first clock's period added last
 BIST_RUN = ["+test=bist", "+period_ns=1.111"]
-FAULT_PLUSARG = "+bist_fault"
 STATUS_BITS = 59
 MACROS = 58
 BUILD_SECONDS = 3 * 3600
 RUN_SECONDS = 3600
 
 MACRO_INSTANCE = re.compile(r"^\s*(fakeram_\w+|fakeregfile_\w+|tex_l1_bank)\s+(\\\S+|\w+)\s*\(", re.M)
+SCOPE = re.compile(r"\s*(?:\\(\S+)(?:\s+|$)|([A-Za-z_][\w$]*(?:\[\d+\])?)\s*)(?:\.|$)")
 
 
 # BIST_STATUS bits, in the order of the interface specification, section TAP
@@ -69,6 +70,50 @@ def macro_map(top_netlist, partition_netlist):
                 raise ValueError(f"{path} ({macro_master}) has no BIST flag of its own")
             found[flag] = (macro_master, path)
     return found
+
+
+# scopes of a hierarchical name, an escaped name running to the next blank
+def scopes(name):
+    parts = []
+    position = 0
+    while position < len(name):
+        found = SCOPE.match(name, position)
+        if not found or found.end() == position:
+            return None
+        parts.append(found[1] or found[2])
+        position = found.end()
+    return parts
+
+
+# the macro output bit that a case forces, its flag, and the plusarg under which the case acts
+def fault_case(path, macros, directions):
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", path.read_text(), flags=re.S)
+    plusargs = sorted(set(re.findall(r"\$test\$plusargs\s*\(\s*\"([^\"]+)\"\s*\)", text)))
+    if len(plusargs) != 1:
+        raise ValueError(f"must act under exactly one plusarg, and tests {plusargs or 'none'}")
+    targets = sorted({target.strip() for target in re.findall(r"\bforce\s+([^=;]+?)\s*=", text)})
+    if not targets:
+        raise ValueError("forces no macro output that has a BIST flag")
+
+    # partition macros are named u_bankN/<instance>, the top's by their flat instance name
+    forced = set()
+    for target in targets:
+        parts = scopes(target) or []
+        port = re.fullmatch(r"(\w+)(?:\[\d+\])?", parts[-1]) if parts else None
+        instance = "/".join(parts[2:-1])
+        match = [(flag, master) for flag, (master, name) in macros.items() if name == instance]
+        if (parts[:2] != [BENCH_TOP, BENCH_DUT] or not port or not match
+                or directions.get(match[0][1], {}).get(port[1]) != "output"):
+            raise ValueError(f"forces {target}, which is no output of a macro that has a BIST flag")
+        forced.add((match[0][0], match[0][1], instance, parts[-1]))
+    if len({flag for flag, _, _, _ in forced}) != 1:
+        raise ValueError(f"forces outputs of more than one macro ({', '.join(targets)})")
+
+    flag, _, instance, bit = sorted(forced)[0]
+    window = re.search(r"@\s*\(\s*posedge\s+([^)]+?)\s*\)", text)
+    window = re.sub(rf"^{BENCH_TOP}\.{BENCH_DUT}\.", "", window[1]) if window else "-"
+    return {"path": path, "name": path.stem, "plusarg": plusargs[0], "flag": flag, "macro": instance,
+            "bit": bit, "window": window}
 
 
 def written(path):
@@ -233,8 +278,8 @@ def status_hex(read):
 
 def record(path, context):
     names = flag_names()
-    clean, fault = context["clean"], context["fault"]
-    clean_read, fault_read = complete_read(clean), complete_read(fault)
+    clean, cases = context["clean"], context["cases"]
+    clean_read = complete_read(clean)
     done_reads = [read for read in clean["reads"] if read["length"] == STATUS_BITS and read["bits"][0] == "1"]
     done_times = [f"{read['time']:,} ns" for read in done_reads]
     quiet = not any("1" in read["bits"] for read in clean["reads"] if read not in done_reads)
@@ -275,7 +320,9 @@ def record(path, context):
               "     - bench",
               "     - BIST_STATUS, first read with done set",
               "     - fail flags set"]
-    for label, result, read in (("fault-free", clean, clean_read), ("stuck bit", fault, fault_read)):
+    runs = [("fault-free", clean)] + [(f"stuck bit, flag {case['flag']}", case["result"]) for case in cases]
+    for label, result in runs:
+        read = complete_read(result)
         bench = "PASS" if result["passed"] else ("FAIL" if result["failures"] else f"status {result['status']}")
         value = f"``{status_hex(read)}``" if read else "no complete read"
         flags = ", ".join(f"{index} ({names[index]})" for index in flagged(read)) if read else "-"
@@ -299,14 +346,34 @@ def record(path, context):
               f"The lane completion tables (bits 49 and 50) read {bits[49]} {bits[50]}, lane 0's return buffers "
               f"(bits 51 to 54) {' '.join(bits[51:55])}, and lane 1's (bits 55 to 58) {' '.join(bits[55:59])}.",
               "",
-              f"The stuck-bit run adds ``{context['case']}``, which holds one output bit of "
-              f"``{context['fault_path']}`` (flag {context['expected']}, {names[context['expected']]}) at 1 while "
-              "that partition's ``bist_run`` is high. Both runs share one build, and the module acts only with "
-              f"``{FAULT_PLUSARG}``. The bench's own check of BIST_STATUS stopped that run:",
+              "Each stuck-bit run adds one case to the bench. The case holds one output bit of its macro at 1 "
+              "while the signal in the table is high, and acts only under its own plusarg. All runs share one "
+              "build.",
+              "",
+              ".. list-table::",
+              "   :header-rows: 1",
+              "   :widths: 22 22 26 14 16",
+              "",
+              "   * - case",
+              "     - plusarg",
+              "     - bit held at 1",
+              "     - held while",
+              "     - flag"]
+    for case in cases:
+        lines += [f"   * - ``{case['path']}``", f"     - ``+{case['plusarg']}``",
+                  f"     - ``{case['bit']}`` of ``{case['macro']}``", f"     - ``{case['window']}``",
+                  f"     - {case['flag']} ({names[case['flag']]})"]
+    lines.append("")
+    if any("/" not in case["macro"] for case in cases):
+        lines += ["A case at the top takes its window from a partition's ``bist_run``, because one edge sets and "
+                  "clears the run of every engine, and the flat netlist keeps no port for the top's own.",
+                  ""]
+    lines += ["The bench's first failure in each stuck-bit run:",
               "",
               "::",
               ""]
-    lines += [f"   {line}" for line in fault["failures"][:1] or ["(no BENCH FAIL line)"]]
+    for case in cases:
+        lines += [f"   {case['name']}: {line}" for line in case["result"]["failures"][:1] or ["(no BENCH FAIL line)"]]
     lines += ["", "Verdict of ``scripts/bist_gatesim.py``:", "", "::", ""]
     lines += [f"   {line}" for line in context["verdict"]]
     lines += ["", f"This record is written by ``scripts/bist_gatesim.py`` (``make bist-gatesim``), last on "
@@ -315,11 +382,12 @@ def record(path, context):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="the bench's BIST run on the final netlists, fault-free and with "
-                                                 "one stuck bit")
+    parser = argparse.ArgumentParser(description="the bench's BIST run on the final netlists, fault-free and once "
+                                                 "with each stuck-bit case")
     parser.add_argument("--top-netlist", required=True, type=pathlib.Path)
     parser.add_argument("--partition-netlist", required=True, type=pathlib.Path)
-    parser.add_argument("--fault", required=True, type=pathlib.Path, help="module that forces one macro's output")
+    parser.add_argument("--fault", required=True, type=pathlib.Path, action="append",
+                        help="module that forces one macro's output under its own plusarg, once for each fault run")
     parser.add_argument("--out", required=True, type=pathlib.Path)
     parser.add_argument("--record", type=pathlib.Path)
     parser.add_argument("--threads", type=int, default=4)
@@ -336,7 +404,7 @@ def main():
         verdict.append(f"FAIL {text}")
 
     # inputs
-    for path in (arguments.top_netlist, arguments.partition_netlist, arguments.fault):
+    for path in [arguments.top_netlist, arguments.partition_netlist] + arguments.fault:
         if not path.exists():
             print(f"BIST GATESIM FAIL: {path} does not exist")
             return 1
@@ -344,12 +412,24 @@ def main():
     missing = [index for index in range(1, STATUS_BITS) if index not in macros]
     if len(macros) != MACROS or missing:
         fail(f"{len(macros)} macros in the netlists, no macro for flags {missing}")
-    case_text = arguments.fault.read_text()
-    target = re.search(r"^\s*force\s+([^=]+?)\s*=", case_text, re.M)
-    expected = flag_of(target[1]) if target else None
-    if expected is None:
-        print(f"BIST GATESIM FAIL: {arguments.fault} forces no macro output that has a BIST flag")
-        return 1
+
+    # fault cases
+    directions = scan.model_directions(scan.MACRO_MODELS)
+    cases = []
+    for path in arguments.fault:
+        try:
+            cases.append(fault_case(path, macros, directions))
+        except ValueError as error:
+            print(f"BIST GATESIM FAIL: {path} {error}")
+            return 1
+
+    # $test$plusargs matches by prefix, so a plusarg that begins another case's would enable both in one run
+    for case in cases:
+        for other in cases:
+            if other is not case and other["plusarg"].startswith(case["plusarg"]):
+                print(f"BIST GATESIM FAIL: {case['path']} acts under +{case['plusarg']}, which the run of "
+                      f"{other['path']} (+{other['plusarg']}) also enables")
+                return 1
 
     # simulation sources
     top_copy = work / "tex_l1_sim.v"
@@ -364,16 +444,18 @@ def main():
     configuration.write_text(CONFIGURATION)
     bench, bench_revision = bench_sources(arguments.bench_revision, arguments.top_netlist, work)
     sources = ([configuration] + bench + [top_copy, partition_copy, sequential] + scan.CELL_MODELS +
-               scan.PHYSICAL_MODELS + scan.macro_models(work) + [monitor, arguments.fault.resolve()])
+               scan.PHYSICAL_MODELS + scan.macro_models(work) + [monitor] +
+               [case["path"].resolve() for case in cases])
 
-    # one build serves both runs, the stuck bit being applied only with its plusarg
+    # one build serves every run, each stuck bit being applied only with its own plusarg
     status, build_seconds, reused = build(sources, work, arguments.threads)
     if status != 0 or not (work / "obj" / "bench").exists():
         print(f"BIST GATESIM FAIL: verilator ended with {status}, see {work / 'build.log'}")
         return 1
     print(f"bench built in {build_seconds:.0f} s" + (" before, and up to date" if reused else ""))
     clean = simulate(work, "fault_free", [], arguments.seed)
-    fault = simulate(work, "stuck_bit", [FAULT_PLUSARG], arguments.seed)
+    for case in cases:
+        case["result"] = simulate(work, case["name"], [f"+{case['plusarg']}"], arguments.seed)
     names = flag_names()
 
     # fault-free: bench passes, done set, no flag
@@ -387,18 +469,25 @@ def main():
             fail(f"fault-free run: BIST_STATUS at {read['time']} ns flags "
                  f"{', '.join(f'{index} {names[index]}' for index in flagged(read))}")
 
-    # stuck bit: the done read flags exactly the forced macro
-    fault_read = complete_read(fault)
-    if fault_read is None:
-        fail("stuck-bit run: no BIST_STATUS read with done set")
-    elif flagged(fault_read) != [expected]:
-        fail(f"stuck-bit run: BIST_STATUS flags {flagged(fault_read) or 'nothing'}, "
-             f"the case forces flag {expected} ({names[expected]})")
-    else:
-        verdict.append(f"stuck-bit run: BIST_STATUS {status_hex(fault_read)} flags {expected} ({names[expected]}) "
-                       f"alone, as the case expects")
-    if fault["passed"]:
-        fail("stuck-bit run: the bench passed")
+    # stuck bits: the done read flags exactly the forced macro, and no read flags another
+    for case in cases:
+        result, expected, label = case["result"], case["flag"], f"{case['name']} run"
+        read = complete_read(result)
+        if read is None:
+            fail(f"{label}: no BIST_STATUS read with done set")
+        elif flagged(read) != [expected]:
+            fail(f"{label}: BIST_STATUS flags {flagged(read) or 'nothing'}, "
+                 f"the case forces flag {expected} ({names[expected]})")
+        else:
+            verdict.append(f"{label}: BIST_STATUS {status_hex(read)} flags {expected} ({names[expected]}) "
+                           f"alone, as the case expects")
+        for other in result["reads"]:
+            others = [index for index in flagged(other) if index != expected]
+            if other is not read and other["length"] == STATUS_BITS and others:
+                fail(f"{label}: BIST_STATUS at {other['time']} ns flags "
+                     f"{', '.join(f'{index} {names[index]}' for index in others)}")
+        if result["passed"]:
+            fail(f"{label}: the bench passed")
     if clean_read and not any(line.startswith("FAIL fault-free") for line in verdict):
         verdict.insert(0, f"fault-free run: bench PASS, BIST_STATUS {status_hex(clean_read)}, done and no fail flag")
     verdict.append("BIST GATESIM FAIL" if any(line.startswith("FAIL") for line in verdict) else "BIST GATESIM PASS")
@@ -419,14 +508,15 @@ def main():
                   ("bench", f"``tb/tex_l1_tb.sv`` and ``rtl/tex_l1_pkg.sv`` at {bench_revision}"),
                   ("plusargs", " ".join(BIST_RUN) + f", random start with seed {arguments.seed}")]
         record(arguments.record, {"date": f"{datetime.date.today():%Y-%m-%d}", "inputs": inputs, "clean": clean,
-                                  "fault": fault, "build_seconds": build_seconds, "case": arguments.fault,
-                                  "fault_path": macros[expected][1], "expected": expected, "verdict": verdict})
+                                  "cases": cases, "build_seconds": build_seconds, "verdict": verdict})
 
-    for result, read in ((clean, clean_read), (fault, fault_read)):
+    for result in [clean] + [case["result"] for case in cases]:
+        read = complete_read(result)
         print(f"{result['log'].stem}: {result['seconds']:.0f} s, bench "
               f"{'PASS' if result['passed'] else 'FAIL'}, BIST_STATUS {status_hex(read) if read else 'not read'}")
-    for line in fault["failures"][:1]:
-        print(f"stuck-bit run, bench: {line}")
+    for case in cases:
+        for line in case["result"]["failures"][:1]:
+            print(f"{case['name']} run, bench: {line}")
     print("\n".join(verdict))
     return 1 if verdict[-1].endswith("FAIL") else 0
 
