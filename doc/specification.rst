@@ -738,9 +738,9 @@ Size
 
 Size is counted in standard cells, with taps, endcaps and fill left out and the macros
 counted apart. The requirement's estimate of 192,000 cells is eight partitions of
-22,000 and a top of 16,000. The figures below come from the top's synthesis in run R14
-(commit dca0771) and from the partition's synthesis and routed database in run R3
-(commit 998d53d). The RTL of both levels is unchanged since those runs. The top's
+22,000 and a top of 16,000. The figures below come from run R16 (commit d7d08ba), the release run that
+rebuilt both levels from committed files, for the partition's synthesis and routed
+database and the top's synthesis. The top's
 routed count waits for the top's routed run. ``make size-table`` gives every figure in
 this section, and takes the top's routed database as ``SIZE_TOP_ROUTED``.
 
@@ -756,25 +756,25 @@ this section, and takes the top's routed database as ``SIZE_TOP_ROUTED``.
      - limit in sign-off
    * - ``tex_l1_bank``, each
      - 22,000
-     - 26,168 as routed
-     - 21,126 (run R3)
-     - 26,168 (run R3)
+     - 23,847 as routed
+     - 21,126 (run R16)
+     - 23,847 (run R16)
      - 44,000
    * - ``tex_l1`` own logic
      - 16,000
-     - 40,836 as synthesized, and the tree, hold and repair cells of the top's routed run
-     - 40,836 (run R14)
+     - 41,748 as synthesized, and the tree, hold and repair cells of the top's routed run
+     - 41,748 (run R16)
      - waiting for the top's routed run
      - 32,000 (synthesis may hold 1.5 times that)
    * - whole design, top and 8 partitions
      - 192,000
-     - 250,180, and the top's tree, hold and repair cells
-     - 209,844
+     - 232,524, and the top's tree, hold and repair cells
+     - 210,756
      - waiting for the top's routed run
      - none
 
-The planned size is 26,168 cells for each partition as routed and 40,836 cells of top
-logic as synthesized, 250,180 cells in all, 30% over the requirement's 192,000. The
+The planned size is 23,847 cells for each partition as routed and 41,748 cells of top
+logic as synthesized, 232,524 cells in all, 21.1% over the requirement's 192,000. The
 top's clock tree, hold and repair buffers come on top of this figure. They are read
 from the top's routed run and are not estimated here. The design has the 58 SRAM
 macros of the plan, six in each partition and ten at the top. No function was removed
@@ -790,18 +790,18 @@ entry, so the smallest accepted ``MISS_ENTRIES`` (16) would bring a partition to
 fewer entries would trade miss capacity for cells and the RTL is frozen.
 
 The first plan expected about five hold buffers on each macro input, about 2,400 a
-partition, and aimed synthesis near 19,500 cells. Run R3 has 3,304 hold buffers, of
-which only 215 stand before the data macros. Most of the others count with the fill
-registers, the miss entries and the output and request queues. The clock tree
-adds 1,398 cells, 705 of them in the miss entries, whose 32 entries have five gated
-clocks each. Repair adds 1,744 buffers and ties, and the flow removes 1,403 of the
-buffers that synthesis placed.
+partition, and aimed synthesis near 19,500 cells. Hold is repaired with the kit's delay
+cells (HB1xp67 to HB4xp67), and run R16 has 988 of them, none before the data macros.
+Run R3, which repaired hold with buffers, had 3,304. More than half of R16's count with
+the fill registers and the miss entries. The clock tree adds 1,398 cells, 705 of them
+in the miss entries, whose 32 entries have five gated clocks each. Repair adds 1,739
+buffers and ties, and the flow removes 1,403 of the buffers that synthesis placed.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 18 18
 
-   * - ``tex_l1_bank`` cells by class (run R3)
+   * - ``tex_l1_bank`` cells by class (run R16)
      - synthesized
      - routed
    * - logic
@@ -816,17 +816,17 @@ buffers that synthesis placed.
    * - clock tree
      - 0
      - 1,398
-   * - hold buffers
+   * - hold delay cells
      - 0
-     - 3,304
+     - 988
    * - repair, port buffers and ties
      - 0
-     - 1,744
+     - 1,739
    * - all
      - 21,126
-     - 26,168
+     - 23,847
 
-The routed partition also holds 1,578 taps and endcaps and 45,607 fill cells, which
+The routed partition also holds 1,578 taps and endcaps and 43,719 fill cells, which
 are not counted.
 
 A cell that synthesis named after its instance path belongs to that unit. Every
@@ -843,46 +843,46 @@ counts with the stations.
    :header-rows: 1
    :widths: 17 11 9 11 52
 
-   * - ``tex_l1_bank`` unit (run R3)
+   * - ``tex_l1_bank`` unit (run R16)
      - synthesized
      - routed
      - flip-flops and clock gates
      - what takes the cells
    * - miss entries
      - 5,733
-     - 7,212
+     - 6,563
      - 2,424
      - 32 entries of about 75 flip-flops (set, way, sector, state and four waiters of
        lane, node and slot), the searches for a free, a filled and an unsent entry in
        one cycle, the waiter lookup against every entry, and five gated clocks an entry.
    * - output queues, 2
      - 4,629
-     - 6,148
+     - 5,522
      - 1,636
      - Per lane two queued returns and the output register, 269 bits each (sector, node
        and slot), and the choice of the output among them and a fresh hit.
    * - pipe
      - 5,250
-     - 4,976
+     - 4,954
      - 190
      - Slot arbitration between fill, replay, L2 send and requests, four 34-bit tag
        compares with forwarding of the last allocation, and the miss entries' read
        multiplexers.
    * - request queues, 2
      - 1,659
-     - 2,341
+     - 1,937
      - 558
      - Per lane an input register and four entries of 53 bits (address, node and
        slot), and the selection of the head.
    * - fill
      - 794
-     - 2,100
+     - 1,725
      - 521
-     - Fill input register and write register, 256 bits each. Hold buffers are 930 of
-       the routed cells.
+     - Fill input register and write register, 256 bits each. Hold delay cells are 554
+       of the routed cells.
    * - sets
      - 2,018
-     - 2,016
+     - 2,000
      - 379
      - Sector valid bits and pseudo-LRU state of 32 sets (11 bits each), the read of a
        set's row with forwarding of the updates, and the victim choice.
@@ -893,10 +893,9 @@ counts with the stations.
      - March C- engines of the data and the tag macros.
    * - data arrays, 2
      - 279
-     - 579
+     - 364
      - 0
-     - Two 256x128 macros. The wrappers' BIST multiplexers on 138 inputs each, and 215
-       hold buffers.
+     - Two 256x128 macros and the wrappers' BIST multiplexers on 138 inputs each.
    * - tag arrays, 4
      - 71
      - 156
@@ -904,12 +903,12 @@ counts with the stations.
      - Four 32x46 macros and the wrappers' BIST multiplexers.
    * - bank logic
      - 106
-     - 102
+     - 88
      - 16
      - Registered reset, invalidation and BIST control and results.
    * - all
      - 21,126
-     - 26,168
+     - 23,847
      - 5,762
      - and 6 macros
 

@@ -261,6 +261,28 @@ typical only and derated by 10%, so every slack here is an estimate.
      - see ``route_r15.rst``
      - not counted
 
+   * - R16
+     - ``tex_l1_bank``
+     - d7d08ba
+     - release run from an empty build, to GDS, signed off whole and with ``--release``
+     - +23.1 (sign-off)
+     - 0
+     - +2.5 (sign-off)
+     - 0
+     - 0
+     - 23,847 (3,847 um2)
+
+   * - R16
+     - ``tex_l1``
+     - d7d08ba
+     - release run from an empty build; tree, global routing, detailed routing
+     - -36.2 (flow, placement parasitics)
+     - not read
+     - +10.0 (flow, after hold repair)
+     - 0 after 24 extra iterations (global route)
+     - see ``release_r16.rst``
+     - not counted
+
 Records of the runs that decided something:
 
 - ``top_place_p1.rst``: the first placed top, over its size limit, which led to the grant
@@ -289,6 +311,8 @@ Records of the runs that decided something:
   partition's rails at 1.25 times peak from run R3's whole sign-off run, written by
   ``scripts/ir_maps.py --partition`` alone; the top's maps wait for a sign-off run of a
   routed top of this RTL.
+- ``release_r16.rst``: the release run R16 from an empty build, its stage times, the
+  partition signed off whole and with ``--release``, and the top's detailed routing.
 - ``route_r8.rst``: runs R8 to R14, which decided the scan chains' stitching after the L2
   port registers move, the keep-outs of the north strip and the channels, the moves off
   the partitions ahead of legalisation and the clock taps for late port registers.

@@ -1,0 +1,105 @@
+Run R16: the release run from an empty build
+============================================
+
+Run R16 is ``make signoff`` at commit d7d08ba, started at 18:49 UTC on a machine whose
+``build/`` was empty. It rebuilt both levels from committed files, the partition on 14
+threads and the top on 10, and ran the partition's sign-off and own checks beside the
+top's flow. Later commits change no file that the run reads.
+
+Stage times
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - stage
+     - wall time
+     - note
+   * - partition, synthesis to GDS and its three timing views
+     - 39 min
+     - detailed routing 19.5 min; the ECO found nothing to repair
+   * - four-state simulation of the RTL
+     - 0.6 min
+     - beside the partition's flow
+   * - partition, whole sign-off run on 5 threads
+     - 30 min
+     - beside the top's flow
+   * - partition, hand-off views and scan shift simulation
+     - 5 min
+     - beside the top's flow
+   * - top, synthesis to placement
+     - 30 min
+     - global placement 13.7 min
+   * - top, tree, taps and hold repair
+     - 17.7 min
+     -
+   * - top, global routing
+     - 23.6 min
+     - 24 extra iterations
+   * - top, detailed routing
+     - see below
+     - peak 23.4 GB on 10 threads
+
+Partition
+---------
+
+The partition's whole sign-off run read SIGNOFF PASS with 29 checks::
+
+   figures: ... synth_cells=21126 ... cell_area_um2=3847.4 wire_length_um=2.2128e+05 power_mw=21.13 period_ns=1.111 setup_slack_ns=0.023138 hold_slack_ns=0.002507 timed_endpoints=37316 exceptions=7 excepted_endpoints=4
+   SIGNOFF PASS tex_l1_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures agree with those recorded for R15 in ``signoff.csv`` (the ``record`` check
+passed, 18 of 18), so they were not recorded again. ``signoff run --release`` on the same
+database, in a folder of its own on 4 threads, also read SIGNOFF PASS with 29 checks in
+32 minutes. The scan shift simulation of its final netlist passed (4 chains of 1,396
+flops), as did the four-state simulation of the RTL.
+
+Top, after the tree
+-------------------
+
+::
+
+   [INFO FLW-0100] clock taps: 5 taps, 37 leaves moved, 0 groups left, 1 tree buffers left without loads removed; port registers 692.0 to 773.7 ps, mean 737.0, 0 over 55.6 ps from it
+   [INFO FLW-0057] port budgets of clk count from u_lane1.ret_data[153]$_DFF_P_/CLK
+   [INFO RSZ-0046] Found 2451 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 682 hold buffers.
+   worst slack max -36.2
+   worst slack min 10.0
+
+The tree database holds 2,566 cells named ``hold<n>``, 2,551 of them ``HB4xp67``, and 522
+of them in R14's box at the fill pins. ``make measure-clock`` on it (placement
+parasitics, partition at its final database) reads a boundary skew of 201.8 ps slow and
+124.5 ps fast against 60 ps, from ``u_miss_port.g_queue[7].g_entry[0].stored[0]`` to
+bank 7, with the partition clock pins 0.0 ps apart. The top registers arrive at 320.9 to
+498.2 ps at the slow corner and the partition registers at 478.0 to 595.8 ps. ``make
+check-floorplan`` on the placed top reads 16 ``clk`` chains of 3,384 or 3,385 flops, the
+longest 0.03% over the shortest, at 65.7% utilization.
+
+Global routing read no overflow after 24 extra iterations, with 1,629,447 um of wire.
+
+Detailed routing
+----------------
+
+The router's counts after each iteration, on 10 threads::
+
+   iteration   0        1        2
+   violations  40,021   8,741    7,618
+   minutes     46.5     54.0     29.4
+
+Against R14 (44,669, 14,215 and 12,954 after the same iterations) the count falls
+faster. After iteration 2 the markers are mostly on M2 and M3::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   CutSpcTbl            0      0      0      0    101      0    128      0     49      0      3
+   EOL                  0    316      0    106      0    109      0     18      0      9      0
+   Metal Spacing       14     95      0    797      0     43      0     79      0     52      0
+   Recheck              4    213      0    163      0     23      0      0      0      0      0
+   Short                0    304     11   2680      7     69      2     15      1     14      0
+   eolKeepOut           0   1290      0    305      0    484      0     78      0     36      0
+
+What was not run
+----------------
+
+The router writes its marker report only when it ends, so where the markers of the
+iterations above lie was not read.
