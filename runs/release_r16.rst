@@ -38,8 +38,8 @@ Stage times
      - 23.6 min
      - 24 extra iterations
    * - top, detailed routing
-     - see below
-     - peak 23.4 GB on 10 threads
+     - 170 min
+     - killed in iteration 12 for lack of memory
 
 Partition
 ---------
@@ -83,12 +83,13 @@ Detailed routing
 
 The router's counts after each iteration, on 10 threads::
 
-   iteration   0        1        2
-   violations  40,021   8,741    7,618
-   minutes     46.5     54.0     29.4
+   iteration   0        1        2        3      4      5      6 to 11
+   violations  40,021   8,741    7,618    529    102    50     34, 40, 32, 32, 30, 30
+   minutes     46.5     54.0     29.4     16.9   4.5    2.1    about 0.5 each
 
-Against R14 (44,669, 14,215 and 12,954 after the same iterations) the count falls
-faster. After iteration 2 the markers are mostly on M2 and M3::
+Against R14 (44,669, 14,215 and 12,954 after the same iterations, then a stall near
+5,400) the count fell to 30, and the hold cells at the fill pins no longer hold it up.
+After iteration 2 the markers were mostly on M2 and M3::
 
    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
    CutSpcTbl            0      0      0      0    101      0    128      0     49      0      3
@@ -98,8 +99,32 @@ faster. After iteration 2 the markers are mostly on M2 and M3::
    Short                0    304     11   2680      7     69      2     15      1     14      0
    eolKeepOut           0   1290      0    305      0    484      0     78      0     36      0
 
+After iteration 11 the router's stubborn-tile iterations began, on the same 30 markers.
+Iteration 12 grew from 19 to 49 GB in 8 minutes, and the kernel killed it at 60% of
+its tiles::
+
+   Completing 60% with 30 violations.
+       elapsed time = 00:08:15, memory = 46371.80 (MB).
+   Command terminated by signal 9
+   Elapsed time: 2:49:51[h:]min:sec. CPU time: user 86075.20 sys 2913.09 (873%). Peak memory: 49001396KB.
+
+The router writes its database only at its end, so nothing of the run was kept, and
+the release run stopped with the top not built. The report that the router wrote after
+iteration 10 names the 30 markers. All but one lie on M3 between a signal wire and
+VDD or VSS (19 spacing and 11 shorts in all), spread over the spine from x 80 to
+570 um. Of the 28 signal nets, 14 are branches of the scan enable, which reaches every top
+flop, two feed hold cells and the others are ordinary logic. The last
+marker is an M2 spacing to the abstract of ``u_bank3``.
+
+The top now stops detailed routing after iteration 11 (``DETAILED_ROUTE_END_ITERATION``
+of 12, where it was 20), so that the router writes its database with what is left in
+its report. Detailed routing of R16's global-route database was started again with
+that bound on 10 threads (run R17).
+
 What was not run
 ----------------
 
-The router writes its marker report only when it ends, so where the markers of the
-iterations above lie was not read.
+The top has no routed database from this run, and none of the release run's items
+after the top's flow ran: the top's sign-off, hand-off views, scan shift simulation,
+measurements, flat timing and IR shares. Whether the 30 markers clear in the
+stubborn-tile iterations with fewer threads was not tried.

@@ -275,12 +275,12 @@ typical only and derated by 10%, so every slack here is an estimate.
    * - R16
      - ``tex_l1``
      - d7d08ba
-     - release run from an empty build; tree, global routing, detailed routing
+     - release run from an empty build; tree, global routing, detailed routing killed for lack of memory in iteration 12
      - -36.2 (flow, placement parasitics)
      - not read
      - +10.0 (flow, after hold repair)
      - 0 after 24 extra iterations (global route)
-     - see ``release_r16.rst``
+     - 30 after iteration 11 of detailed routing, 29 of them M3 against VDD or VSS; no database kept
      - not counted
 
 Records of the runs that decided something:
@@ -312,7 +312,8 @@ Records of the runs that decided something:
   ``scripts/ir_maps.py --partition`` alone; the top's maps wait for a sign-off run of a
   routed top of this RTL.
 - ``release_r16.rst``: the release run R16 from an empty build, its stage times, the
-  partition signed off whole and with ``--release``, and the top's detailed routing.
+  partition signed off whole and with ``--release``, and the top's detailed routing down
+  to 30 violations, killed for lack of memory, which decided the bound on its iterations.
 - ``route_r8.rst``: runs R8 to R14, which decided the scan chains' stitching after the L2
   port registers move, the keep-outs of the north strip and the channels, the moves off
   the partitions ahead of legalisation and the clock taps for late port registers.

@@ -95,8 +95,9 @@ export UPPER_LAYER_ADJUSTMENT = 0.05
 # evacuate.tcl does not reach, and in run R14 two of its wire buffers over the partitions found no row (DPL-0036);
 # what is left goes to the ECO stage on the routed database
 export SKIP_INCREMENTAL_REPAIR = 1
-# detailed routing is bounded to iterations 0 to 20, and what is left stands in the DRC report; run R3 left 8
-# violations after iteration 8, and iterations on so few markers take a minute or two
-export DETAILED_ROUTE_END_ITERATION = 20
+# detailed routing stops after iteration 11, the last of the guide tiles, and what is left stands in the DRC report;
+# in run R16 the stubborn-tile iteration 12 grew from 19 to 49 GB on 10 threads on 30 markers and was killed for
+# lack of memory
+export DETAILED_ROUTE_END_ITERATION = 12
 # the platform has no antenna diode, so the flow's repair loop after detailed routing could only run the router again
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -25,8 +25,9 @@ hold with delay cells (1,277 inserted by its tree step against R14's 6,210) and 
 own for the `hclk` flops; it reached global routing with no overflow and its detailed
 routing read 39,350 violations after iteration 0, with the later iterations not read.
 R16's detailed routing of the same flow fell from 40,021 violations after iteration 0 to
-7,618 after iteration 2 and was still running when these figures were written, so no
-routed top of this RTL exists yet. Every open item of the top stands in
+30 after iteration 11, and was then killed for lack of memory in its first stubborn-tile
+iteration, so no routed top of this RTL exists yet. The top's routing now stops after
+iteration 11. Every open item of the top stands in
 `signoff/pending` with its figure. The RTL was frozen at commit 8ee7702 (specification,
 section RTL freeze), and the top's RTL has changed since with reasons in its commits.
 The die is 641.0 x 262.0 um (167,942 um2) and a partition 135 x 92 um.
