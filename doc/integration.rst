@@ -142,8 +142,9 @@ The ``clk`` tree starts at the ``clk`` pin on the south edge. The partitions' cl
 hang on a trunk of matched stages along the spine, and the top registers that exchange
 data with the partitions are balanced to the partitions' registers. The Liberty views
 of the hand-off hold the insertion delay from the ``clk`` pin to the registers. In run
-R3 the top registers were clocked 494.0 to 608.8 ps after the ``clk`` pin (slow corner,
-placement parasitics, before routing). The final figures stand in the table of section
+R16 the top registers were clocked 320.9 to 498.2 ps after the ``clk`` pin and the
+partitions' registers 478.0 to 595.8 ps (slow corner, placement parasitics, after the
+tree). The final figures stand in the table of section
 Figures of the final run.
 
 Port budgets
@@ -415,8 +416,8 @@ Figures of the final run
 
 .. The figures below are taken from the final run, each with the run that made it.
 
-Cells that read placeholder are filled from the final run of each level, and each
-figure then names the run that made it. Until then the second column gives the
+Cells that read "waits for the routed top" are filled from the final run of each
+level, and each figure then names the run that made it. Until then the second column gives the
 specification's estimate or the latest earlier run.
 
 .. list-table::
@@ -429,37 +430,38 @@ specification's estimate or the latest earlier run.
      - run
    * - peak power, whole block
      - 189 mW (specification, estimate)
-     - placeholder
-     - placeholder
+     - waits for the routed top
+     -
    * - peak current at 0.63 V
      - 300 mA (specification, estimate)
-     - placeholder
-     - placeholder
+     - waits for the routed top
+     -
    * - static drop at the top, VDD and VSS
      - 2.62% and 2.50% (R3, ``--only ir``, 12 bump columns)
-     - placeholder
-     - placeholder
+     - waits for the routed top
+     -
    * - power of one partition
-     - about 21 mW (specification, estimate)
-     - 20.52 mW
-     - R3, partition sign-off
+     - about 21 mW (specification, estimate); 20.52 mW (R3)
+     - 21.13 mW
+     - R16, partition sign-off
    * - static drop in a partition, VDD and VSS
-     - share 0.4%
-     - 0.274% and 0.201%
-     - R3, partition sign-off
+     - share 0.4%; 0.274% and 0.201% (R3)
+     - 0.274% and 0.202%
+     - R16, partition sign-off
    * - ``clk`` insertion at the port registers, mean and spread
      - 494.0 to 608.8 ps at the top registers (R3, before routing)
-     - placeholder
-     - placeholder
+     - waits for the routed top
+     -
    * - scan flops per chain, longest chain
      - 53,980 flops in 16 chains (R2)
-     - placeholder
-     - placeholder
+     - waits for the routed top
+     -
 
 Open items
 ==========
 
-The block is not signed off. The partition passes its whole sign-off (run R3). The top
+The block is not signed off. The partition passes its whole sign-off (runs R3 and R16,
+and R16 with the release bars as well). The top
 has not passed its own, and ``signoff/pending`` lists each open check with its latest
 figure. Those that matter to integration are below.
 
@@ -479,18 +481,17 @@ figure. Those that matter to integration are below.
      - ``tdo`` settles up to 311.6 ps later in ``shift`` than its budget allows
    * - clocks
      - clock slew up to 179 ps against 60 ps, port registers up to 160 ps from their
-       mean against 55.6 ps, R2; with taps for late port registers, 646.7 to 712.8 ps
-       after the tree in R12 (flow's own timing, slow corner)
+       mean against 55.6 ps, R2; with taps for late port registers, 692.0 to 773.7 ps
+       after the tree in R16 (flow's own timing, slow corner)
      - the insertion delay of the views is not yet the final one
    * - static drop at the top
      - 4.71% VDD and 5.60% VSS against 2.0%, R2 whole run
      - the top's grid is not signed off, and the bump plan may still change with it
    * - routing, DRC, LVS of the top
-     - 8 violations after detailed routing, R3, not yet read by sign-off; the top of the
-       current RTL has not passed global routing (R12: 531 overflow where the spine
-       meets the east column, design review row L7)
-     - the layout view is not yet clean, and the east column's floorplan may still
-       change
+     - 30 violations after iteration 11 of detailed routing, 29 of them on M3 between
+       signal wires and the grid, R16, whose router was then killed for lack of memory
+       with no database kept
+     - the layout view is not yet clean
    * - equivalence, structure, logic checks of the top
      - passed on the top's tree database, not yet on a routed top
      - the netlist view is not yet proven against the RTL
