@@ -121,6 +121,24 @@ of 12, where it was 20), so that the router writes its database with what is lef
 its report. Detailed routing of R16's global-route database was started again with
 that bound on 10 threads (run R17).
 
+The ECO stage now also sends back to the router the signal nets that the router's
+report names at its leftover markers, and counts the markers among what it has to fix
+(``FLW-0067``). Where timing misses nothing, it repairs nothing and routes only those
+nets again. On a copy of R16's routed partition, given one marker on ``free_entry[1]``
+(``tests/cases/eco_marker_bank.rpt``), the repairing session routed that one net again::
+
+   [INFO FLW-0067] ECO: 1 markers in eco_marker_bank.rpt, on 1 signal nets
+   [INFO FLW-0052] ECO: 1 nets to route again
+   [INFO DRT-0199]   Number of violations = 1.
+
+The router's first iteration over the whole partition took about 12 minutes on 4
+threads and left one violation, and its later iterations were still running when this
+record was written. A report that names a net the design does not have
+(``tests/cases/eco_marker_unknown_net.rpt``) stops the session with ``FLW-0059``.
+A first form of the change, which repaired timing whenever there was anything to fix,
+inserted 598 hold delay cells in this clean partition to its 15 ps hold margin and sent
+1,090 nets back to the router, so timing repair now waits for a timing miss.
+
 What was not run
 ----------------
 

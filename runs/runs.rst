@@ -313,7 +313,8 @@ Records of the runs that decided something:
   routed top of this RTL.
 - ``release_r16.rst``: the release run R16 from an empty build, its stage times, the
   partition signed off whole and with ``--release``, and the top's detailed routing down
-  to 30 violations, killed for lack of memory, which decided the bound on its iterations.
+  to 30 violations, killed for lack of memory, which decided the bound on its iterations
+  and the ECO's routing of the nets at the router's leftover markers.
 - ``route_r8.rst``: runs R8 to R14, which decided the scan chains' stitching after the L2
   port registers move, the keep-outs of the north strip and the channels, the moves off
   the partitions ahead of legalisation and the clock taps for late port registers.

@@ -56,6 +56,40 @@ proc report_state {block limit} {
 }
 
 set state [report_state $block $clock_slew_limit]
+
+# signal nets at the router's leftover markers are routed again, since a marker between a net and the grid
+# outlasts the router's last iterations, whose stubborn tiles at the top outgrew the machine's memory (run R16)
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {[info exists ::env(ECO_DRC_REPORT)] && $::env(ECO_DRC_REPORT) ne ""} {
+  set drc_report $::env(ECO_DRC_REPORT)
+}
+if {![file exists $drc_report]} {
+  utl::error FLW 58 "ECO: the router's report $drc_report is missing"
+}
+set markers 0
+set drc_nets {}
+set stream [open $drc_report]
+while {[gets $stream line] >= 0} {
+  set line [string trim $line]
+  if {[string match "violation type:*" $line]} {
+    incr markers
+  } elseif {[string match "srcs:*" $line]} {
+    foreach source [split [string trim [string range $line 5 end]] " "] {
+      if {![string match "net:*" $source]} continue
+      set net [$block findNet [string range $source 4 end]]
+      if {$net eq "NULL"} {
+        utl::error FLW 59 "ECO: $drc_report names [string range $source 4 end], which is no net of the design"
+      }
+      if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set drc_nets [$net getName] 1
+      }
+    }
+  }
+}
+close $stream
+utl::info FLW 67 "ECO: $markers markers in [file tail $drc_report], on [dict size $drc_nets] signal nets"
+dict set state markers $markers
+
 if {[info exists ::env(ECO_REPORT_ONLY)] && $::env(ECO_REPORT_ONLY)} {
   utl::info FLW 53 "ECO: report only, [file tail $routed] is left as routed"
   exit
@@ -65,16 +99,6 @@ if {[tcl::mathop::+ {*}[dict values $state]] == 0} {
   exit
 }
 
-remove_fillers
-
-# only new and resized cells may move
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]]
@@ -86,65 +110,80 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [lsort $pins]
 }
 
-# the level's own routing resources, where it sets them ahead of global routing
-if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
-  source $::env(PRE_GLOBAL_ROUTE_TCL)
-} else {
-  source $::env(FASTROUTE_TCL)
-}
-global_route -start_incremental
+# timing repair only where timing misses; markers alone only send their nets back to the router
+set timing_misses [expr {[tcl::mathop::+ {*}[dict values $state]] - $markers}]
+if {$timing_misses > 0} {
+  remove_fillers
 
-# clock gates and clock buffers that drive slow clock pins go up one size, since repair_design leaves clock
-# nets alone
-set sizes {
-  ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R
-  ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
-  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-}
-set db [ord::get_db]
-for {set round 1} {$round <= 3} {incr round} {
-  set drivers {}
-  foreach sink [slow_clock_sinks $block $clock_slew_limit] {
-    foreach iterm [[$sink getNet] getITerms] {
-      if {[$iterm isOutputSignal]} { dict set drivers [[$iterm getInst] getName] [$iterm getInst] }
+  # only new and resized cells may move
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  set resized 0
-  foreach inst [dict values $drivers] {
-    set master [[$inst getMaster] getName]
-    if {[dict exists $sizes $master]} {
-      $inst swapMaster [$db findMaster [dict get $sizes $master]]
+
+  # the level's own routing resources, where it sets them ahead of global routing
+  if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+  } else {
+    source $::env(FASTROUTE_TCL)
+  }
+  global_route -start_incremental
+
+  # clock gates and clock buffers that drive slow clock pins go up one size, since repair_design leaves clock
+  # nets alone
+  set sizes {
+    ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R
+    ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
+    BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+  }
+  set db [ord::get_db]
+  for {set round 1} {$round <= 3} {incr round} {
+    set drivers {}
+    foreach sink [slow_clock_sinks $block $clock_slew_limit] {
+      foreach iterm [[$sink getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { dict set drivers [[$iterm getInst] getName] [$iterm getInst] }
+      }
+    }
+    set resized 0
+    foreach inst [dict values $drivers] {
+      set master [[$inst getMaster] getName]
+      if {[dict exists $sizes $master]} {
+        $inst swapMaster [$db findMaster [dict get $sizes $master]]
+        $inst setPlacementStatus PLACED
+        incr resized
+      }
+    }
+    utl::info FLW 54 "ECO: round $round, [dict size $drivers] clock drivers of slow clock pins, $resized resized"
+    if {$resized == 0} break
+    estimate_parasitics -global_routing
+  }
+
+  repair_design -slew_margin 10 -cap_margin 10
+  # detailed routing afresh moves hold by a few ps, so hold is repaired to a margin that outlasts it
+  repair_timing -setup -setup_margin 10 -verbose
+  set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+  unset_dont_use $delay_cells
+  repair_timing -hold -setup_margin 10 -hold_margin 15 -verbose
+  set_dont_use $delay_cells
+
+  # repair_timing can leave a hold endpoint that it gives up on (RSZ-0064); a delay cell in front of that pin alone
+  # mends it
+  set mended 0
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+    set pin [get_full_name [$path pin]]
+    insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -load_pins [get_pins $pin] -buffer_name eco_hold_$mended \
+      -net_name eco_hold_net_$mended
+    incr mended
+  }
+  utl::info FLW 55 "ECO: $mended hold endpoints mended with a delay cell each"
+  detailed_placement
+  foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED
-      incr resized
     }
-  }
-  utl::info FLW 54 "ECO: round $round, [dict size $drivers] clock drivers of slow clock pins, $resized resized"
-  if {$resized == 0} break
-  estimate_parasitics -global_routing
-}
-
-repair_design -slew_margin 10 -cap_margin 10
-# detailed routing afresh moves hold by a few ps, so hold is repaired to a margin that outlasts it
-repair_timing -setup -setup_margin 10 -verbose
-set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-unset_dont_use $delay_cells
-repair_timing -hold -setup_margin 10 -hold_margin 15 -verbose
-set_dont_use $delay_cells
-
-# repair_timing can leave a hold endpoint that it gives up on (RSZ-0064); a delay cell in front of that pin alone
-# mends it
-set mended 0
-foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
-  set pin [get_full_name [$path pin]]
-  insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -load_pins [get_pins $pin] -buffer_name eco_hold_$mended \
-    -net_name eco_hold_net_$mended
-  incr mended
-}
-utl::info FLW 55 "ECO: $mended hold endpoints mended with a delay cell each"
-detailed_placement
-foreach inst $locked {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
   }
 }
 
@@ -161,6 +200,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach name [dict keys $drc_nets] {
+  dict set touched $name 1
+}
 set changed 0
 foreach net [$block getNets] {
   set pins {}
@@ -176,7 +218,9 @@ foreach net [$block getNets] {
 utl::info FLW 52 "ECO: $changed nets to route again"
 # the routed wires already fill the layers to the level's adjustments, so the few new routes may cross a full
 # edge and are left to the detailed router
-global_route -end_incremental -allow_congestion
+if {$timing_misses > 0} {
+  global_route -end_incremental -allow_congestion
+}
 if {!$incremental} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
