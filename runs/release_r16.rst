@@ -130,10 +130,14 @@ nets again. On a copy of R16's routed partition, given one marker on ``free_entr
    [INFO FLW-0067] ECO: 1 markers in eco_marker_bank.rpt, on 1 signal nets
    [INFO FLW-0052] ECO: 1 nets to route again
    [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   worst slack max 23.1
+   worst slack min 2.5
 
-The router's first iteration over the whole partition took about 12 minutes on 4
-threads and left one violation, and its later iterations were still running when this
-record was written. A report that names a net the design does not have
+Each of the router's two iterations went over the whole partition, 13.5 minutes each
+on 4 threads, and the slack after extraction was the routed database's. At the top a
+pass of the router over the whole design took 46.5 minutes on 10 threads in R16, so the
+ECO's routing there will take about an hour for each iteration it needs. A report that names a net the design does not have
 (``tests/cases/eco_marker_unknown_net.rpt``) stops the session with ``FLW-0059``.
 A first form of the change, which repaired timing whenever there was anything to fix,
 inserted 598 hold delay cells in this clean partition to its 15 ps hold margin and sent
