@@ -149,4 +149,6 @@ What was not run
 The top has no routed database from this run, and none of the release run's items
 after the top's flow ran: the top's sign-off, hand-off views, scan shift simulation,
 measurements, flat timing and IR shares. Whether the 30 markers clear in the
-stubborn-tile iterations with fewer threads was not tried.
+stubborn-tile iterations with fewer threads was not tried. The hold repair reports 682
+insertions, while the tree database holds 2,566 cells named ``hold<n>``, 2,147 of them
+alone on their net and 419 in 178 chains of 2 to 5; the difference was not explained.
