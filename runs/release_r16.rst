@@ -116,10 +116,13 @@ VDD or VSS (19 spacing and 11 shorts in all), spread over the spine from x 80 to
 flop, two feed hold cells and the others are ordinary logic. The last
 marker is an M2 spacing to the abstract of ``u_bank3``.
 
-The top now stops detailed routing after iteration 11 (``DETAILED_ROUTE_END_ITERATION``
-of 12, where it was 20), so that the router writes its database with what is left in
-its report. Detailed routing of R16's global-route database was started again with
-that bound on 10 threads (run R17).
+The top now stops detailed routing after iteration 11, so that the router writes its
+database with what is left in its report. Detailed routing of R16's global-route
+database was started again on 10 threads with ``DETAILED_ROUTE_END_ITERATION`` at 12
+(run R17). It repeated R16's counts exactly (40,021, 8,741 and 7,618 after iterations 0
+to 2, and 30 after iteration 11), but the router runs the iteration that the bound names
+as well, so it began the stubborn-tile iteration 12 and was stopped there, again with no
+database kept. The bound is now 11.
 
 The ECO stage now also sends back to the router the signal nets that the router's
 report names at its leftover markers, and counts the markers among what it has to fix

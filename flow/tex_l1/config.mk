@@ -97,7 +97,7 @@ export UPPER_LAYER_ADJUSTMENT = 0.05
 export SKIP_INCREMENTAL_REPAIR = 1
 # detailed routing stops after iteration 11, the last of the guide tiles, and what is left stands in the DRC report;
 # in run R16 the stubborn-tile iteration 12 grew from 19 to 49 GB on 10 threads on 30 markers and was killed for
-# lack of memory
-export DETAILED_ROUTE_END_ITERATION = 12
+# lack of memory. The router runs its last iteration too, so the bound is 11, not 12 (run R17)
+export DETAILED_ROUTE_END_ITERATION = 11
 # the platform has no antenna diode, so the flow's repair loop after detailed routing could only run the router again
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -26,8 +26,9 @@ own for the `hclk` flops; it reached global routing with no overflow and its det
 routing read 39,350 violations after iteration 0, with the later iterations not read.
 R16's detailed routing of the same flow fell from 40,021 violations after iteration 0 to
 30 after iteration 11, and was then killed for lack of memory in its first stubborn-tile
-iteration, so no routed top of this RTL exists yet. The top's routing now stops after
-iteration 11. Every open item of the top stands in
+iteration, so no routed top of this RTL exists yet. R17 repeated those counts exactly on 10 threads,
+but its bound let the router begin the same iteration, and it was stopped there. The
+top's routing now stops after iteration 11. Every open item of the top stands in
 `signoff/pending` with its figure. The RTL was frozen at commit 8ee7702 (specification,
 section RTL freeze), and the top's RTL has changed since with reasons in its commits.
 The die is 641.0 x 262.0 um (167,942 um2) and a partition 135 x 92 um.
