@@ -283,6 +283,17 @@ typical only and derated by 10%, so every slack here is an estimate.
      - 30 after iteration 11 of detailed routing, 29 of them M3 against VDD or VSS; no database kept
      - not counted
 
+   * - R17
+     - ``tex_l1``
+     - 916cb74
+     - R16's global-route database routed again in detail, bounded at 12 iterations; stopped in iteration 12
+     - not read
+     - not read
+     - not read
+     - as R16
+     - 30 after iteration 11, as R16; no database kept
+     - not counted
+
 Records of the runs that decided something:
 
 - ``top_place_p1.rst``: the first placed top, over its size limit, which led to the grant
