@@ -133,7 +133,8 @@ if {$timing_misses > 0} {
   global_route -start_incremental
 
   # clock gates and clock buffers that drive slow clock pins go up one size, since repair_design leaves clock
-  # nets alone
+  # nets alone. The extracted parasitics stay valid, as no wire moves; estimating them again from global routing
+  # here stopped repair_design with EST-0104 (run R18)
   set sizes {
     ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R
     ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
@@ -158,7 +159,6 @@ if {$timing_misses > 0} {
     }
     utl::info FLW 54 "ECO: round $round, [dict size $drivers] clock drivers of slow clock pins, $resized resized"
     if {$resized == 0} break
-    estimate_parasitics -global_routing
   }
 
   repair_design -slew_margin 10 -cap_margin 10
