@@ -430,16 +430,16 @@ specification's estimate or the latest earlier run.
      - run
    * - peak power, whole block
      - 189 mW (specification, estimate)
-     - waits for the routed top
-     -
+     - 270.9 mW
+     - R18, top sign-off, not signed off
    * - peak current at 0.63 V
      - 300 mA (specification, estimate)
      - waits for the routed top
      -
    * - static drop at the top, VDD and VSS
      - 2.62% and 2.50% (R3, ``--only ir``, 12 bump columns)
-     - waits for the routed top
-     -
+     - 2.46% and 1.98%, VDD over the top's 2.0% share
+     - R18, top sign-off, not signed off
    * - power of one partition
      - about 21 mW (specification, estimate); 20.52 mW (R3)
      - 21.13 mW
@@ -450,12 +450,12 @@ specification's estimate or the latest earlier run.
      - R16, partition sign-off
    * - ``clk`` insertion at the port registers, mean and spread
      - 494.0 to 608.8 ps at the top registers (R3, before routing)
-     - waits for the routed top
-     -
+     - mean 750.3 ps at the slow corner, up to 305.0 ps from it (lane 1's return registers)
+     - R18, top sign-off, not signed off
    * - scan flops per chain, longest chain
      - 53,980 flops in 16 chains (R2)
-     - waits for the routed top
-     -
+     - 54,219 flops in 17 chains, longest 3,385
+     - R18, ``make scan-sim``
 
 Open items
 ==========

@@ -740,9 +740,10 @@ Size is counted in standard cells, with taps, endcaps and fill left out and the 
 counted apart. The requirement's estimate of 192,000 cells is eight partitions of
 22,000 and a top of 16,000. The figures below come from run R16 (commit d7d08ba), the release run that
 rebuilt both levels from committed files, for the partition's synthesis and routed
-database and the top's synthesis. The top's
-routed count waits for the top's routed run. ``make size-table`` gives every figure in
-this section, and takes the top's routed database as ``SIZE_TOP_ROUTED``.
+database and the top's synthesis, and from run R18 (commit abd6344) for the top's
+routed database, which is routed but not yet signed off. ``make size-table`` gives
+every figure in this section, and takes the top's routed database as
+``SIZE_TOP_ROUTED``.
 
 .. list-table::
    :header-rows: 1
@@ -764,19 +765,25 @@ this section, and takes the top's routed database as ``SIZE_TOP_ROUTED``.
      - 16,000
      - 41,748 as synthesized, and the tree, hold and repair cells of the top's routed run
      - 41,748 (run R16)
-     - waiting for the top's routed run
+     - 52,779 (run R18)
      - 32,000 (synthesis may hold 1.5 times that)
    * - whole design, top and 8 partitions
      - 192,000
      - 232,524, and the top's tree, hold and repair cells
      - 210,756
-     - waiting for the top's routed run
+     - 243,555
      - none
 
 The planned size is 23,847 cells for each partition as routed and 41,748 cells of top
 logic as synthesized, 232,524 cells in all, 21.1% over the requirement's 192,000. The
-top's clock tree, hold and repair buffers come on top of this figure. They are read
-from the top's routed run and are not estimated here. The design has the 58 SRAM
+top's clock tree, hold and repair buffers come on top of this figure. Run R18 routed
+the top with 2,022 clock tree cells, 2,566 hold delay cells and 10,281 repair buffers
+and ties, and with 3,841 fewer buffers from synthesis, which brings the whole design
+as routed to 243,555 cells, 26.9% over the requirement's figure. Most of the top's
+repair is in the lane units (2,892), the return stations (2,637) and the fill port
+(2,171, with 743 of the hold cells), where the ports and register files lie far from
+the logic that drives them. R18's repair and hold counts come from a top that is not
+yet closed, so they can still move. The design has the 58 SRAM
 macros of the plan, six in each partition and ten at the top. No function was removed
 to approach the first figure, and no logic was added to reach a size. The plan's
 holding registers on the return lane were replaced by grants (the design review, row

@@ -293,6 +293,16 @@ typical only and derated by 10%, so every slack here is an estimate.
      - as R16
      - 30 after iteration 11, as R16; no database kept
      - not counted
+   * - R18
+     - ``tex_l1``
+     - abd6344
+     - R16's global-route database routed in detail to iteration 11, then GDS without the ECO; whole sign-off run (extracted)
+     - -727.6 (slow)
+     - -127,800 (slow, 815 endpoints)
+     - -298.6 (fast, 1,298 endpoints)
+     - as R16
+     - 30 after iteration 11, as R16
+     - 52,779 (7,936.1 um2)
 
 Records of the runs that decided something:
 
@@ -313,8 +323,9 @@ Records of the runs that decided something:
 - ``tree_r4.rst``: the top's clock trunk and L2 port registers (runs R4 to R7), which
   decided the request stage's enable multiplexers and the L2 port registers' places in
   the channels.
-- ``bist_gatesim.rst``: memory BIST from the TAP on run R3's final netlists, clean and with
-  a stuck data bit.
+- ``bist_gatesim.rst``: memory BIST from the TAP on the final netlists of R18's top and
+  R16's partition, clean and with a stuck bit in a partition SRAM and in a top register
+  file.
 - ``route_r15.rst``: R14's detailed routing, stalled at the L2 fill pins by hold buffers,
   and run R15, which decided the hold repair by delay cells and the port budgets counted
   from the finished tree.
@@ -329,3 +340,6 @@ Records of the runs that decided something:
 - ``route_r8.rst``: runs R8 to R14, which decided the scan chains' stitching after the L2
   port registers move, the keep-outs of the north strip and the channels, the moves off
   the partitions ahead of legalisation and the clock taps for late port registers.
+- ``route_r18.rst``: the first routed top of the current RTL and its whole sign-off
+  run, which found the detours of global routing at the register files of the east
+  column.

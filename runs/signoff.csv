@@ -1,21 +1,21 @@
 name,figure,value
 tex_l1,bench_hit_bytes_per_cycle,64
 tex_l1,bench_hit_latency_cycles,12
-tex_l1,bench_workload_end_ns,2760.28
-tex_l1,bench_workload_start_ns,538.279
-tex_l1,cell_area_um2,7958.89
+tex_l1,bench_workload_end_ns,2731.39
+tex_l1,bench_workload_start_ns,509.393
+tex_l1,cell_area_um2,7936.1
 tex_l1,core_area_um2,165927
 tex_l1,die_area_um2,167942
-tex_l1,excepted_endpoints,1258
+tex_l1,excepted_endpoints,1283
 tex_l1,exceptions,13
-tex_l1,hold_slack_ns,-0.142279
+tex_l1,hold_slack_ns,-0.298647
 tex_l1,max_delays_ns,1
 tex_l1,period_ns,1.111
-tex_l1,power_mw,256.826
-tex_l1,setup_slack_ns,-0.314382
-tex_l1,synth_cells,39887
-tex_l1,timed_endpoints,69644
-tex_l1,wire_length_um,1.46531e+06
+tex_l1,power_mw,270.903
+tex_l1,setup_slack_ns,-0.727604
+tex_l1,synth_cells,41748
+tex_l1,timed_endpoints,71089
+tex_l1,wire_length_um,1.53209e+06
 tex_l1_bank,bench_hit_bytes_per_cycle,64
 tex_l1_bank,bench_hit_latency_cycles,12
 tex_l1_bank,bench_workload_end_ns,2731.39

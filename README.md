@@ -14,21 +14,20 @@ The design is not signed off. The partition passes its whole sign-off run: run R
 (`runs/route_r3.rst`), run R15, rebuilt from committed files at commit bfe5a7c
 (SIGNOFF PASS, 28 checks, recorded in `runs/signoff.csv`), and run R16, the release
 run `make signoff` from an empty build at commit d7d08ba (SIGNOFF PASS with 29 checks,
-and again with `--release`, `runs/release_r16.rst`). The top's last whole sign-off
-run is R2's (`runs/route_r2.rst`). Runs R4 to R14 (`runs/tree_r4.rst`,
-`runs/route_r8.rst`) rebuilt the top with the partitions' clock trunk, the L2 port
-registers beside their pins, the scan chains stitched after they move, keep-outs in the
-north strip and outer channels, and clock taps for late port registers. R14 reached
-global routing with no overflow, but its detailed routing stalled at 5,416 violations,
-nearly all among hold buffers at the L2 fill pins (`runs/route_r15.rst`). R15 repairs
-hold with delay cells (1,277 inserted by its tree step against R14's 6,210) and has a scan chain of its
-own for the `hclk` flops; it reached global routing with no overflow and its detailed
-routing read 39,350 violations after iteration 0, with the later iterations not read.
-R16's detailed routing of the same flow fell from 40,021 violations after iteration 0 to
-30 after iteration 11, and was then killed for lack of memory in its first stubborn-tile
-iteration, so no routed top of this RTL exists yet. R17 repeated those counts exactly on 10 threads,
-but its bound let the router begin the same iteration, and it was stopped there. The
-top's routing now stops after iteration 11. Every open item of the top stands in
+and again with `--release`, `runs/release_r16.rst`). Runs R4 to R16 rebuilt the top
+with the partitions' clock trunk, the L2 port registers beside their pins, the scan
+chains stitched after they move, keep-outs in the north strip and outer channels, clock
+taps for late port registers, hold repair with delay cells and a scan chain of its own
+for the `hclk` flops (`runs/tree_r4.rst`, `runs/route_r8.rst`, `runs/route_r15.rst`,
+`runs/release_r16.rst`). Run R18 (`runs/route_r18.rst`, commit abd6344) is the first
+routed top of the current RTL. Its detailed routing stopped after iteration 11 with 30
+markers, and the top's whole sign-off run read it without an ECO: SIGNOFF FAIL, with
+17 checks passed, six failed only on old pending rows that they no longer need (now
+removed), and six open with their figures: routing, LVS (2 shorts), IR (VDD 2.46%
+against 2.0%), slack, clocks and electrical. The cause of most of its misses is recorded: global routing cleared its overflow at the
+register files of the east column by detours of up to 475 um, on data nets to the
+register files' pins and on the clock of lane 1's output registers, and nothing timed
+those nets before detailed routing. Every open item of the top stands in
 `signoff/pending` with its figure. The RTL was frozen at commit 8ee7702 (specification,
 section RTL freeze), and the top's RTL has changed since with reasons in its commits.
 The die is 641.0 x 262.0 um (167,942 um2) and a partition 135 x 92 um.
@@ -39,42 +38,42 @@ Figures name their run and commit. The testbench, coverage and mutant figures co
 from the sign-off command's runs of `bench`, `coverage` and `mutants`. Partition
 figures of run R3 come from its whole sign-off run (recorded at 998d53d in
 `runs/signoff.csv`) and from the project's scripts on the same database. Top figures
-of run R2 come from its whole sign-off run (recorded at 75b90c2) and from `make measure
-MEASURE_STAGE=6_final` on the R2 databases. Partition figures of run R16 come from its whole sign-off run (commit d7d08ba, whose
-figures match those recorded for R15) and from `make size-table`. Top figures of run R16
-come from the flow's log, `make measure-clock`, `make check-floorplan` and `make
-size-table` on its tree, placed and synthesized databases (commit d7d08ba).
+of run R18 come from its whole sign-off run (commit abd6344, recorded in
+`runs/signoff.csv`) and from `make measure`, `make scan-sim`, `make flat-timing`, `make
+bist-gatesim` and `make size-table` on its final database, with the partition at R16's. Partition figures of run R16 come from its whole sign-off run (commit d7d08ba, whose
+figures match those recorded for R15) and from `make size-table`. Top synthesis figures of run R16 come from `make size-table` (commit d7d08ba).
 Slack that rests on the typical-only SRAM models is an estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 900 MHz | partition setup +23.1 ps (R16); top setup -163 ps at 166 endpoints (R2) | sign-off |
-| hold at every corner | met | partition +2.5 ps (R16); top -142 ps at 1,965 endpoints (slow) and 2,174 (fast), partition outputs to the return stations (R2) | sign-off |
+| core clock at SS, 0.63 V, 100 C | 900 MHz | partition setup +23.1 ps (R16); top setup -727.6 ps at 815 endpoints (R18, routed, no ECO), at the register files' write data over detoured nets | sign-off |
+| hold at every corner | met | partition +2.5 ps (R16); top -298.6 ps at 1,298 endpoints (fast) and -263.3 ps at 657 (slow), lane 1's output registers behind a detoured clock (R18) | sign-off |
 | hit latency, pin to pin | at most 12 cycles | 12 | bench run latency, 910752e |
 | hit throughput | at least 62 bytes per cycle | 64.0 | bench run peak, 910752e |
 | peak workload | every bank hitting, a fill each cycle, both lanes busy | 2.00 returns, 1.00 fill and 1.00 L2 read per cycle | bench run workload, 910752e |
 | coverage | 90% of lines and branches | 100% and 99.8% (top), 100% and 100% (partition) | coverage, 0bb4de9 |
 | mutants caught | 26 of 30 and 14 of 20 | 28 and 20 (top), 29 and 17 (partition) | mutants, 176196e |
-| gate-level simulation | every bench run on both netlists | all runs pass at both levels, BIST included, from random and all-ones starts | sign-off gatesim, partition R3, top R2 |
-| SLVT share of cells | at most 25% | 8.4% (partition, R3); 9.9% (top) and 8.5% (whole design, 269,525 cells) in R2 | `scripts/check_threshold.py` |
+| gate-level simulation | every bench run on both netlists | all runs pass at both levels, BIST included, from random and all-ones starts | sign-off gatesim, partition R16, top R18 |
+| SLVT share of cells | at most 25% | 16.5% (top) and 10.8% (whole design, 243,555 cells), R18 top with R16 partition | `make measure-threshold` |
 | partition starting utilization | 54% | 54.9% at the floorplan, 59.4% routed | run R3, `scripts/measure_floorplan.py` |
 | channels between partitions | at most 12 um | 11.88 um | run R2, `make measure-floorplan` |
 | partition size | 22,000 cells, limit 44,000 | 21,126 synthesized; 23,847 routed with tree, hold and repair cells, taps and fill left out | run R16, `make size-table` |
-| top size | 16,000 cells, limit 48,000 synthesized logic | 41,748 synthesized (R16); routed count waits for the routed top | run R16, `make size-table` |
-| clock insertion and skew | partition clock pins within 20 ps, boundary paths within 60 ps, at most 566 top hold buffers (the project's own) | partition registers 252.2 to 318.4 ps (R3); top after its tree (R16, slow corner): partition pins 0.0 ps apart, boundary skew 201.8 ps (124.5 ps fast), 2,566 hold cells; port registers of clk 692.0 to 773.7 ps with taps, none over 55.6 ps from their mean (flow's own timing) | `make measure-clock`, `flow/scripts/clock_taps.tcl` |
-| static IR drop | at most 3% per rail, shared as 2.0% top and 0.4% partition at peak | partition 0.274% VDD, 0.201% VSS (R3), 0.274% and 0.202% (R16); top 4.71% VDD, 5.60% VSS (R2) | sign-off ir |
-| scan | full scan, no chain mixing clocks, within 10% of each other | partition 4 chains of 5,584 flops (R3) and top 16 chains of 53,980 flops (R2) shifted through in simulation of the final netlists; 76 tck flops out; the top now has 17 chains, 16 of clk with 3,384 or 3,385 flops (0.03% apart, R16 placement) and one of hclk | `make scan-sim`, `scripts/check_floorplan.py` |
-| flat timing across the levels | met | slow corner setup -169.1 ps (169 endpoints), hold -47.6 ps (560); fast corner setup +50.7 ps, hold -60.6 ps (1,276) | run R2, `make flat-timing` |
-| routing and GDS | both levels, no violation | partition routed clean to GDS (R3 and R16); top 11,189 violations after 2 iterations (R2) | runs R2 and R3 |
-| memory BIST on the final netlists | every macro flagged when faulty | clean run done with no fail flag, a stuck data bit in bank 3 flagged alone (R3 netlists) | `make bist-gatesim`, `runs/bist_gatesim.rst` |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 29 checks, and SIGNOFF PASS with `--release` (R16, d7d08ba); top 19 pass, 12 open in R2 | `runs/signoff.csv`, `signoff/pending` |
+| top size | 16,000 cells, limit 48,000 synthesized logic | 41,748 synthesized (R16); 52,779 routed (R18), 243,555 for the whole design | runs R16 and R18, `make size-table` |
+| clock insertion and skew | partition clock pins within 20 ps, boundary paths within 60 ps, at most 566 top hold buffers (the project's own) | routed top (R18, extracted): partition pins 11.9 ps apart (8.7 fast), boundary skew 234.7 ps slow and 205.6 ps fast, 2,566 hold cells | `make measure-clock` |
+| static IR drop | at most 3% per rail, shared as 2.0% top and 0.4% partition at peak | partition 0.274% VDD, 0.202% VSS (R16); top 2.46% VDD (17.2 mV, beside the east column's register files) and 1.98% VSS (R18, the sign-off run's drop analysis) | sign-off ir |
+| scan | full scan, no chain mixing clocks, within 10% of each other | partition 4 chains of 1,396 flops (R16); top 17 chains of 54,219 flops (R18), 16 of clk with 3,384 or 3,385 flops and one of 60 hclk flops, shifted through in simulation of the final netlists; tck flops out | `make scan-sim` |
+| flat timing across the levels | met | slow corner setup -727.6 ps (914 endpoints), hold -263.3 ps (655); fast corner setup -303.7 ps (122), hold -298.6 ps (1,314) | run R18 with the R16 partition, `make flat-timing` |
+| routing and GDS | both levels, no violation | partition routed clean to GDS (R3 and R16); top routed to GDS with the router's 30 markers left after iteration 11 (R18) | runs R16 and R18 |
+| memory BIST on the final netlists | every macro flagged when faulty | clean run done with no fail flag; a stuck bit in bank 3 data SRAM 1 and one in lane 1's return buffer 2 each flagged alone (R18 top, R16 partition) | `make bist-gatesim`, `runs/bist_gatesim.rst` |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 29 checks, and SIGNOFF PASS with `--release` (R16, d7d08ba); top SIGNOFF FAIL in R18 (abd6344): 17 passed, 6 failed only on their stale pending rows, now removed (structure, equiv, macros, rtl, drc, levels), 6 open | `runs/signoff.csv`, `signoff/pending`, `runs/route_r18.rst` |
 
 ## Hand-off views
 
 `make handoff` writes each level's views from its final database, one corner a session
 for Liberty and SPEF and one mode a session for SDC. The partition's were built from run
-R16's final database by the release run (commit d7d08ba). The top has no final database of its
-current RTL, so its views are not built.
+R16's final database by the release run (commit d7d08ba). The top's were built from run
+R18's final database (commit abd6344), which is routed but not signed off, and `make
+handoff-check` passed on both levels.
 
 | view | path | corner or mode | run |
 |---|---|---|---|
@@ -84,7 +83,7 @@ current RTL, so its views are not built.
 | timing | `build/handoff/tex_l1_bank/tex_l1_bank_{slow,typical,fast}.lib` | slow, typical, fast | R16 |
 | parasitics | `build/handoff/tex_l1_bank/tex_l1_bank_{slow,typical,fast}.spef` | slow, typical, fast (the kit has one set of extraction rules, so the three differ only in their date line) | R16 |
 | constraints | `build/handoff/tex_l1_bank/tex_l1_bank_{func,shift,capture}.sdc` | func, shift, capture | R16 |
-| top views | `build/handoff/tex_l1/` | all | not built |
+| top views | `build/handoff/tex_l1/` (GDS, LEF, netlist, Liberty and SPEF at three corners, SDC of three modes) | all | R18, not signed off |
 
 ## Protocol models
 
