@@ -351,6 +351,11 @@ fF/um), and are estimates.
        logic into the spine's east end (run R13: setup -274.1 ps after the tree, 6,991
        overflow after five extra iterations). The west column now faces the spine
        (run R14), so that only the east column's files and the return pins are reached
-       across it. If that does not clear it, the west column moves to the east
-       column's north and south ends, where the fill registers now stand.
-     - global routing of the top (runs R12 to R14)
+       across it. That cleared the overflow only by detours: in run R18, 189 nets
+       were routed over 2.5 times their half perimeter, all in x 440 to 640 um, and
+       their extracted delay gave -727.6 ps of setup slack. The west column now stands
+       beside the partitions, north and south of the spine's end, and faces east into
+       the middle (run R19), so that the spine meets the middle on every layer.
+       Global routing of R19 cleared its overflow after 6 extra iterations (R18: 24),
+       with 2 nets over that bound, both in the spine west of x 312 um.
+     - global routing of the top (runs R12 to R14, R18 and R19)

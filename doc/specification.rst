@@ -563,7 +563,10 @@ is 33 ps and hold uncertainty 8 ps on all three clocks.
 The ``clk`` tree has two parts, both rooted at the ``clk`` pin on the south edge. The
 top registers, clock gates and register files hang on the tree that the flow builds,
 with the register files taken off it and fed from a leaf's third stage up, so that
-they are clocked ahead of their registers. The eight partition clock pins hang on a
+they are clocked ahead of their registers. A leaf drives at most 12 registers within
+about 27 um (from run R19). The builder's own clusters spanned up to 72 um, and their
+leaves reached 122 ps of clock slew at the typical corner in run R18, against the 60 ps
+limit. The eight partition clock pins hang on a
 trunk of their own: a stage at the ``clk`` pin, a chain of delay stages, and an H-tree
 of matched stages along the spine, one per column between its north and south pins
 and one at the midpoint of each pair. Every partition pin therefore sees the same
@@ -1049,10 +1052,13 @@ The width is 15 + 4 x 135 + 3 x 12 + 50 = 641 um and the height 5 + 92 + 68 + 92
 262 um. The 135 x 92 um outline holds 12,420 um\ :sup:`2`, so the estimate of 22,000
 cells places at 53% and 54% is reached at 22,700 cells. A lane's five macros, split
 three and two between its columns, stand at most 3 x 28.0 = 84 um tall in its 131 um
-half of the east edge. Both columns face west: the west column's pins face the spine,
-where the lanes' logic stands, and the east column's the 26.5 um between the columns.
-(Facing each other, as first planned, every net to the west column's files crossed the
-column itself, over which only M5 to M7 run; design review, row L7.)
+half of the east edge. The east column's three files of a lane stand on the east edge
+and face west. The west column's two stand beside the partitions, north and south of the
+spine's end, and face east, so that both columns' pins face the 26.5 um between the
+columns and the spine meets that middle on every layer. (A register file blocks M1 to
+M4, and only M6 runs east and west over it. Standing across the spine's end, as first
+planned and up to run R18, the west column left the lanes' logic one 4 um gap and M6 to
+reach the middle, and global routing paid for it with detours; design review, row L7.)
 
 In a partition the two data SRAMs stand at the far corners with their pins facing
 inward, the four tag SRAMs sit near the spine edge, and the miss entries and output

@@ -63,3 +63,17 @@ measure-clock:
 	done; \
 	exit $$status
 
+
+# Detours of the top's global route (flow/scripts/route_detours.tcl, scripts/route_detours.py): nets routed over
+# 150 um and 2.5 times their pins' half perimeter, and the worst slack on global-route parasitics. It judges a change
+# at global routing; the script is first seen to refuse a report with an unparsed line.
+DETOUR_SOURCE ?= $(CURDIR)/$(TOP_RESULTS)/5_1_grt.odb
+DETOUR_GUIDE ?= $(dir $(DETOUR_SOURCE))route.guide
+.PHONY: top-detours
+top-detours:
+	$(call measure_refuse,$(PYTHON) scripts/route_detours.py tests/cases/detours_unparsed.txt,\
+	  $(TOP_MEASURE_DIR)/cases/detours_unparsed.log,unparsed line)
+	$(TOP_MEASURE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_detours.tcl RUN_LOG_NAME_STEM=route_detours \
+	  DETOUR_ODB=$(DETOUR_SOURCE) DETOUR_GUIDE=$(DETOUR_GUIDE) DETOUR_OUT=$(TOP_MEASURE_DIR)/detours/lengths.txt
+	$(PYTHON) scripts/route_detours.py $(TOP_MEASURE_DIR)/detours/lengths.txt --report $(TOP_MEASURE_DIR)/detours.txt
+	cat $(TOP_MEASURE_DIR)/detours/lengths.txt.timing

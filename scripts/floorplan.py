@@ -116,10 +116,13 @@ def top_plan(bank):
                                x=round(first_x + column * column_pitch, 4), y=north_y if north else south_y,
                                orient="R0" if north else "MX"))
 
-    # lane units: two macro columns a lane, both facing west, lane 0 in the north half. The west column faces the
-    # spine, where the lanes' logic stands: facing the middle of the east column (runs up to R12), every net to its
-    # files crossed the column itself, over which only M5 to M7 run (design review, row L7)
+    # lane units: two macro columns a lane, lane 0 in the north half. The east column's files face west, into the
+    # middle between the columns. The west column stands beside the partitions, north and south of the spine's end,
+    # and faces east into the same middle, so that the spine meets the east column on every layer. Between the spine
+    # and the middle (run R18, facing the spine) the west column left the lanes' logic one 4 um gap and M6 over the
+    # files, and global routing cleared its overflow there only by detours of up to 360 um (design review, row L7)
     middle = down((core[1] + core[3]) / 2, M4_PITCH)
+    spine_half = SPINE / 2
     file_width = MACRO_SIZE["fakeregfile_64x64"][0]
     west_column = up(columns_end + HALO, SITE_WIDTH)
     east_column = down(core[2] - file_width, SITE_WIDTH)
@@ -129,8 +132,9 @@ def top_plan(bank):
                   "east": [("fakeregfile_64x64", 1), ("fakeregfile_64x64", 2), ("fakeregfile_64x64", 3)]}
         for side, stack in stacks.items():
             x = west_column if side == "west" else east_column
-            orient = "R0"
-            offset = HALO
+            orient = "MY" if side == "west" else "R0"
+            faces = "east" if side == "west" else "west"
+            offset = spine_half + HALO if side == "west" else HALO
             for master, rank in stack:
                 height_of = MACRO_SIZE[master][1]
                 if lane == 0:
@@ -138,7 +142,7 @@ def top_plan(bank):
                 else:
                     y = down(middle - offset - height_of, M4_PITCH)
                 offset += height_of + 2 * HALO
-                macros.append(dict(master=master, lane=lane, rank=rank, x=x, y=y, orient=orient, faces="west"))
+                macros.append(dict(master=master, lane=lane, rank=rank, x=x, y=y, orient=orient, faces=faces))
 
     # pins by edge; the south pins take 60 um about the channel between columns 1 and 2
     spine = (round(south_y + bank_height, 4), north_y)

@@ -65,6 +65,11 @@ export IO_PLACER_H = M6
 
 # clock tree: SRAM clock pins hang on the register tree; repair waits for the tree's port budgets
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# leaves of at most 12 sinks within a 20-unit diameter (the builder's unit here is 1.35 um, so about 27 um): at the
+# builder's own choice of 50, run R18 read clock slew up to 122 ps at the typical corner against the specification's
+# 60 ps at 847 register clock pins, on 77 leaf nets of about 72 um, and up to 171 ps at a tck leaf of 115 um
+export CTS_CLUSTER_SIZE = 12
+export CTS_CLUSTER_DIAMETER = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_post.tcl
