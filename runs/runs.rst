@@ -303,6 +303,16 @@ typical only and derated by 10%, so every slack here is an estimate.
      - as R16
      - 30 after iteration 11, as R16
      - 52,779 (7,936.1 um2)
+   * - R19
+     - ``tex_l1``
+     - 4ecedef
+     - west column of register files beside the partitions, clock leaves of at most 12 sinks; macro placement to detailed routing, no ECO yet
+     - -112.1 (global-route parasitics)
+     - -1,369.2 (global-route parasitics)
+     - -49.9 (global-route parasitics)
+     - 0 after 6 extra iterations; 2 nets detoured (R18: 189)
+     - 1 after iteration 11 (M3 spacing to VSS)
+     - not counted
 
 Records of the runs that decided something:
 
@@ -323,6 +333,8 @@ Records of the runs that decided something:
 - ``tree_r4.rst``: the top's clock trunk and L2 port registers (runs R4 to R7), which
   decided the request stage's enable multiplexers and the L2 port registers' places in
   the channels.
+- ``route_r19.rst``: the west column of register files moved beside the partitions,
+  and the clock leaves bounded, through detailed routing.
 - ``bist_gatesim.rst``: memory BIST from the TAP on the final netlists of R18's top and
   R16's partition, clean and with a stuck bit in a partition SRAM and in a top register
   file.

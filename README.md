@@ -27,7 +27,11 @@ removed), and six open with their figures: routing, LVS (2 shorts), IR (VDD 2.46
 against 2.0%), slack, clocks and electrical. The cause of most of its misses is recorded: global routing cleared its overflow at the
 register files of the east column by detours of up to 475 um, on data nets to the
 register files' pins and on the clock of lane 1's output registers, and nothing timed
-those nets before detailed routing. Every open item of the top stands in
+those nets before detailed routing. Run R19 (`runs/route_r19.rst`, commit 4ecedef)
+moved the west column of register files beside the partitions and bounded the clock
+leaves at 12 sinks. In R19 the detoured nets fell from 189 to 2, and detailed routing
+ended with 1 marker. Its ECO, GDS and sign-off run have not been run yet, so the
+figures below are still R18's. Every open item of the top stands in
 `signoff/pending` with its figure. The RTL was frozen at commit 8ee7702 (specification,
 section RTL freeze), and the top's RTL has changed since with reasons in its commits.
 The die is 641.0 x 262.0 um (167,942 um2) and a partition 135 x 92 um.
