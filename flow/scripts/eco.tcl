@@ -3,6 +3,9 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] extract.tcl]
 set routed $::env(RESULTS_DIR)/5_route.odb
 read_db $routed
+# the flow's own steps set the list, and a session of its own must too: without it, run R19's ECO put HB1xp67
+# delay cells in as repair_design's wire buffers (1.1 ns of slew on a 47 fF net after routing)
+set_dont_use $::env(DONT_USE_CELLS)
 
 # timing with extracted parasitics and the built tree; the constraints are read again once the parasitics are
 # in, since their port delays count from the mean clock arrival at that moment, as sign-off's do
@@ -44,15 +47,94 @@ proc slow_clock_sinks {block limit} {
   return $sinks
 }
 
+# ports whose net reaches a standard cell other than a buffer, with no buffer between; sign-off wants a buffer at
+# each port that switches (run R18: scan_out[16], which the hclk chain's last flop drove straight)
+proc unbuffered_ports {block} {
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL}} continue
+    set direction [$bterm getIoType]
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [regexp {^(BUF|HB)} [$master getName]]} continue
+      if {($direction eq "OUTPUT" && [$iterm isOutputSignal]) || ($direction eq "INPUT" && [$iterm isInputSignal])} {
+        lappend ports $bterm
+        break
+      }
+    }
+  }
+  return $ports
+}
+
+# clock pins of the registers that clk clocks on paths from the data ports and to them (CLOCK_TAP_PORTS), and
+# their arrivals at the slow corner; sign-off holds each within 55.6 ps of the mean of all registers of clk at
+# every corner
+proc port_register_arrivals {} {
+  set inputs [get_ports -quiet $::env(CLOCK_TAP_PORTS) -filter "direction==input"]
+  set outputs [get_ports -quiet $::env(CLOCK_TAP_PORTS) -filter "direction==output"]
+  set pins [dict create]
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    if {[sta::object_type $pin] ne "Pin"} continue
+    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock==1"] {
+      dict set pins [get_full_name $clock_pin] [list [get_property $clock_pin arrival_max_rise] $clock_pin]
+    }
+  }
+  foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+    if {[sta::object_type $pin] ne "Pin" || ![get_property $pin is_clock]} continue
+    dict set pins [get_full_name $pin] [list [get_property $pin arrival_max_rise] $pin]
+  }
+  return $pins
+}
+
+set port_skew_limit 45.0
+proc early_port_registers {limit} {
+  set arrivals [port_register_arrivals]
+  if {![dict size $arrivals]} {
+    utl::error FLW 69 "ECO: no register on a port path of clk"
+  }
+  set values [lmap entry [dict values $arrivals] {lindex $entry 0}]
+  # the mean is that of every register that clk clocks, as sign-off's is (run R19: 0.7005 ns at the slow corner,
+  # against 0.668 for the port registers alone)
+  set all {}
+  foreach pin [get_pins -quiet */CLK] {
+    foreach clock [get_property $pin clocks] {
+      if {[get_name $clock] eq "clk"} {
+        lappend all [get_property $pin arrival_max_rise]
+        break
+      }
+    }
+  }
+  if {![llength $all]} {
+    utl::error FLW 73 "ECO: no register clock pin of clk"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all] / double([llength $all])}]
+  set early [dict create]
+  dict for {name entry} $arrivals {
+    if {[lindex $entry 0] < $mean - $limit} { dict set early $name $entry }
+  }
+  return [list $mean $early [tcl::mathfunc::max {*}$values]]
+}
+
 proc report_state {block limit} {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   set state [dict create setup [sta::endpoint_violation_count max] hold [sta::endpoint_violation_count min] \
     slew [sta::max_slew_violation_count] cap [sta::max_capacitance_violation_count] \
-    clock [llength [slow_clock_sinks $block $limit]]]
+    clock [llength [slow_clock_sinks $block $limit]] ports [llength [unbuffered_ports $block]] \
+    early [dict size [lindex [early_port_registers $::port_skew_limit] 1]]]
   utl::info FLW 50 "ECO: [dict get $state setup] setup and [dict get $state hold] hold endpoints, [dict get $state slew]\
-    slew and [dict get $state cap] capacitance violations, [dict get $state clock] clock pins over $limit ps"
+    slew and [dict get $state cap] capacitance violations, [dict get $state clock] clock pins over $limit ps,\
+    [dict get $state ports] ports without a buffer, [dict get $state early] port registers over $::port_skew_limit ps\
+    before their mean"
   return $state
+}
+
+proc ::eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
 }
 
 set state [report_state $block $clock_slew_limit]
@@ -161,6 +243,89 @@ if {$timing_misses > 0} {
     if {$resized == 0} break
   }
 
+  # clock pins still far over the limit behind a driver at its largest size get a buffer of their own beside
+  # them (run R19: the tdo register at the south edge, 110 ps at the typical corner on a long leaf of tck); 85 ps
+  # at the slow corner is about 60 at the typical one
+  set sink_index 0
+  foreach sink [slow_clock_sinks $block 85.0] {
+    set pin [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pin -buffer_name eco_clock_sink_$sink_index \
+      -net_name eco_clock_sink_net_$sink_index
+    [$sink getNet] setSigType CLOCK
+    incr sink_index
+  }
+  utl::info FLW 70 "ECO: $sink_index slow clock pins given a buffer of their own"
+
+  # leaves whose port registers are clocked well before the mean of all port registers get delay stages at
+  # their input, which also delay the leaf's other registers (run R19: 22 of lane 1's ret_tag registers up to
+  # 71.6 ps early at the slow corner, on the register tree, which the taps only ever made earlier)
+  set delay_master [$db findMaster $::env(CLOCK_TRUNK_DELAY)]
+  lassign [early_port_registers $port_skew_limit] mean early latest
+  set leaves [dict create]
+  dict for {name entry} $early {
+    lassign $entry arrival pin
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set leaf [::eco_driver [[$inst findITerm CLK] getNet]]
+    if {$leaf eq "" || ![regexp {^BUF} [[$leaf getMaster] getName]]} continue
+    dict lappend leaves [$leaf getName] $arrival
+  }
+  set stage_delay 25.0
+  set stages 0
+  dict for {leaf_name arrivals} $leaves {
+    set leaf [$block findInst $leaf_name]
+    # as many stages as bring the leaf's earliest port register to the mean, and none that takes its latest
+    # past the latest port register of the rest
+    set count [expr {max(1, int(($mean - [tcl::mathfunc::min {*}$arrivals]) / $stage_delay))}]
+    set count [expr {max(1, min($count, int(($latest - [tcl::mathfunc::max {*}$arrivals]) / $stage_delay)))}]
+    set input [$leaf findITerm A]
+    set net [$input getNet]
+    $input disconnect
+    lassign [$leaf getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set inst [odb::dbInst_create $block $delay_master "eco_leaf_delay_${stages}"]
+      set out [odb::dbNet_create $block "eco_leaf_delay_net_${stages}"]
+      $out setSigType CLOCK
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $out
+      $inst setLocation [expr {$x - ($index + 1) * [$delay_master getWidth]}] $y
+      $inst setPlacementStatus PLACED
+      set net $out
+      incr stages
+    }
+    $input connect $net
+  }
+  lassign [early_port_registers $port_skew_limit] mean early latest
+  utl::info FLW 71 "ECO: $stages delay stages ahead of [dict size $leaves] leaves with early port registers;\
+    [dict size $early] port registers now over $port_skew_limit ps before the mean of [format %.1f $mean] ps"
+
+  # a buffer at each unbuffered port, beside its pin; the legaliser finds it a site
+  set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
+  set core [$block getCoreArea]
+  set port_index 0
+  foreach bterm [unbuffered_ports $block] {
+    set old_net [$bterm getNet]
+    set name [$bterm getName]
+    set inst [odb::dbInst_create $block $buffer_master "eco_port_buffer_$port_index"]
+    set new_net [odb::dbNet_create $block "eco_port_net_$port_index"]
+    $bterm disconnect
+    $bterm connect $new_net
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      [$inst findITerm A] connect $old_net
+      [$inst findITerm Y] connect $new_net
+    } else {
+      [$inst findITerm A] connect $new_net
+      [$inst findITerm Y] connect $old_net
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 2000), [$core xMax] - 2000)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 2000), [$core yMax] - 2000)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    utl::info FLW 68 "ECO: port $name gets buffer eco_port_buffer_$port_index"
+    incr port_index
+  }
+  global_connect
+
   repair_design -slew_margin 10 -cap_margin 10
   # detailed routing afresh moves hold by a few ps, so hold is repaired to a margin that outlasts it
   repair_timing -setup -setup_margin 10 -verbose
@@ -179,7 +344,27 @@ if {$timing_misses > 0} {
     incr mended
   }
   utl::info FLW 55 "ECO: $mended hold endpoints mended with a delay cell each"
+  # repair resizes locked and firm cells in place (the port registers that the floorplan sets firm at their
+  # pins among them), and a larger cell then overlaps its neighbours unless it may move (run R19's first ECO: 42
+  # overlaps, found by the placement check after routing); firm cells are firm again after legalisation
+  set resized_locked 0
+  set resized_firm {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set status [$inst getPlacementStatus]
+    if {$status in {LOCKED FIRM} && [dict exists $before $name] && \
+        [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+      if {$status eq "FIRM"} { lappend resized_firm $name }
+      incr resized_locked
+    }
+  }
+  utl::info FLW 72 "ECO: $resized_locked resized cells may move in legalisation, [llength $resized_firm] of them firm"
   detailed_placement
+  foreach name $resized_firm {
+    [$block findInst $name] setPlacementStatus FIRM
+  }
+  check_placement
   foreach inst $locked {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED
@@ -230,6 +415,9 @@ if {!$incremental} {
 }
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
   -verbose 1
+# kept before fill and the placement check, so that a failing check loses no routing (run R19's first ECO lost
+# 67 minutes of it)
+write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
