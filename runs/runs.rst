@@ -306,10 +306,10 @@ typical only and derated by 10%, so every slack here is an estimate.
    * - R19
      - ``tex_l1``
      - 4ecedef
-     - west column of register files beside the partitions, clock leaves of at most 12 sinks; macro placement to detailed routing, no ECO yet
-     - -112.1 (global-route parasitics)
-     - -1,369.2 (global-route parasitics)
-     - -49.9 (global-route parasitics)
+     - west column of register files beside the partitions, clock leaves of at most 12 sinks; macro placement to detailed routing; sign-off's timing classes alone on the routed database; an ECO whose repairs drew delay cells as wire buffers, not signed off
+     - -100.0 (slow, extracted, before the ECO; -519.2 after it)
+     - -4,594 (slow, 166 endpoints, before the ECO)
+     - -50.7 (fast, 409 endpoints, before the ECO; -27.7 after it)
      - 0 after 6 extra iterations; 2 nets detoured (R18: 189)
      - 1 after iteration 11 (M3 spacing to VSS)
      - not counted
@@ -334,7 +334,8 @@ Records of the runs that decided something:
   decided the request stage's enable multiplexers and the L2 port registers' places in
   the channels.
 - ``route_r19.rst``: the west column of register files moved beside the partitions,
-  and the clock leaves bounded, through detailed routing.
+  and the clock leaves bounded, through detailed routing; the timing classes read on its
+  routed database, and the ECO's new steps for port skew, clock slew and port buffers.
 - ``bist_gatesim.rst``: memory BIST from the TAP on the final netlists of R18's top and
   R16's partition, clean and with a stuck bit in a partition SRAM and in a top register
   file.

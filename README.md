@@ -30,8 +30,13 @@ register files' pins and on the clock of lane 1's output registers, and nothing 
 those nets before detailed routing. Run R19 (`runs/route_r19.rst`, commit 4ecedef)
 moved the west column of register files beside the partitions and bounded the clock
 leaves at 12 sinks. In R19 the detoured nets fell from 189 to 2, and detailed routing
-ended with 1 marker. Its ECO, GDS and sign-off run have not been run yet, so the
-figures below are still R18's. Every open item of the top stands in
+ended with 1 marker. Sign-off's timing classes alone, on R19's routed database before
+any ECO, read setup -100.0 ps, hold -50.7 ps, 22 port registers of lane 1 over the port
+skew bound and 19 clock pins over 60 ps (against R18's -727.6 ps, -298.6 ps, 690 and
+847). Its ECO ran to a routed database with no violation, but its repairs had drawn
+delay cells as wire buffers, since the ECO's session set no list of cells not to use
+(setup -519.2 ps); that is fixed, and the ECO, GDS and whole sign-off run of R19 are
+still to run. The figures below are still R18's whole run. Every open item of the top stands in
 `signoff/pending` with its figure. The RTL was frozen at commit 8ee7702 (specification,
 section RTL freeze), and the top's RTL has changed since with reasons in its commits.
 The die is 641.0 x 262.0 um (167,942 um2) and a partition 135 x 92 um.
@@ -118,7 +123,7 @@ through placement, the top's synthesis, the early sign-off run of each level, an
 |---|---|
 | `make model` | builds and runs the Murphi protocol models in `model/` and their switched-off copies (about 9 minutes, outside CI) |
 | `make bank-place`, `make top-place` | runs a level through synthesis, floorplan and placement under `build/` |
-| `make bank-cts`, `bank-route`, `bank-eco`, `bank-final` | the partition's clock tree, routing, ECO on the routed database (repairs hold, slew, capacitance and clock slew, routes again the nets it touched and those at the router's leftover markers, or leaves a clean database alone; `ECO_REPORT_ONLY=1` only reports) and GDS; `top-*` the same for the top |
+| `make bank-cts`, `bank-route`, `bank-eco`, `bank-final` | the partition's clock tree, routing, ECO on the routed database (repairs hold, slew, capacitance and clock slew, delays the clock leaves of port registers clocked over 45 ps before the mean of the clock's registers, buffers ports that meet logic straight, routes again the nets it touched and those at the router's leftover markers, or leaves a clean database alone; `ECO_REPORT_ONLY=1` only reports) and GDS; `top-*` the same for the top |
 | `make bank-views` | writes the routed partition's abstract and its timing views, one corner a session, timed with the extracted parasitics (`VIEWS_STAGE=4_cts` or `3_place` for an earlier stage) |
 | `make handoff` | collects GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make handoff-check` | holds every hand-off view to being present, not empty and of its level, after refusing a level with an empty abstract |
