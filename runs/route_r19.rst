@@ -89,7 +89,9 @@ registers earlier, so nothing in the flow moved them later.
 The setup path from ``l2_req_ready`` to ``u_l2_req_port.owed[6]`` (-79.3 ps in the ECO's
 own timing) has a cause in placement: the port's input buffer and the counter's next-state
 logic stand in the spine at y 135 to 141 um, while the L2 port registers and the pin
-are at the north edge (y 247 to 262 um). The net goes 120 um south and back. Setup repair
+are at the north edge (y 247 to 262 um). The net goes 120 um south and back. The
+logic's other input is ``u_fill_port.fill_seen`` (x 313 um, y 140.7 um), a register of
+the fill port in the spine, and the placer put the cone beside it. Setup repair
 could not buffer it (``RSZ-0075 makeBufferedNet failed`` for ``input938``).
 
 ECO
