@@ -88,7 +88,11 @@ proc port_register_arrivals {} {
 }
 
 set port_skew_limit 45.0
+# a level without CLOCK_TAP_PORTS (the partition) has no taps and no early leaves to delay
 proc early_port_registers {limit} {
+  if {![info exists ::env(CLOCK_TAP_PORTS)]} {
+    return [list 0.0 {} 0.0]
+  }
   set arrivals [port_register_arrivals]
   if {![dict size $arrivals]} {
     utl::error FLW 69 "ECO: no register on a port path of clk"
@@ -259,8 +263,10 @@ if {$timing_misses > 0} {
   # leaves whose port registers are clocked well before the mean of all port registers get delay stages at
   # their input, which also delay the leaf's other registers (run R19: 22 of lane 1's ret_tag registers up to
   # 71.6 ps early at the slow corner, on the register tree, which the taps only ever made earlier)
-  set delay_master [$db findMaster $::env(CLOCK_TRUNK_DELAY)]
   lassign [early_port_registers $port_skew_limit] mean early latest
+  if {[dict size $early]} {
+    set delay_master [$db findMaster $::env(CLOCK_TRUNK_DELAY)]
+  }
   set leaves [dict create]
   dict for {name entry} $early {
     lassign $entry arrival pin
