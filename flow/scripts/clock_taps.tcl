@@ -1,9 +1,10 @@
 # Port registers that the register tree clocks late get a tap of their own: their leaf buffers leave the tree and
 # hang on a chain of matched stages from the trunk's stage at the clk port, with delay stages at its head that set
-# their registers at the median arrival of the clock's port registers. Sign-off holds every register on a port path
-# within 55.6 ps of that mean at each corner. In run R8 the fill registers in the east column's north end were
-# clocked 120 to 140 ps after the median, behind buffers that the tree builder's repair of long clock wires added
-# after it had balanced the tree. Only ungated leaves are moved, since a tap ahead of a clock gate would bypass it.
+# their registers at the mean arrival of all registers of the clock. Sign-off holds every register on a port path
+# within 55.6 ps of that mean at each corner; leaves with early port registers get delay stages of their own. In
+# run R8 the fill registers in the east column's north end were clocked 120 to 140 ps after the median, behind
+# buffers that the tree builder's repair of long clock wires added after it had balanced the tree. Only ungated
+# leaves are moved, since a tap ahead of a clock gate would bypass it.
 # Sourced from cts_post.tcl after clock_trunk.tcl, whose procedures and port stage it uses.
 set block [ord::get_db_block]
 set tolerance [expr {[info exists ::env(CLOCK_TAP_TOLERANCE)] ? $::env(CLOCK_TAP_TOLERANCE) : 20.0}]
@@ -109,9 +110,41 @@ if {![dict size $pins]} {
   utl::error FLW 96 "clock taps: no register on a port path of clk"
 }
 set arrivals [::arrivals $pins]
-set target [::median [dict values $arrivals]]
+# the target is the mean of every register that clk clocks, as sign-off counts port skew from it (run R19: 0.7005 ns
+# at the slow corner, against 0.668 for the port registers alone, whose median the taps aimed at before)
+proc ::clock_register_mean {} {
+  set all {}
+  foreach pin [get_pins -quiet */CLK] {
+    if {[::clocked_by $pin clk]} { lappend all [get_property $pin arrival_max_rise] }
+  }
+  if {![llength $all]} {
+    utl::error FLW 124 "clock taps: no register clock pin of clk"
+  }
+  return [::mean $all]
+}
+set target [::clock_register_mean]
+set port_pins $pins
 
-# late port registers by leaf, and the leaves by place
+# other registers of clk that the tree clocks far after the mean get taps as well, for their setup and hold paths
+# (run R20's first tree: 205 of lane 1's wave registers at the east end up to 916 ps at the slow corner against a
+# mean of 721, on 18 leaves behind two wire buffers that repair had put on one branch net, and hold at the fast
+# corner -34.9 ps after repair, on scan paths from lane 1's output registers)
+set late_limit [expr {[info exists ::env(CLOCK_TAP_LATE)] ? $::env(CLOCK_TAP_LATE) : 60.0}]
+set late_others 0
+foreach pin [get_pins -quiet */CLK] {
+  if {![::clocked_by $pin clk]} continue
+  set name [get_full_name $pin]
+  if {[dict exists $pins $name]} continue
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival > $target + $late_limit} {
+    dict set pins $name $pin
+    dict set arrivals $name $arrival
+    incr late_others
+  }
+}
+utl::info FLW 126 "clock taps: $late_others other registers of clk over [format %.1f $late_limit] ps after the mean"
+
+# late registers by leaf, and the leaves by place
 set leaves [dict create]
 set gated 0
 dict for {name arrival} $arrivals {
@@ -140,7 +173,8 @@ foreach leaf_name [dict keys $leaves] {
   }
   if {!$joined} { lappend clusters [list $x $y [list $leaf_name]] }
 }
-utl::info FLW 97 "clock taps: [dict size $pins] port registers of clk, median [format %.1f $target] ps,\
+utl::info FLW 97 "clock taps: [dict size $port_pins] port registers of clk, mean of all its registers\
+  [format %.1f $target] ps,\
   [dict size $leaves] ungated leaves with registers over [format %.1f $tolerance] ps late in [llength $clusters]\
   groups, $gated late registers behind clock gates or without a leaf buffer left alone"
 
@@ -288,13 +322,79 @@ foreach cluster $clusters {
     [format %.1f $after] ps with delay"
   incr tap
 }
-set final [::arrivals $pins]
+# Leaves whose port registers the tree clocks early get delay stages at their input, which delay the leaf's other
+# registers too (run R19: 22 of lane 1's ret_tag registers 71.6 ps before the mean at sign-off's slow corner, which
+# the taps, made for late registers, never moved). The count brings the leaf's earliest port register towards the
+# target and takes none of its port registers past the target's tolerance. A first stage on each leaf measures the
+# stage's delay there, and the counts are set from it and timed once more.
+set early_leaves [dict create]
+dict for {name arrival} [::arrivals $port_pins] {
+  if {$arrival >= $target - $tolerance} continue
+  set inst [sta::sta_to_db_inst [get_cells -of_objects [dict get $port_pins $name]]]
+  set clock_input [$inst findITerm CLK]
+  if {$clock_input eq "NULL" || [$clock_input getNet] eq "NULL"} continue
+  set leaf [::driver_of [$clock_input getNet]]
+  if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} continue
+  dict lappend early_leaves [$leaf getName] $name
+}
+set ::early_inputs [dict create]
+proc ::set_leaf_delay {index leaf_name count} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[string match clkearly_${index}_* [$inst getName]]} {
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    }
+  }
+  set leaf [$block findInst $leaf_name]
+  set input [$leaf findITerm A]
+  set net [dict get $::early_inputs $leaf_name]
+  lassign [$leaf getLocation] x y
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set net [::trunk_stage "clkearly_${index}_$stage" $::delay_master \
+      [expr {$x - ($stage + 1) * [$::delay_master getWidth]}] [expr {$y + [$::delay_master getHeight] / 2}] $net]
+  }
+  $input disconnect
+  $input connect $net
+}
+set index 0
+set leaf_index [dict create]
+dict for {leaf_name names} $early_leaves {
+  dict set ::early_inputs $leaf_name [[[$block findInst $leaf_name] findITerm A] getNet]
+  dict set leaf_index $leaf_name $index
+  incr index
+}
+if {[dict size $early_leaves]} {
+  set before [::arrivals $port_pins]
+  dict for {leaf_name names} $early_leaves { ::set_leaf_delay [dict get $leaf_index $leaf_name] $leaf_name 1 }
+  set one [::arrivals $port_pins]
+  set counts [dict create]
+  dict for {leaf_name names} $early_leaves {
+    set step [expr {max(5.0, [::mean [lmap name $names {expr {[dict get $one $name] - [dict get $before $name]}}]])}]
+    set earliest [tcl::mathfunc::min {*}[lmap name $names {dict get $before $name}]]
+    set latest [tcl::mathfunc::max {*}[lmap name $names {dict get $before $name}]]
+    set count [expr {max(1, round(($target - $earliest) / $step))}]
+    set count [expr {max(1, min($count, int(($target + $tolerance - $latest) / $step)))}]
+    dict set counts $leaf_name $count
+    if {$count != 1} { ::set_leaf_delay [dict get $leaf_index $leaf_name] $leaf_name $count }
+  }
+  set stages [tcl::mathop::+ {*}[dict values $counts]]
+} else {
+  set stages 0
+}
+utl::info FLW 125 "clock taps: $stages delay stages ahead of [dict size $early_leaves] leaves with port registers\
+  over [format %.1f $tolerance] ps before the mean of all registers of clk"
+
+set target [::clock_register_mean]
+set final [::arrivals $port_pins]
 set values [dict values $final]
 set mean [::mean $values]
 set outside 0
 foreach value $values {
-  if {abs($value - $mean) > 55.6} { incr outside }
+  if {abs($value - $target) > 55.6} { incr outside }
 }
 utl::info FLW 100 "clock taps: $tap taps, $moved leaves moved, $skipped groups left, $removed tree buffers left without\
   loads removed; port registers [format %.1f [tcl::mathfunc::min {*}$values]] to\
-  [format %.1f [tcl::mathfunc::max {*}$values]] ps, mean [format %.1f $mean], $outside over 55.6 ps from it"
+  [format %.1f [tcl::mathfunc::max {*}$values]] ps, their mean [format %.1f $mean], mean of all registers of clk\
+  [format %.1f $target], $outside over 55.6 ps from it"

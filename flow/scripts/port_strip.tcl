@@ -285,3 +285,85 @@ set count [::pack $members [list [list $channel_low [expr {$strip_high - $depth}
   "north channel"]
 utl::info FLW 78 "$count L2 request cells in the channel from [format %.2f [expr {$channel_low / double($units)}]] to\
   [format %.2f [expr {$channel_high / double($units)}]] um"
+
+# The logic that feeds only the port registers follows them. Global placement put it where the registers stood
+# before the move: in run R19 the L2 request counter's next-state logic and the input buffer of l2_req_ready stood
+# in the spine beside the fill's valid register, 120 um from the counter and the pin, and the path missed by 79 ps.
+# A cell moves when every load of its outputs is a port register or a cell already moved, and drives no port; it
+# goes to the mean of its loads, and legalisation finds it a site. Sequential cells, clock gates and cells on clock
+# nets stay.
+proc ::pull_cones {members max_depth} {
+  set placed [dict create]
+  foreach inst $members {
+    set box [$inst getBBox]
+    dict set placed [$inst getName] \
+      [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  # candidates: combinational cells within max_depth of the members' data inputs
+  set candidates [dict create]
+  set frontier $members
+  for {set depth 0} {$depth < $max_depth && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SE SI CLK}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach driver [$net getITerms] {
+          if {![$driver isOutputSignal]} continue
+          set other [$driver getInst]
+          set master [$other getMaster]
+          set name [$other getName]
+          if {[dict exists $placed $name] || [dict exists $candidates $name]} continue
+          if {[$master isBlock] || [$master isSequential] || [$other getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
+            continue
+          }
+          dict set candidates $name $other
+          lappend next $other
+        }
+      }
+    }
+    set frontier $next
+  }
+  # pull until nothing more qualifies, so that reconverging cones settle
+  set pulled 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    dict for {name inst} $candidates {
+      if {[dict exists $placed $name]} continue
+      set xs {}
+      set ys {}
+      set ok 1
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} { set ok 0; break }
+        foreach load [$net getITerms] {
+          if {$load eq $iterm} continue
+          set other [[$load getInst] getName]
+          if {![dict exists $placed $other]} { set ok 0; break }
+          lassign [dict get $placed $other] x y
+          lappend xs $x
+          lappend ys $y
+        }
+        if {!$ok} break
+      }
+      if {!$ok || ![llength $xs]} continue
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      set master [$inst getMaster]
+      $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      dict set placed $name [list $x $y]
+      incr pulled
+      set changed 1
+    }
+  }
+  return [list $pulled [dict size $candidates]]
+}
+
+lassign [::pull_cones [concat [::members $::env(NORTH_FILL_CELLS)] [::members $::env(NORTH_CHANNEL_CELLS)]] 6] \
+  pulled candidates
+utl::info FLW 123 "$pulled of $candidates cells within 6 levels of the L2 port registers' inputs feed only them and\
+  moved beside them"

@@ -49,9 +49,11 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/tex_l1/pdn.tcl
 # -278 ps and -118 ps
 export PLACE_DENSITY = 0.40
 # the L2 port registers stand under their pins: the fill's in the outer north channels and the east column's north
-# end, the request stage in the middle channel; the scan chains are stitched after that move
+# end, the request stage in the middle channel; the scan chains are stitched after that move. The fill's valid
+# register is named after the port's fill_seen output, which the L2 request counter counts (run R19 left it in the
+# spine); the logic that feeds only these registers follows them
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/post_global_place.tcl
-export NORTH_FILL_CELLS = u_fill_port.pin_*
+export NORTH_FILL_CELLS = u_fill_port.pin_* u_fill_port.fill_seen*
 export NORTH_FILL_DEPTH = 40
 export NORTH_CHANNEL_CELLS = u_l2_req_port.*
 export NORTH_CHANNEL_DEPTH = 60
@@ -81,9 +83,12 @@ export CLOCK_TRUNK_DELAY = BUFx4_ASAP7_75t_L
 # at most this many um of wire a stage, which keeps the trunk's slew under the 60 ps limit at the typical corner
 export CLOCK_TRUNK_SEGMENT = 37
 export CLOCK_TRUNK_VIEW = $(BANK_VIEWS)/tex_l1_bank_slow.lib
-# port registers of clk more than CLOCK_TAP_TOLERANCE ps after their median get taps of their own
+# port registers of clk more than CLOCK_TAP_TOLERANCE ps after the mean of all its registers get taps of their own,
+# as do other registers more than CLOCK_TAP_LATE ps after it; leaves with port registers more than
+# CLOCK_TAP_TOLERANCE ps before it get delay stages
 export CLOCK_TAP_PORTS = req* ret* l2_*
 export CLOCK_TAP_TOLERANCE = 20
+export CLOCK_TAP_LATE = 60
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
