@@ -51,12 +51,13 @@ export PLACE_DENSITY = 0.40
 # the L2 port registers stand under their pins: the fill's in the outer north channels and the east column's north
 # end, the request stage in the middle channel; the scan chains are stitched after that move. The fill's valid
 # register is named after the port's fill_seen output, which the L2 request counter counts (run R19 left it in the
-# spine); the logic that feeds only these registers follows them
+# spine); the L2 request counter's next-state logic follows its registers
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/post_global_place.tcl
 export NORTH_FILL_CELLS = u_fill_port.pin_* u_fill_port.fill_seen*
 export NORTH_FILL_DEPTH = 40
 export NORTH_CHANNEL_CELLS = u_l2_req_port.*
 export NORTH_CHANNEL_DEPTH = 60
+export PULL_CONE_CELLS = u_l2_req_port.owed* u_l2_req_port.fills_owed*
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/place_pins.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/check_supply.tcl
 # repair's buffers that stand on a partition move off it ahead of every legalisation
@@ -105,9 +106,11 @@ export UPPER_LAYER_ADJUSTMENT = 0.05
 # evacuate.tcl does not reach, and in run R14 two of its wire buffers over the partitions found no row (DPL-0036);
 # what is left goes to the ECO stage on the routed database
 export SKIP_INCREMENTAL_REPAIR = 1
-# detailed routing stops after iteration 11, the last of the guide tiles, and what is left stands in the DRC report;
-# in run R16 the stubborn-tile iteration 12 grew from 19 to 49 GB on 10 threads on 30 markers and was killed for
-# lack of memory. The router runs its last iteration too, so the bound is 11, not 12 (run R17)
-export DETAILED_ROUTE_END_ITERATION = 11
+# detailed routing stops after iteration 7, and what is left stands in the DRC report. The router starts its
+# stubborn-tile iterations once few violations are left, and each grew past the machine's memory on 10 threads: in
+# run R16 iteration 12 grew from 19 to 49 GB on 30 markers, and in run R20, whose count fell faster, iteration 8
+# grew from 20 to 49 GB on 51 markers within 3 minutes and was killed. The router runs its last iteration too, so
+# the bound is the last guide-tile iteration (run R17)
+export DETAILED_ROUTE_END_ITERATION = 7
 # the platform has no antenna diode, so the flow's repair loop after detailed routing could only run the router again
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
