@@ -286,22 +286,23 @@ set count [::pack $members [list [list $channel_low [expr {$strip_high - $depth}
 utl::info FLW 78 "$count L2 request cells in the channel from [format %.2f [expr {$channel_low / double($units)}]] to\
   [format %.2f [expr {$channel_high / double($units)}]] um"
 
-# The logic that feeds only the port registers follows them. Global placement put it where the registers stood
-# before the move: in run R19 the L2 request counter's next-state logic and the input buffer of l2_req_ready stood
-# in the spine beside the fill's valid register, 120 um from the counter and the pin, and the path missed by 79 ps.
-# A cell moves when every load of its outputs is a port register or a cell already moved, and drives no port; it
-# goes to the mean of its loads, and legalisation finds it a site. Sequential cells, clock gates and cells on clock
-# nets stay.
-proc ::pull_cones {members max_depth} {
+# The L2 request counter's next-state logic follows its registers, and the input buffers of the ports in the middle
+# channel stand under their pins. Global placement put that logic where the registers stood before the move: in run
+# R19 it stood in the spine beside the fill's valid register, with the input buffer of l2_req_ready, 120 um from the
+# counter and the pin, and the path missed by 79 ps. A cell within six levels of a PULL_CONE_CELLS register's inputs
+# moves when every load of its outputs is a port register or a cell that moves and it drives no port; it goes to the
+# mean of its loads, and legalisation finds it a site. Run R20's first placement moved every such cell of all the L2
+# port registers, 971 with the request stage's write multiplexers, and global routing could not clear the north
+# middle channel. Sequential cells, clock gates and cells on clock nets stay.
+proc ::pull_cones {members starts max_depth} {
   set placed [dict create]
   foreach inst $members {
     set box [$inst getBBox]
     dict set placed [$inst getName] \
       [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
-  # candidates: combinational cells within max_depth of the members' data inputs
   set candidates [dict create]
-  set frontier $members
+  set frontier $starts
   for {set depth 0} {$depth < $max_depth && [llength $frontier]} {incr depth} {
     set next {}
     foreach inst $frontier {
@@ -363,7 +364,30 @@ proc ::pull_cones {members max_depth} {
   return [list $pulled [dict size $candidates]]
 }
 
-lassign [::pull_cones [concat [::members $::env(NORTH_FILL_CELLS)] [::members $::env(NORTH_CHANNEL_CELLS)]] 6] \
-  pulled candidates
-utl::info FLW 123 "$pulled of $candidates cells within 6 levels of the L2 port registers' inputs feed only them and\
-  moved beside them"
+if {[info exists ::env(PULL_CONE_CELLS)]} {
+  set members [concat [::members $::env(NORTH_FILL_CELLS)] [::members $::env(NORTH_CHANNEL_CELLS)]]
+  lassign [::pull_cones $members [::members $::env(PULL_CONE_CELLS)] 6] pulled candidates
+  utl::info FLW 123 "$pulled of $candidates cells within 6 levels of the inputs of $::env(PULL_CONE_CELLS) feed only\
+    L2 port registers and moved beside them"
+}
+
+# an input buffer of a port whose pin is in the middle channel stands under its pin, a row below the strip's top
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+  set pins [$bterm getBPins]
+  if {![llength $pins]} continue
+  set box [[lindex $pins 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {$x < $channel_low || $x > $channel_high || [$box yMin] < $strip_low} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$iterm isInputSignal] || ![regexp {^BUF} [$master getName]]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set left [expr {min(max($x - [$master getWidth] / 2, $channel_low), $channel_high - [$master getWidth])}]
+    $inst setLocation $left [expr {$strip_high - 2 * $row_height}]
+    incr moved
+  }
+}
+utl::info FLW 127 "$moved input buffers of ports in the middle channel moved under their pins"
