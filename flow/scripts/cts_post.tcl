@@ -138,6 +138,9 @@ set result [catch { detailed_placement } msg]
 if {$result != 0} {
   error "detailed placement after the tree's repair failed: $msg"
 }
+# the repairs' cells get their supply pins here; in run R20 the 2,046 cells that the tree's repairs added stood on no
+# supply net through routing, and sign-off's drop analysis of the routed database stopped on them
+global_connect
 check_placement -verbose
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
