@@ -419,8 +419,43 @@ if {!$incremental} {
     }
   }
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-  -verbose 1
+# The router can stop on a pin without an access point (DRT-1231), on a net that the ECO did not touch (run R20's
+# ECO: u_lane1.ret_tag[4] SI, in its third iteration). The wires of the nets of that pin's cell go, and the router starts
+# again, at most four times.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]} {
+    break
+  }
+  # the error carries only its code; the pin is named in the session's log
+  set text ""
+  if {[string match *DRT-1231* $message] && [info exists ::env(LOG_DIR)] && [info exists ::env(RUN_LOG_NAME_STEM)]} {
+    set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+    if {[file exists $log]} {
+      set handle [open $log]
+      set text [read $handle]
+      close $handle
+    }
+  }
+  set found [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $text]
+  if {$attempt >= 4 || ![llength $found]} {
+    error "detailed routing of the ECO failed: $message"
+  }
+  lassign [lrange $found end-2 end] -> inst_name pin_name
+  set inst [$block findInst [string map {\\ {}} $inst_name]]
+  if {$inst eq "NULL"} {
+    error "detailed routing of the ECO failed at a pin of an unknown cell: $message"
+  }
+  set cleared 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  utl::warn FLW 128 "ECO: no access point at [$inst getName]/$pin_name; $cleared nets of the cell unrouted, routing again"
+}
 # kept before fill and the placement check, so that a failing check loses no routing (run R19's first ECO lost
 # 67 minutes of it)
 write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
