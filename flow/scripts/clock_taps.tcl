@@ -178,16 +178,20 @@ utl::info FLW 97 "clock taps: [dict size $port_pins] port registers of clk, mean
   [dict size $leaves] ungated leaves with registers over [format %.1f $tolerance] ps late in [llength $clusters]\
   groups, $gated late registers behind clock gates or without a leaf buffer left alone"
 
-# delay stages at a tap's head, stacked above the port stage
-proc ::set_tap_delay {tap count} {
-  set block [ord::get_db_block]
-  foreach inst [$block getInsts] {
-    if {[string match clktap_${tap}_delay_* [$inst getName]]} {
+# the stages whose names match a pattern, with their output nets
+proc ::remove_stages {pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
       set net [[$inst findITerm Y] getNet]
       odb::dbInst_destroy $inst
       if {$net ne "NULL"} { odb::dbNet_destroy $net }
     }
   }
+}
+
+# delay stages at a tap's head, stacked above the port stage
+proc ::set_tap_delay {tap count} {
+  ::remove_stages clktap_${tap}_delay_*
   set input $::port_net
   for {set index 0} {$index < $count} {incr index} {
     set x [expr {$::port_x + (($index % 4) - 1.5) * 3 * $::units + ($tap + 1) * 14 * $::units}]
@@ -340,13 +344,7 @@ dict for {name arrival} [::arrivals $port_pins] {
 set ::early_inputs [dict create]
 proc ::set_leaf_delay {index leaf_name count} {
   set block [ord::get_db_block]
-  foreach inst [$block getInsts] {
-    if {[string match clkearly_${index}_* [$inst getName]]} {
-      set net [[$inst findITerm Y] getNet]
-      odb::dbInst_destroy $inst
-      if {$net ne "NULL"} { odb::dbNet_destroy $net }
-    }
-  }
+  ::remove_stages clkearly_${index}_*
   set leaf [$block findInst $leaf_name]
   set input [$leaf findITerm A]
   set net [dict get $::early_inputs $leaf_name]
