@@ -313,6 +313,26 @@ typical only and derated by 10%, so every slack here is an estimate.
      - 0 after 6 extra iterations; 2 nets detoured (R18: 189)
      - 1 after iteration 11 (M3 spacing to VSS)
      - not counted
+   * - R20
+     - ``tex_l1_bank``
+     - a87eb86
+     - rebuilt from an empty build on a new machine, synthesis to GDS and views; the ECO found nothing to repair
+     - +23.1 (the ECO's own extracted timing)
+     - 0
+     - +2.5
+     - 0 (global route)
+     - 0
+     - not counted
+   * - R20
+     - ``tex_l1``
+     - 86ba67e, routing bound 7a2dfd1
+     - rebuilt from an empty build; clock taps aimed at the mean of all registers, taps for late ordinary registers, delay stages for early port-register leaves, the L2 request counter's logic beside its registers; synthesis to detailed routing; sign-off's timing, power and IR classes alone on the routed database; ECO stopped by DRT-1231 and started again
+     - -90.5 (slow, extracted, before the ECO)
+     - -2,224 (slow, 94 endpoints, before the ECO)
+     - -57.5 (fast, 169 endpoints, before the ECO)
+     - 0 after 7 extra iterations; 1 net detoured
+     - 51 after iteration 7 (the bound; the first run's stubborn-tile iteration 8 was killed at 49 GB)
+     - not counted
 
 Records of the runs that decided something:
 
@@ -353,6 +373,9 @@ Records of the runs that decided something:
 - ``route_r8.rst``: runs R8 to R14, which decided the scan chains' stitching after the L2
   port registers move, the keep-outs of the north strip and the channels, the moves off
   the partitions ahead of legalisation and the clock taps for late port registers.
+- ``route_r20.rst``: both levels rebuilt on a new machine, the clock taps aimed at
+  sign-off's mean, which passed port skew, the top's drop within its share, and the
+  bound on detailed routing at iteration 7.
 - ``route_r18.rst``: the first routed top of the current RTL and its whole sign-off
   run, which found the detours of global routing at the register files of the east
   column.

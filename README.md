@@ -35,8 +35,23 @@ any ECO, read setup -100.0 ps, hold -50.7 ps, 22 port registers of lane 1 over t
 skew bound and 19 clock pins over 60 ps (against R18's -727.6 ps, -298.6 ps, 690 and
 847). Its ECO ran to a routed database with no violation, but its repairs had drawn
 delay cells as wire buffers, since the ECO's session set no list of cells not to use
-(setup -519.2 ps); that is fixed, and the ECO, GDS and whole sign-off run of R19 are
-still to run. The figures below are still R18's whole run. Every open item of the top stands in
+(setup -519.2 ps); that was fixed. Run R20 (`runs/route_r20.rst`) rebuilt both levels
+on a new machine, with the top's flow at commit 86ba67e. Its clock taps aim at the mean
+of all registers, as sign-off counts port skew. Late ordinary registers get taps too,
+and leaves of early port registers get delay stages. The L2 request counter's logic
+stands beside its registers. Detailed routing is bounded at iteration 7 (51 markers),
+since the router's first stubborn-tile iteration ran out of memory. Sign-off's classes
+alone, on R20's routed database before any ECO, read:
+
+- port skew passing at every corner;
+- setup -90.5 ps (`l2_req_ready` to the L2 request counter) and hold -57.5 ps;
+- 18 clock pins over 60 ps;
+- static drop of 1.81% on VDD and 1.78% on VSS, within the top's 2.0% share.
+
+R20's ECO stopped on a pin without an access point. That is handled now, and the ECO is
+running again. GDS, the whole sign-off run and the own checks of R20 have not run.
+The figures below are still R18's whole run, except the IR maps (`runs/ir_maps.rst`),
+which are R20's partial runs. Every open item of the top stands in
 `signoff/pending` with its figure. The RTL was frozen at commit 8ee7702 (specification,
 section RTL freeze), and the top's RTL has changed since with reasons in its commits.
 The die is 641.0 x 262.0 um (167,942 um2) and a partition 135 x 92 um.
