@@ -204,8 +204,11 @@ delay cell each and sent 2,409 nets back to the router::
 In iteration 2 the router stopped with ``DRT-1231`` at ``u_lane1.ret_tag[4]/SI``, a pin
 of a cell that the ECO had not touched, and the session wrote nothing. The ECO now
 unroutes the nets of such a pin's cell and routes again, at most four times (commit
-646de27). The ECO was started again on the same routed database at 02:54 UTC and was
-still running when this record was written.
+646de27). Started again on the same routed database at 02:54 UTC, the ECO repeated its
+repairs and counts exactly and stopped at the same pin, since the retry looked the cell up
+without the escapes that the database keeps in its name (``u_lane1.ret_tag\[4\]``). The
+lookup now tries the name as the log gives it first. The ECO was started a third time at
+03:32 UTC and was still running when this record was written.
 
 Weaknesses found
 ----------------

@@ -442,7 +442,9 @@ for {set attempt 1} {1} {incr attempt} {
     error "detailed routing of the ECO failed: $message"
   }
   lassign [lrange $found end-2 end] -> inst_name pin_name
-  set inst [$block findInst [string map {\\ {}} $inst_name]]
+  # the database keeps the escapes of bus indices in a name, as the log shows them
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
   if {$inst eq "NULL"} {
     error "detailed routing of the ECO failed at a pin of an unknown cell: $message"
   }
