@@ -248,8 +248,10 @@ def write_bumps(placed, path):
     for bump in placed:
         lines.append(f"# {bump['name']:<9} {bump['net']:<5} {bump['x']:<8} {bump['y']}")
     lines.append("")
-    lines.append("# feed points on the M9 straps under each pad")
+    lines.append("# feed points on the M9 straps under each pad, and the workload run's peak window")
     lines.append("[power]")
+    lines.append('from_ns = "workload_start_ns"')
+    lines.append('to_ns = "workload_end_ns"')
     for net in ("VDD", "VSS"):
         points = [point for bump in placed if bump["net"] == net for point in feed_points(bump)]
         body = ",\n  ".join(f'["{layer}", {x}, {y}]' for layer, x, y in points)

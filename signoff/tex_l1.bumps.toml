@@ -67,8 +67,10 @@
 # B12_3     VSS   620.5    181.0
 # B12_4     VDD   620.5    231.0
 
-# feed points on the M9 straps under each pad
+# feed points on the M9 straps under each pad, and the workload run's peak window
 [power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 sources.VDD = [
   ["M9", 18.0, 26.0],
   ["M9", 18.0, 31.0],

@@ -69,3 +69,8 @@ reason = "the flow swaps the flip-flops for scan flip-flops after the floorplan 
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition's clock gates and scan flops take their test controls from scan_en alone, so test_mode stands on the partition's pin list only for the top's wiring"
+
+# the workload run's peak window
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
