@@ -262,8 +262,13 @@ if {$timing_misses > 0} {
 
   # leaves whose port registers are clocked well before the mean of all port registers get delay stages at
   # their input, which also delay the leaf's other registers (run R19: 22 of lane 1's ret_tag registers up to
-  # 71.6 ps early at the slow corner, on the register tree, which the taps only ever made earlier)
-  lassign [early_port_registers $port_skew_limit] mean early latest
+  # 71.6 ps early at the slow corner, on the register tree, which the taps only ever made earlier). The tree
+  # stage delays such leaves itself since run R20, whose routed top passed sign-off's port skew while this
+  # session counted 173 registers early against its own mean, so the step runs only with ECO_EARLY_LEAVES=1.
+  set early {}
+  if {[info exists ::env(ECO_EARLY_LEAVES)] && $::env(ECO_EARLY_LEAVES)} {
+    lassign [early_port_registers $port_skew_limit] mean early latest
+  }
   if {[dict size $early]} {
     set delay_master [$db findMaster $::env(CLOCK_TRUNK_DELAY)]
   }
