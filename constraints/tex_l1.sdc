@@ -124,10 +124,10 @@ set_output_delay {*}$tap -max [dict get $budgets tap_out] [get_ports tdo]
 set_output_delay {*}$tap -min 0 [get_ports tdo]
 
 # asynchronous resets
-# rst_n is asserted asynchronously and reaches the core only through its reset synchronizer
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
-# the reset synchronizer's first stage resolves any arrival, so there is no hold relation
-set_false_path -hold -from [get_ports rst_n]
+# rst_n and cold_rst_n are asserted asynchronously and reach the core only through their reset synchronizers
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n cold_rst_n}]
+# a reset synchronizer's first stage resolves any arrival, so there is no hold relation
+set_false_path -hold -from [get_ports {rst_n cold_rst_n}]
 # trst_n clears the TAP directly, as IEEE 1149.1 requires, and reaches the core through a reset synchronizer;
 # the TAP has registers on both edges of tck, so no edge of tck can time its release
 set_max_delay 1000 -ignore_clock_latency -from [get_ports trst_n]

@@ -10,7 +10,8 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [
     {"port": "hresetn", "active": "low", "sync": true},
-    {"port": "trst_n", "active": "low", "sync": false}
+    {"port": "trst_n", "active": "low", "sync": false},
+    {"port": "cold_rst_n", "active": "low", "sync": false}
   ],
   "bench": {
     "top": "tex_l1_tb",
@@ -29,7 +30,8 @@
       "+test=reset_tap",
       "+test=registers",
       "+test=bist",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=stale_fill,reset_ready,reset_cold"
     ]
   },
   "spec": "doc/specification.rst",

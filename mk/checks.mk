@@ -25,27 +25,32 @@ scan-sim:
 four-state:
 	$(PYTHON) scripts/four_state_sim.py --out $(CHECKS_ROOT)/tex_l1/checks/four_state_case \
 	  --patch tests/cases/four_state_miss_queue_no_reset.patch --expect l2_req_valid
-	# the epoch flop is the one register without a reset by design, so it powers up at either value
-	$(PYTHON) scripts/four_state_sim.py --out $(CHECKS_ROOT)/tex_l1/checks/four_state_epoch0 --plusarg epoch=0
-	$(PYTHON) scripts/four_state_sim.py --out $(CHECKS_ROOT)/tex_l1/checks/four_state_epoch1 --plusarg epoch=1
+	$(PYTHON) scripts/four_state_sim.py --out $(CHECKS_ROOT)/tex_l1/checks/four_state
 
-# the reset run with its waiver taken away asserts rst_n with fills owed, which the bench's epoch rule monitor
-# must stop; -O0 because the bench is built for this one short run
+# the stale fill run on a copy of the RTL whose initialization no longer waits for the reads of the current epoch
+# owed from before an earlier release must fail, on a fill taken for the wrong request or on ready rising too early;
+# -O0 because the bench is built for this one short run
 BENCH_CASE_DIR = $(CHECKS_ROOT)/tex_l1/checks/bench_cases
-BENCH_CASE = tests/cases/bench_reset_with_fills_owed.args
-BENCH_RTL = rtl/tex_l1_pkg.sv rtl/tex_l1.sv $(filter-out rtl/tex_l1_pkg.sv,$(wildcard rtl/tex_l1_*.sv)) $(wildcard rtl/models/*.v)
+BENCH_CASE = tests/cases/bench_stale_fill_no_wait.patch
+BENCH_CASE_RTL = $(BENCH_CASE_DIR)/rtl
+BENCH_RTL = $(addprefix $(BENCH_CASE_DIR)/,rtl/tex_l1_pkg.sv rtl/tex_l1.sv \
+  $(filter-out rtl/tex_l1_pkg.sv rtl/tex_l1.sv,$(wildcard rtl/tex_l1_*.sv))) $(wildcard rtl/models/*.v)
 
 bench-cases:
-	mkdir -p $(BENCH_CASE_DIR)
+	rm -rf $(BENCH_CASE_RTL)
+	mkdir -p $(BENCH_CASE_RTL)
+	cp rtl/*.sv $(BENCH_CASE_RTL)
+	patch --quiet -d $(BENCH_CASE_DIR) -p1 < $(BENCH_CASE) || { echo "$(BENCH_CASE) does not apply to rtl/"; exit 1; }
 	$(PYTHON) -c 'import pathlib, sys; sys.path.insert(0, "scripts"); import scan_shift_sim as sim; \
 	  work = pathlib.Path("$(BENCH_CASE_DIR)"); sim.write_sequential_models(work / "cells.v"); sim.macro_models(work)'
 	verilator --binary --timing -j $(NUM_CORES) -Wno-fatal -Wno-lint -Wno-style --top-module tex_l1_tb \
 	  --Mdir $(BENCH_CASE_DIR)/obj -o bench -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
 	  $(BENCH_RTL) $(BENCH_CASE_DIR)/fakeram_*.v $(BENCH_CASE_DIR)/cells.v tb/tex_l1_tb.sv \
 	  > $(BENCH_CASE_DIR)/build.log 2>&1 || { echo "bench not built, see $(BENCH_CASE_DIR)/build.log"; exit 1; }
-	$(BENCH_CASE_DIR)/obj/bench $$(cat $(BENCH_CASE)) +period_ns=1.111 > $(BENCH_CASE_DIR)/reset_strict.log 2>&1; \
-	  if grep -q '^BENCH PASS' $(BENCH_CASE_DIR)/reset_strict.log || \
-	    ! grep -q '^BENCH FAIL reset_core: epoch rule: rst_n asserted with' $(BENCH_CASE_DIR)/reset_strict.log; then \
-	    echo "the bench took $(BENCH_CASE) without its epoch rule failure:"; tail -3 $(BENCH_CASE_DIR)/reset_strict.log; \
-	    exit 1; fi
-	grep '^BENCH FAIL' $(BENCH_CASE_DIR)/reset_strict.log
+	$(BENCH_CASE_DIR)/obj/bench +test=stale_fill +period_ns=1.111 > $(BENCH_CASE_DIR)/stale_fill.log 2>&1; \
+	  if grep -q '^BENCH PASS' $(BENCH_CASE_DIR)/stale_fill.log || \
+	    ! grep -Eq '^BENCH FAIL stale_fill: (lane [01] tag .*: data |req[01]_ready rose with .* owed)' \
+	      $(BENCH_CASE_DIR)/stale_fill.log; then \
+	    echo "the stale fill run did not fail on the RTL changed by $(BENCH_CASE):"; \
+	    tail -3 $(BENCH_CASE_DIR)/stale_fill.log; exit 1; fi
+	grep '^BENCH FAIL' $(BENCH_CASE_DIR)/stale_fill.log

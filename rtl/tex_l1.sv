@@ -3,6 +3,7 @@ module tex_l1
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                cold_rst_n,
 
   input  logic                req0_valid,
   output logic                req0_ready,
@@ -77,7 +78,9 @@ module tex_l1
   logic             top_bist_run;
   logic             top_bist_done;
   logic [3:0]       status;
-  logic             fills_owed;
+  logic [1:0]       fills_owed;
+  logic             core_rst_next_n;
+  logic             count_rst_n;
   logic             invalidate_start;
   logic             bist_req;
   logic             bist_request;
@@ -102,6 +105,7 @@ module tex_l1
   // spine reset
   logic [1:0] spine_reset_delay;
   logic       spine_rst_n;
+  logic       spine_rst_next_n;
 
   // request path
   logic [LANES-1:0]                 launch_valid;
@@ -158,6 +162,7 @@ module tex_l1
   logic [ENTRY_W-1:0]             fill_entry;
   logic [SECTOR_W-1:0]            fill_data;
   logic                           fill_seen;
+  logic                           fill_epoch;
   logic                           l2_send_valid;
   logic [ADDR_W-1:5]              l2_send_addr;
   logic [L2_ID_W-1:0]             l2_send_id;
@@ -200,8 +205,11 @@ module tex_l1
   tex_l1_core_ctrl u_core_ctrl (
     .clk              (clk),
     .rst_n            (rst_n),
+    .cold_rst_n       (cold_rst_n),
     .core_rst_n       (core_rst_n),
+    .core_rst_next_n  (core_rst_next_n),
     .credit_rst_n     (credit_rst_n),
+    .count_rst_n      (count_rst_n),
     .epoch            (epoch),
     .core_ready       (core_ready),
     .core_running     (core_running),
@@ -359,10 +367,15 @@ module tex_l1
 
   assign spine_rst_n = core_rst_n & (&spine_reset_delay);
 
+  // ready falls at the edge at which the input stage enters reset, so that no
+  // request is taken into a stage that is cleared at the same edge
+  assign spine_rst_next_n = core_rst_next_n & core_rst_n & spine_reset_delay[0];
+
   // west request input, edges 0 and 1
   tex_l1_req_in u_req_in0 (
     .clk          (clk),
     .rst_n        (spine_rst_n),
+    .rst_next_n   (spine_rst_next_n),
     .scan_en      (scan_en),
     .core_ready   (core_ready),
     .bubble       (bubble_q[0]),
@@ -389,6 +402,7 @@ module tex_l1
   tex_l1_req_in u_req_in1 (
     .clk          (clk),
     .rst_n        (spine_rst_n),
+    .rst_next_n   (spine_rst_next_n),
     .scan_en      (scan_en),
     .core_ready   (core_ready),
     .bubble       (bubble_q[1]),
@@ -984,13 +998,14 @@ module tex_l1
   ) u_l2_req_port (
     .clk          (clk),
     .rst_n        (spine_rst_n),
-    .count_rst_n  (credit_rst_n),
+    .count_rst_n  (count_rst_n),
     .scan_en      (scan_en),
     .send_valid   (l2_send_valid),
     .send_addr    (l2_send_addr),
     .send_id      (l2_send_id),
     .send_credit  (l2_send_credit),
     .fill_seen    (fill_seen),
+    .fill_epoch   (fill_epoch),
     .fills_owed   (fills_owed),
     .l2_req_valid (l2_req_valid),
     .l2_req_ready (l2_req_ready),
@@ -1002,7 +1017,7 @@ module tex_l1
   tex_l1_fill_port u_fill_port (
     .clk           (clk),
     .rst_n         (spine_rst_n),
-    .pin_rst_n     (credit_rst_n),
+    .pin_rst_n     (count_rst_n),
     .epoch         (epoch),
     .l2_fill_valid (l2_fill_valid),
     .l2_fill_id    (l2_fill_id),
@@ -1010,7 +1025,8 @@ module tex_l1
     .fill_valid    (fill_valid),
     .fill_entry    (fill_entry),
     .fill_data     (fill_data),
-    .fill_seen     (fill_seen)
+    .fill_seen     (fill_seen),
+    .fill_epoch    (fill_epoch)
   );
 
 endmodule

@@ -5,9 +5,12 @@ module tex_l1_core_ctrl #(
 ) (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       cold_rst_n,
 
   output logic       core_rst_n,
+  output logic       core_rst_next_n,
   output logic       credit_rst_n,
+  output logic       count_rst_n,
   output logic       epoch,
   output logic       core_ready,
   output logic       core_running,
@@ -21,7 +24,7 @@ module tex_l1_core_ctrl #(
 
   input  logic       lane0_idle,
   input  logic       lane1_idle,
-  input  logic       fills_owed,
+  input  logic [1:0] fills_owed,
   input  logic       invalidate_start,
   output logic [3:0] status,
 
@@ -31,22 +34,35 @@ module tex_l1_core_ctrl #(
 );
 
   // reset release on clk
+  logic warm_reset_n;
+  logic cold_reset_n;
   logic reset_n;
 
   tex_l1_reset_sync u_reset_sync (
     .clk       (clk),
     .rst_n_in  (rst_n),
-    .rst_n_out (reset_n)
+    .rst_n_out (warm_reset_n)
   );
 
-  assign credit_rst_n = reset_n;
+  tex_l1_reset_sync u_cold_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (cold_rst_n),
+    .rst_n_out (cold_reset_n)
+  );
 
-  // the epoch has no reset, so that it differs before and after every reset
+  assign reset_n = warm_reset_n & cold_reset_n;
+  assign credit_rst_n = reset_n;
+  assign count_rst_n = cold_reset_n;
+
+  // The epoch is cleared only with the count of fills owed, because the
+  // initialization below relies on the count of each epoch value.
   logic reset_seen_n;
 
   always_ff @(posedge clk) begin
     reset_seen_n <= reset_n;
-    if (reset_n && !reset_seen_n) begin
+    if (!cold_reset_n) begin
+      epoch <= 1'b0;
+    end else if (reset_n && !reset_seen_n) begin
       epoch <= !epoch;
     end
   end
@@ -61,21 +77,26 @@ module tex_l1_core_ctrl #(
   assign bank_rst_n = bank_reset_q;
 
   // registered inputs
-  logic lanes_idle;
-  logic owed;
-  logic engines_done;
+  logic       lanes_idle;
+  logic [1:0] owed_by_epoch;
+  logic       owed;
+  logic       owed_current;
+  logic       engines_done;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       lanes_idle <= 1'b1;
-      owed <= 1'b0;
+      owed_by_epoch <= '0;
       engines_done <= 1'b0;
     end else begin
       lanes_idle <= lane0_idle && lane1_idle;
-      owed <= fills_owed;
+      owed_by_epoch <= fills_owed;
       engines_done <= (&bank_bist_done) && top_bist_done;
     end
   end
+
+  assign owed = owed_by_epoch != '0;
+  assign owed_current = epoch ? owed_by_epoch[1] : owed_by_epoch[0];
 
   // bist sequencing
   localparam int DRAIN_W = $clog2(DRAIN_CYCLES);
@@ -153,17 +174,23 @@ module tex_l1_core_ctrl #(
 
   logic [INIT_W-1:0] init_count;
 
+  assign core_rst_next_n = reset_n && !bist_active;
+
   always_ff @(posedge clk) begin
-    core_rst_n <= reset_n && !bist_active;
+    core_rst_n <= core_rst_next_n;
   end
 
+  // A read of the current epoch still owed was taken before an earlier release,
+  // and its fill would match a new miss with the same id. Initialization waits
+  // until every such fill has arrived, and no entry waits for them meanwhile.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       init_count <= '0;
       core_running <= 1'b0;
     end else if (!core_running) begin
-      init_count <= init_count + 1'b1;
-      if (init_count == INIT_LAST) begin
+      if (init_count != INIT_LAST) begin
+        init_count <= init_count + 1'b1;
+      end else if (!owed_current) begin
         core_running <= 1'b1;
       end
     end

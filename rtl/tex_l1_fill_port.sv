@@ -13,7 +13,8 @@ module tex_l1_fill_port
   output logic [BANKS-1:0]    fill_valid,
   output logic [ENTRY_W-1:0]  fill_entry,
   output logic [SECTOR_W-1:0] fill_data,
-  output logic                fill_seen
+  output logic                fill_seen,
+  output logic                fill_epoch
 );
 
   logic                pin_valid;
@@ -22,8 +23,9 @@ module tex_l1_fill_port
   logic                current;
 
   // fill register at the pins
-  // The valid flop runs through BIST, because the count of fills owed takes
-  // every fill at the pins. Fills in BIST still stop at the spine register.
+  // The valid flop runs through rst_n and BIST, because the count of fills
+  // owed takes every fill at the pins. Fills in either still stop at the
+  // spine register.
   always_ff @(posedge clk) begin
     if (!pin_rst_n) begin
       pin_valid <= 1'b0;
@@ -38,6 +40,7 @@ module tex_l1_fill_port
   end
 
   assign fill_seen = pin_valid;
+  assign fill_epoch = pin_id[L2_ID_W-1];
 
   // fills of the other epoch were requested before the last reset
   assign current = pin_valid & (pin_id[L2_ID_W-1] == epoch);

@@ -17,7 +17,8 @@ module tex_l1_l2_req_port
   output logic               send_credit,
 
   input  logic               fill_seen,
-  output logic               fills_owed,
+  input  logic               fill_epoch,
+  output logic [1:0]         fills_owed,
 
   output logic               l2_req_valid,
   input  logic               l2_req_ready,
@@ -49,7 +50,10 @@ module tex_l1_l2_req_port
   logic                      accepted;
   read_t                     head;
   read_t                     head_next;
-  logic [OWED_W-1:0]         owed;
+  logic                      taken;
+  logic                      taken_epoch;
+  logic [1:0][OWED_W-1:0]    owed;
+  logic [1:0][OWED_W-1:0]    owed_next;
 
   // next state for l2_req_ready low [0] and high [1]
   logic [1:0]                push_for;
@@ -58,7 +62,6 @@ module tex_l1_l2_req_port
   logic [1:0][POINTER_W-1:0] read_for;
   logic [1:0]                head_valid_for;
   read_t [1:0]               head_for;
-  logic [1:0][OWED_W-1:0]    owed_for;
 
   assign incoming.addr = send_addr;
   assign incoming.id = send_id;
@@ -81,12 +84,10 @@ module tex_l1_l2_req_port
 
     logic head_free;
     logic from_skid;
-    logic taken;
 
     assign head_free = READY || !l2_req_valid;
     assign from_skid = head_free && !skid_empty;
     assign push_for[ready] = send_valid && !(head_free && skid_empty);
-    assign taken = READY && l2_req_valid;
 
     assign head_valid_for[ready] = !head_free || pending;
     assign head_for[ready] = (head_free && pending) ? head_next : head;
@@ -97,12 +98,6 @@ module tex_l1_l2_req_port
       assign valid_for[ready][e] = (push_for[ready] && write_pointer == POINTER_W'(e))
                                 || (skid_valid[e] && !(from_skid && read_pointer == POINTER_W'(e)));
     end
-
-    // a fill of a read from before the clear of the count would take it below
-    // zero, so it stops there
-    assign owed_for[ready] = (taken && !fill_seen) ? owed + 1'b1
-                           : (!taken && fill_seen && owed != '0) ? owed - 1'b1
-                           : owed;
   end
 
   assign push = l2_req_ready ? push_for[1] : push_for[0];
@@ -153,14 +148,48 @@ module tex_l1_l2_req_port
     end
   end
 
-  // reads taken by L2 less fills received, cleared by rst_n alone and kept through BIST
+  // reads taken by L2 less fills received, one count for each epoch value
+  // The counts run through rst_n and BIST, since a read taken before a
+  // release is answered after it. L2 drops what it owes only with cold_rst_n.
   always_ff @(posedge clk) begin
     if (!count_rst_n) begin
-      owed <= '0;
-      fills_owed <= 1'b0;
+      taken <= 1'b0;
     end else begin
-      owed <= l2_req_ready ? owed_for[1] : owed_for[0];
-      fills_owed <= l2_req_ready ? owed_for[1] != '0 : owed_for[0] != '0;
+      taken <= accepted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    taken_epoch <= l2_req_id[L2_ID_W-1];
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_owed
+    localparam logic EPOCH = 1'(e);
+
+    logic up;
+    logic down;
+
+    assign up = taken && taken_epoch == EPOCH;
+    assign down = fill_seen && fill_epoch == EPOCH;
+    assign owed_next[e] = (up && !down) ? owed[e] + 1'b1
+                        : (!up && down) ? owed[e] - 1'b1
+                        : owed[e];
+
+    always_ff @(posedge clk) begin
+      if (!count_rst_n) begin
+        owed[e] <= '0;
+        fills_owed[e] <= 1'b0;
+      end else begin
+        owed[e] <= owed_next[e];
+        fills_owed[e] <= owed_next[e] != '0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (count_rst_n) begin
+        assert (!(up && !down && owed[e] == '1));
+        assert (!(down && !up && owed[e] == '0));
+      end
     end
   end
 
@@ -171,12 +200,6 @@ module tex_l1_l2_req_port
       assert ((skid_valid == '1) == skid_valid[write_pointer]);
       assert (skid_empty || l2_req_valid);
       assert (32'($countones(skid_valid)) + 32'(l2_req_valid) <= CREDITS);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (count_rst_n) begin
-      assert (!(accepted && !fill_seen && owed == '1));
     end
   end
 

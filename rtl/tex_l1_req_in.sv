@@ -3,6 +3,7 @@ module tex_l1_req_in
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               rst_next_n,
   input  logic               scan_en,
   input  logic               core_ready,
   input  logic               bubble,
@@ -124,7 +125,7 @@ module tex_l1_req_in
       head_valid <= head_valid_next;
       skid_valid <= skid_valid_next;
       bubble_phase <= !bubble_phase;
-      req_ready <= core_ready & !skid_valid_next & !(bubble & !bubble_phase);
+      req_ready <= rst_next_n & core_ready & !skid_valid_next & !(bubble & !bubble_phase);
     end
   end
 

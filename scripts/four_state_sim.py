@@ -42,7 +42,6 @@ def main():
     parser.add_argument("--out", required=True, type=pathlib.Path)
     parser.add_argument("--patch", type=pathlib.Path, help="a change to one module of rtl/, simulated on a copy")
     parser.add_argument("--expect", help="with --patch, the output that the check must find unknown")
-    parser.add_argument("--plusarg", action="append", default=[], help="passed to the testbench, e.g. epoch=0")
     arguments = parser.parse_args()
 
     work = arguments.out.resolve()
@@ -57,7 +56,7 @@ def main():
         if subprocess.run(compile_step, stdout=output, stderr=subprocess.STDOUT).returncode:
             print(f"FOUR STATE FAIL: iverilog could not build the testbench, see {log}")
             return 1
-        run_step = ["vvp", "-n", str(image)] + [f"+{plusarg}" for plusarg in arguments.plusarg]
+        run_step = ["vvp", "-n", str(image)]
         output.write("$ " + " ".join(run_step) + "\n")
         output.flush()
 
@@ -74,11 +73,10 @@ def main():
     # summary lines of the testbench
     lines = log.read_text().splitlines()
     rows = [found.groups() for found in map(SUMMARY.match, lines) if found]
-    report = ["icarus, every flop unknown at power-up, then rst_n, hresetn and trst_n as the interface specifies"]
+    report = ["icarus, every flop unknown at power-up, then rst_n with cold_rst_n, hresetn and trst_n as the interface "
+              "specifies"]
     if arguments.patch:
         report.append(f"rtl changed by {arguments.patch}")
-    if arguments.plusarg:
-        report.append(f"testbench arguments {' '.join(arguments.plusarg)}")
     report += [line.replace("four-state: ", "") for line in lines
                if line.startswith("four-state:") and not SUMMARY.match(line)]
     report.append(f"{assertions} failed assertions in the RTL")

@@ -20,7 +20,7 @@ PARTITION = "tex_l1_bank"
 # shift mode runs every clock from its own pin with one waveform
 CLOCKS = ("clk", "hclk", "tck")
 # inputs that the shift mode leaves free; they toggle at random to show that no value of them disturbs the shift
-FREE_INPUTS = ("rst_n", "hresetn", "trst_n")
+FREE_INPUTS = ("rst_n", "cold_rst_n", "hresetn", "trst_n")
 # cycles of pattern seen at scan_out after the chain is full
 MATCH_CYCLES = 256
 

@@ -114,6 +114,18 @@ reason = "in test modes the reset synchronizer's flops are scan flops loaded and
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["cold_rst_n"]
+modes = ["func"]
+reason = "cold_rst_n is asynchronous and reaches the core only through the two flops of its own reset synchronizer, which both edges pass"
+
+[[crossing]]
+scheme = "other"
+from = ["cold_rst_n"]
+modes = ["shift", "capture"]
+reason = "in test modes the reset synchronizer's flops are scan flops loaded and captured on clk, and cold_rst_n is held by the tester"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["trst_n"]
 to = ["u_bist_ctrl.u_trst_sync.*"]
 reason = "trst_n reaches the core through its own two-flop reset synchronizer on clk, which holds the BIST request synchronizer clear"

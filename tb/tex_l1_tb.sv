@@ -25,7 +25,7 @@ module tex_l1_tb;
   localparam int STATUS_FILLS_OWED = 3;
 
   // STATUS is read from copies synchronized into hclk, so FILLS_OWED is compared with the
-  // L2 model only when no read was taken and no fill given for this many edges
+  // L2 model only when no read was taken, no fill given and no reset released for this many edges
   localparam int STATUS_QUIET_EDGES = 16;
 
   localparam logic [3:0] IR_IDCODE = 4'b0001;
@@ -49,6 +49,7 @@ module tex_l1_tb;
   // ports
   logic clk;
   logic rst_n;
+  logic cold_rst_n;
   logic [1:0] req_valid;
   logic [1:0] req_ready;
   logic [1:0][47:0] req_addr;
@@ -91,6 +92,7 @@ module tex_l1_tb;
   tex_l1 dut (
     .clk          (clk),
     .rst_n        (rst_n),
+    .cold_rst_n   (cold_rst_n),
     .req0_valid   (req_valid[0]),
     .req0_ready   (req_ready[0]),
     .req0_addr    (req_addr[0]),
@@ -144,6 +146,9 @@ module tex_l1_tb;
   // single slave, so the bus ready is this slave's, except when a test plays another slave
   bit hready_low;
   assign hready = hreadyout && !hready_low;
+
+  logic in_reset;
+  assign in_reset = !rst_n || !cold_rst_n;
 
   // nothing acts before the initial block has set the bench up, and no output
   // is judged before the first reset has acted
@@ -277,6 +282,8 @@ module tex_l1_tb;
   int select_lane;
   int select_order[$];
   longint first_access_edge[2];
+  bit flushed[2][logic [15:0]];
+  int reset_transfers[4];
 
   function automatic void retire(int lane, track_t entry);
     logic [42:0] sector;
@@ -300,6 +307,15 @@ module tex_l1_tb;
       bank_outstanding[bank] = 0;
     sector_refs.delete();
     flush_open = 1'b0;
+  endfunction
+
+  // requests outstanding when a reset falls, and those taken after the fall, are never returned
+  function automatic void flush_reset();
+    for (int lane = 0; lane < 2; lane++)
+      for (int wave = 0; wave < 16; wave++)
+        foreach (pending[lane][wave][index])
+          flushed[lane][pending[lane][wave][index].tag] = 1'b1;
+    flush_all();
   endfunction
 
   // request driver
@@ -464,12 +480,17 @@ module tex_l1_tb;
   logic [9:0] l2_waiting_id;
   longint l2_change_edge;
 
-  // epoch rule: rst_n alone only with no fill owed, and BIST only after every owed fill
-  bit epoch_rule_waived;
-  bit epoch_rule_strict;
-  bit owed_known;
   int owed_compared;
   bit bist_seen_active;
+
+  // the epoch is cleared by cold_rst_n and flips at each release; after a release the core
+  // waits for the reads of the new epoch still owed from before an earlier release
+  bit cold_seen;
+  longint reset_fall_edge;
+  longint reset_rise_edge;
+  int init_owed;
+  longint init_owed_edge;
+  int init_waits;
 
   function automatic void l2_accept();
     miss_t miss;
@@ -484,11 +505,12 @@ module tex_l1_tb;
       epoch_known = 1'b1;
       epoch_value = l2_req_id[9];
     end
-    if (rst_n && !flush_open && !sector_refs.exists(sector))
+    if (!in_reset && !flush_open && !sector_refs.exists(sector))
       fail($sformatf("L2 read of sector %h that no outstanding request asked for", {l2_req_addr, 5'h0}));
     foreach (l2_pending[index])
-      if (!l2_pending[index].stale && l2_pending[index].id == l2_req_id)
-        fail($sformatf("l2_req_id %h requested again before its fill", l2_req_id));
+      if (l2_pending[index].id == l2_req_id)
+        fail($sformatf("l2_req_id %h requested again before its fill%s", l2_req_id,
+                       l2_pending[index].stale ? ", which is owed from before a release of rst_n" : ""));
     miss.id = l2_req_id;
     miss.sector = sector;
     miss.held = l2_hold;
@@ -563,6 +585,11 @@ module tex_l1_tb;
         l2_fill_id = l2_pending[chosen].id;
         l2_fill_data = sector_data(l2_pending[chosen].sector);
         fill_edge[l2_pending[chosen].sector] = cycle + 1;
+        if (init_owed > 0 && l2_pending[chosen].id[9] == epoch_value) begin
+          init_owed--;
+          if (init_owed == 0)
+            init_owed_edge = cycle + 1;
+        end
         l2_pending.delete(chosen);
         fills_sent++;
       end else begin
@@ -570,25 +597,7 @@ module tex_l1_tb;
         l2_fill_id = 10'(pick(1024));
         l2_fill_data = {4{next_random()}};
       end
-      l2_req_ready = chance(l2_ready_percent);
-    end
-  end
-
-  // rst_n alone with a fill owed leaves a fill that the one-bit epoch may take for a new one;
-  // the reset run breaks the rule on purpose, unless +epoch_rule=strict, and FILLS_OWED is
-  // then not compared until a reset keeps it again
-  always @(negedge rst_n) begin
-    if (bench_ready && powered) begin
-      bist_seen_active = 1'b0;
-      if (l2_pending.size() == 0) begin
-        owed_known = 1'b1;
-      end else if (epoch_rule_waived && !epoch_rule_strict) begin
-        owed_known = 1'b0;
-        $display("note rst_n asserted with %0d fills owed, as the run intends", l2_pending.size());
-      end else begin
-        fail($sformatf("epoch rule: rst_n asserted with %0d fills owed, first id %h", l2_pending.size(),
-                       l2_pending[0].id));
-      end
+      l2_req_ready = chance(l2_ready_percent) && cold_rst_n;
     end
   end
 
@@ -604,7 +613,7 @@ module tex_l1_tb;
     if (bench_ready)
       for (int lane = 0; lane < 2; lane++) begin
         ret_credit[lane] = 1'b0;
-        if (!rst_n) begin
+        if (in_reset) begin
           if (credit_noise && reset_edges > RESET_EDGES)
             ret_credit[lane] = chance(50);
         end else if (held[lane] > 0) begin
@@ -614,6 +623,28 @@ module tex_l1_tb;
           end
         end
       end
+  end
+
+  // a reset flushes the requests; cold_rst_n also resets L2, which drops every read that it owes
+  always @(posedge in_reset) begin
+    if (bench_ready) begin
+      reset_fall_edge = cycle;
+      bist_seen_active = 1'b0;
+      held[0] = 0;
+      held[1] = 0;
+      flush_reset();
+    end
+  end
+
+  always @(negedge cold_rst_n) begin
+    if (bench_ready) begin
+      cold_seen = 1'b1;
+      l2_req_ready = 1'b0;
+      l2_fill_valid = 1'b0;
+      l2_pending.delete();
+      l2_waiting = 1'b0;
+      l2_change_edge = cycle;
+    end
   end
 
   // core monitor
@@ -631,6 +662,8 @@ module tex_l1_tb;
     track_t entry;
     int bank;
     logic [42:0] sector;
+    if (flushed[lane].exists(req_tag[lane]))
+      flushed[lane].delete(req_tag[lane]);
     entry.addr = req_addr[lane];
     entry.wave = req_wave[lane];
     entry.tag = req_tag[lane];
@@ -656,6 +689,8 @@ module tex_l1_tb;
     int wave;
     int latency;
     wave = int'(ret_wave[lane]);
+    if (flushed[lane].exists(ret_tag[lane]))
+      fail($sformatf("lane %0d returned tag %h, a request flushed by a reset", lane, ret_tag[lane]));
     if (pending[lane][wave].size() == 0)
       fail($sformatf("lane %0d returned tag %h for wave %0d with no request outstanding", lane, ret_tag[lane], wave));
     entry = pending[lane][wave].pop_front();
@@ -691,7 +726,7 @@ module tex_l1_tb;
   always @(posedge clk) begin
     if (bench_ready) begin
       cycle = cycle + 1;
-      if (!rst_n) begin
+      if (in_reset) begin
         reset_edges++;
         if (reset_edges > RESET_EDGES) begin
           judging = 1'b1;
@@ -714,16 +749,37 @@ module tex_l1_tb;
           if (l2_req_valid)
             fail("l2_req_valid high in reset");
         end
-        for (int lane = 0; lane < 2; lane++)
-          if (req_valid[lane] && req_ready[lane])
+        for (int lane = 0; lane < 2; lane++) begin
+          if (req_valid[lane] && req_ready[lane]) begin
+            if (judging && reset_edges > 3)
+              fail($sformatf("lane %0d took a request at edge %0d after the reset fell", lane, reset_edges));
             accepted[lane] = 1'b1;
+            flushed[lane][req_tag[lane]] = 1'b1;
+            if (reset_edges <= 3)
+              reset_transfers[reset_edges]++;
+          end
+        end
         if (powered && l2_req_valid && l2_req_ready)
           l2_accept();
       end else if (judging) begin
         if (reset_edges > 0) begin
           l2_mark_stale();
-          if (epoch_known)
+          // the first read after power-up gives the epoch, and every later cold_rst_n sets it to 1
+          if (cold_seen) begin
+            epoch_known = powered;
+            epoch_value = 1'b1;
+          end else if (epoch_known) begin
             epoch_value = ~epoch_value;
+          end
+          cold_seen = 1'b0;
+          reset_rise_edge = cycle;
+          init_owed = 0;
+          foreach (l2_pending[index])
+            if (l2_pending[index].id[9] == epoch_value)
+              init_owed++;
+          init_owed_edge = cycle;
+          if (init_owed > 0)
+            init_waits++;
           l2_count_base = l2_requests;
           if (bist_restart) begin
             bist_restart = 1'b0;
@@ -742,11 +798,15 @@ module tex_l1_tb;
             if (ret_valid[lane])
               fail($sformatf("ret%0d_valid before ready rose after reset", lane));
             if (req_ready[lane]) begin
+              if (init_owed > 0)
+                fail($sformatf("req%0d_ready rose with %0d reads of the current epoch owed from before the release",
+                               lane, init_owed));
               core_open[lane] = 1'b1;
               powered = 1'b1;
               ready_rise_edge[lane] = cycle;
-            end else if (release_edges > READY_RISE_EDGES + 1) begin
-              fail($sformatf("req%0d_ready still low %0d edges after rst_n rose", lane, release_edges));
+            end else if (init_owed == 0 && cycle - init_owed_edge > READY_RISE_EDGES) begin
+              fail($sformatf("req%0d_ready still low %0d edges after the reset rose, %0d after the last fill owed",
+                             lane, release_edges, cycle - init_owed_edge));
             end
           end
         end
@@ -840,8 +900,8 @@ module tex_l1_tb;
     hsize = 3'(pick(8));
   endtask
 
-  // every STATUS read, in any core state: OKAY with no wait state, BIST_ACTIVE never with a
-  // fill owed, and FILLS_OWED as the L2 model's count where that count has stood still
+  // every STATUS read, in any core state: OKAY with no wait state, 0x1 in reset, BIST_ACTIVE
+  // never with a fill owed, and FILLS_OWED as the L2 model's count where that count has stood still
   function automatic void status_seen(bus_t entry);
     if (entry.write || entry.addr != REG_STATUS || entry.size != 3'b010)
       return;
@@ -854,9 +914,13 @@ module tex_l1_tb;
     if (entry.rdata[STATUS_BIST_ACTIVE] && bist_phase != 0) begin
       bist_seen_active = 1'b1;
       if (l2_pending.size() > 0)
-        fail($sformatf("epoch rule: STATUS reads BIST_ACTIVE with %0d fills owed", l2_pending.size()));
+        fail($sformatf("STATUS reads BIST_ACTIVE with %0d fills owed", l2_pending.size()));
     end
-    if (owed_known && l2_change_edge + STATUS_QUIET_EDGES <= entry.issued) begin
+    if (in_reset) begin
+      if (entry.issued >= reset_fall_edge + STATUS_QUIET_EDGES && entry.rdata != 32'h1)
+        fail($sformatf("STATUS reads %h in reset, expected 1", entry.rdata));
+    end else if (reset_rise_edge + STATUS_QUIET_EDGES <= entry.issued &&
+                 l2_change_edge + STATUS_QUIET_EDGES <= entry.issued) begin
       owed_compared++;
       if (entry.rdata[STATUS_FILLS_OWED] != (l2_pending.size() > 0))
         fail($sformatf("STATUS.FILLS_OWED reads %0d with %0d fills owed and L2 quiet since edge %0d",
@@ -1223,17 +1287,30 @@ module tex_l1_tb;
     drain();
   endtask
 
-  // core reset with an asynchronous fall and rise away from the clock edge
-  task automatic core_reset(int low_cycles);
-    @(posedge clk);
-    #(clk_period * 0.37);
-    rst_n = 1'b0;
-    flush_all();
-    held[0] = 0;
-    held[1] = 0;
+  // a reset pulse that falls a part of the period after the clock edge at which it is started,
+  // and rises away from the edge
+  task automatic reset_pulse(bit cold, int low_cycles, real phase = 0.37);
+    #(clk_period * phase);
+    if (cold)
+      cold_rst_n = 1'b0;
+    else
+      rst_n = 1'b0;
     wait_edges(low_cycles);
     #(clk_period * 0.21);
-    rst_n = 1'b1;
+    if (cold)
+      cold_rst_n = 1'b1;
+    else
+      rst_n = 1'b1;
+  endtask
+
+  task automatic core_reset(int low_cycles, real phase = 0.37);
+    @(posedge clk);
+    reset_pulse(1'b0, low_cycles, phase);
+  endtask
+
+  task automatic cold_reset(int low_cycles, real phase = 0.37);
+    @(posedge clk);
+    reset_pulse(1'b1, low_cycles, phase);
   endtask
 
   // the lane must take exactly the credits it holds: with credits held back,
@@ -1492,10 +1569,12 @@ module tex_l1_tb;
   // the resets start high and fall, so that the TAP's asynchronous clear sees an edge
   task automatic power_up();
     rst_n = 1'b1;
+    cold_rst_n = 1'b1;
     hresetn = 1'b1;
     trst_n = 1'b1;
     #1.0;
     rst_n = 1'b0;
+    cold_rst_n = 1'b0;
     hresetn = 1'b0;
     trst_n = 1'b0;
     tms = 1'b1;
@@ -1519,6 +1598,30 @@ module tex_l1_tb;
     wait_edges(4);
     #(clk_period * 0.4);
     rst_n = 1'b1;
+    cold_rst_n = 1'b1;
+    wait_ready();
+    l2_count_base = l2_requests;
+  endtask
+
+  // the core and L2 as after power-up, for the next test of a run
+  task automatic restart();
+    generator[0] = GEN_NONE;
+    generator[1] = GEN_NONE;
+    filter_mode[0] = FILTER_NOW;
+    filter_mode[1] = FILTER_NOW;
+    generator_rate = 70;
+    l2_hold = 1'b0;
+    l2_latency_min = 12;
+    l2_latency_max = 40;
+    l2_ready_percent = 100;
+    @(posedge clk);
+    #(clk_period * 0.37);
+    rst_n = 1'b0;
+    cold_rst_n = 1'b0;
+    wait_edges(8);
+    #(clk_period * 0.4);
+    rst_n = 1'b1;
+    cold_rst_n = 1'b1;
     wait_ready();
     l2_count_base = l2_requests;
   endtask
@@ -1968,9 +2071,9 @@ module tex_l1_tb;
   endtask
 
   task automatic offer_after_reset(logic [47:0] addr0, logic [47:0] addr1, int wave);
-    while (rst_n || reset_edges <= RESET_EDGES)
-      @(posedge clk);
     @(negedge clk);
+    while (reset_edges <= RESET_EDGES)
+      @(negedge clk);
     offer_first(addr0, addr1, wave);
   endtask
 
@@ -1987,10 +2090,9 @@ module tex_l1_tb;
     longint released;
     logic [47:0] addr;
     logic [9:0] owed_id;
+    logic [31:0] value;
 
-    // every reset below is taken with fills owed, against the integration rule, so that
-    // the epoch is seen to drop them
-    epoch_rule_waived = 1'b1;
+    // every reset below is taken with fills owed, so that the epoch is seen to drop them
     warm(4);
 
     // rst_n in mid-traffic with every miss entry of bank 2 waiting on L2 and
@@ -2052,10 +2154,10 @@ module tex_l1_tb;
     credit_probe(0, "after rst_n with returns held");
     credit_probe(1, "after rst_n");
 
-    // two resets with a read owed from before the first: L2 delivers that fill while
-    // the second holds rst_n low (on its second, eighth and last edge), and after the
-    // second release, whose epoch is the one that the fill carries, new misses take its
-    // miss entry again
+    // two resets with a read owed from before the first: FILLS_OWED keeps it through the
+    // first, L2 delivers that fill while the second holds rst_n low (on its second, eighth
+    // and last edge), and after the second release, whose epoch is the one that the fill
+    // carries, new misses take its miss entry again
     for (int late = 0; late < 3; late++) begin
       l2_hold = 1'b1;
       addr = fresh_addr(6, 20, late % 2);
@@ -2068,6 +2170,10 @@ module tex_l1_tb;
       wait (rst_n == 1'b0);
       wait (rst_n == 1'b1);
       wait_ready();
+      wait_edges(STATUS_QUIET_EDGES);
+      reg_read(REG_STATUS, value);
+      if (!value[STATUS_FILLS_OWED])
+        fail($sformatf("STATUS reads %h after rst_n with the fill of %h owed from before it", value, owed_id));
       fork
         core_reset(14);
       join_none
@@ -2114,6 +2220,270 @@ module tex_l1_tb;
     generator[1] = GEN_NONE;
     drain();
     check_miss_count("after the second rst_n");
+  endtask
+
+  // a read owed across two releases of rst_n carries the current epoch again, and its fill must
+  // not be taken for a new miss of the same entry; at_pins has the read wait at the pins and L2
+  // take it at the first edge after the fall, otherwise rst_n falls delay cycles after the request
+  task automatic stale_round(bit at_pins, int delay, ref int owed_rounds, ref int reused_rounds);
+    logic [47:0] addr;
+    logic [47:0] lines [4];
+    logic [9:0] stale_id;
+    longint reads;
+    int bank;
+    int edges;
+    bit owed;
+    bit reused;
+
+    bank = pick(8);
+    addr = fresh_addr(bank, pick(32), pick(2));
+    l2_hold = 1'b1;
+    reads = l2_requests;
+    if (at_pins) begin
+      l2_ready_percent = 0;
+      send(0, addr, 1);
+      edges = 0;
+      while (!l2_req_valid) begin
+        @(posedge clk);
+        edges++;
+        if (edges > 200)
+          fail("bench: no L2 read offered for the request");
+      end
+      wait_edges(pick(4));
+      fork
+        core_reset(10, 0.1);
+      join_none
+      wait (rst_n == 1'b0);
+      l2_ready_percent = 100;
+      @(posedge clk);
+      @(negedge clk);
+      if (l2_requests != reads + 1)
+        fail("bench: L2 did not take the waiting read at the first edge after rst_n fell");
+    end else begin
+      l2_ready_percent = 100;
+      send(0, addr, 1);
+      do
+        @(posedge clk);
+      while (!(req_valid[0] && req_ready[0]));
+      fork
+        begin
+          wait_edges(delay);
+          reset_pulse(1'b0, 10, 0.1 + 0.008 * real'(pick(100)));
+        end
+      join_none
+      wait (rst_n == 1'b0);
+    end
+    wait (rst_n == 1'b1);
+
+    // the second reset falls during initialization or after ready has risen
+    if (chance(30)) begin
+      wait_edges(1 + pick(6));
+    end else begin
+      wait_ready();
+      wait_edges(pick(30));
+    end
+    owed = 1'b0;
+    foreach (l2_pending[index])
+      if (l2_pending[index].sector == addr[47:5]) begin
+        owed = 1'b1;
+        stale_id = l2_pending[index].id;
+      end
+    core_reset(8, 0.1 + 0.008 * real'(pick(100)));
+    @(posedge clk);
+    @(negedge clk);
+    if (owed && stale_id[9] != epoch_value)
+      fail("bench: the second release did not bring back the epoch of the owed read");
+
+    // new misses in the same bank, then the stale fill, then their own fills
+    for (int index = 0; index < 4; index++) begin
+      lines[index] = fresh_addr(bank, pick(32), pick(2));
+      send(0, lines[index], 2 + index);
+    end
+    edges = 0;
+    while (edges < 100 && !(l2_reads_of(lines[0]) > 0 && l2_reads_of(lines[1]) > 0 && l2_reads_of(lines[2]) > 0 &&
+                            l2_reads_of(lines[3]) > 0)) begin
+      @(posedge clk);
+      edges++;
+    end
+    reused = 1'b0;
+    foreach (l2_pending[index])
+      if (owed && !l2_pending[index].stale && l2_pending[index].id == stale_id)
+        reused = 1'b1;
+    if (owed) begin
+      owed_rounds++;
+      l2_release_stale(cycle + 2);
+    end
+    if (reused)
+      reused_rounds++;
+    wait_edges(4 + pick(20));
+    l2_release_all(cycle + 2);
+    l2_hold = 1'b0;
+    drain();
+    wait_l2_owed();
+  endtask
+
+  task automatic test_stale_fill();
+    int owed_rounds;
+    int reused_rounds;
+    owed_rounds = 0;
+    reused_rounds = 0;
+    for (int round = 0; round < 6; round++)
+      stale_round(1'b1, 0, owed_rounds, reused_rounds);
+    for (int delay = 0; delay <= 12; delay++)
+      stale_round(1'b0, delay, owed_rounds, reused_rounds);
+    if (owed_rounds < 6)
+      fail($sformatf("bench: only %0d rounds had a read owed across two releases", owed_rounds));
+    $display("note %0d of 19 rounds had a read owed across two releases, %0d had its id sent again before its fill",
+             owed_rounds, reused_rounds);
+  endtask
+
+  // rst_n at any phase of the cycle, with both lanes offering a request at every edge: no
+  // request is taken from the fourth edge after the fall, and the requests taken before
+  // are never returned; each lane serves its traffic again after the release
+  task automatic test_reset_ready();
+    longint served[2];
+    int edges;
+    l2_ready_percent = 80;
+    filter_mode[0] = FILTER_RANDOM;
+    filter_mode[1] = FILTER_RANDOM;
+    filter_percent = 70;
+    warm(4);
+    generator_rate = 100;
+    generator[0] = GEN_RANDOM;
+    generator[1] = GEN_RANDOM;
+    for (int count = 0; count < 30; count++) begin
+
+      // some reads outlast two releases, so that initialization waits for their fills
+      if (count % 7 == 3) begin
+        l2_latency_min = 150;
+        l2_latency_max = 300;
+      end else begin
+        l2_latency_min = 8;
+        l2_latency_max = 60;
+      end
+      wait_ready(800);
+      if (count % 5 != 4) begin
+        served = returns;
+        edges = 0;
+        while (returns[0] < served[0] + 2 || returns[1] < served[1] + 2) begin
+          @(posedge clk);
+          edges++;
+          if (edges > 1000)
+            fail($sformatf("traffic not served after reset %0d", count));
+        end
+      end
+      wait_edges(pick(60));
+      core_reset(4 + pick(12), 0.05 + 0.009 * real'(pick(100)));
+    end
+    wait_ready(800);
+    wait_edges(200);
+    generator[0] = GEN_NONE;
+    generator[1] = GEN_NONE;
+    drain();
+    wait_l2_owed(800);
+    check_miss_count("after the resets in traffic");
+    $display("note requests taken at edges 1, 2 and 3 after the fall: %0d, %0d and %0d; %0d releases waited for fills",
+             reset_transfers[1], reset_transfers[2], reset_transfers[3], init_waits);
+  endtask
+
+  task automatic test_reset_cold();
+    logic [31:0] value;
+    logic [47:0] addr;
+
+    warm(4);
+
+    // cold_rst_n alone in mid-traffic with fills owed, which L2 drops; every other round
+    // starts from epoch 0
+    for (int round = 0; round < 4; round++) begin
+      if (round % 2 == 1)
+        core_reset(6);
+      l2_latency_min = 30;
+      l2_latency_max = 150;
+      generator_rate = 80;
+      generator[0] = GEN_RANDOM;
+      generator[1] = GEN_RANDOM;
+      wait_edges(100 + pick(100));
+      if (l2_pending.size() == 0)
+        fail("bench: no fill owed when cold_rst_n fell");
+      fork
+        cold_reset(6 + pick(10), 0.05 + 0.009 * real'(pick(100)));
+      join_none
+      offer_after_reset(hot_addr(round, 0, 0), hot_addr(7 - round, 1, 1), round);
+      wait (cold_rst_n == 1'b1);
+      reg_read(REG_STATUS, value);
+      if (value[STATUS_FILLS_OWED])
+        fail($sformatf("STATUS reads %h after cold_rst_n", value));
+      wait_ready();
+      check_first_access("cold_rst_n");
+      drain();
+      check_miss_count("after cold_rst_n");
+    end
+
+    // registers in cold_rst_n, and the credits after it
+    fork
+      cold_reset(40);
+    join_none
+    wait_edges(6);
+    reg_check(REG_STATUS, 32'h1, "STATUS in cold_rst_n");
+    reg_check_error(1'b0, REG_MISSES, "in cold_rst_n");
+    reg_check(REG_ID, ID_VALUE, "ID in cold_rst_n");
+    wait (cold_rst_n == 1'b1);
+    wait_ready();
+    wait_edges(4);
+    reg_check(REG_HITS, 32'h0, "HIT_COUNT after cold_rst_n");
+    reg_check(REG_MISSES, 32'h0, "MISS_COUNT after cold_rst_n");
+    credit_probe(0, "after cold_rst_n");
+    credit_probe(1, "after cold_rst_n");
+
+    // cold_rst_n while initialization waits for the fill of a read owed from before an earlier
+    // release of rst_n: L2 drops it, and ready rises without it
+    l2_hold = 1'b1;
+    addr = fresh_addr(3, 9, 0);
+    send(0, addr, 1);
+    wait_l2_sector(addr[47:5], 1);
+    core_reset(8);
+    wait_ready();
+    core_reset(8);
+    wait_edges(80);
+    if (core_open != 2'b00)
+      fail("ready rose with a read of the current epoch owed from before the release");
+    cold_reset(4);
+    wait_ready();
+    wait_edges(STATUS_QUIET_EDGES);
+    reg_read(REG_STATUS, value);
+    if (value != 32'h1)
+      fail($sformatf("STATUS reads %h after cold_rst_n ended the wait for an owed fill", value));
+    l2_hold = 1'b0;
+    for (int index = 0; index < 8; index++)
+      send(index % 2, fresh_addr(3, 9 + index, index % 2), index);
+    drain();
+
+    // cold_rst_n within rst_n, and rst_n within cold_rst_n: one flip of the epoch, to 1
+    generator[0] = GEN_RANDOM;
+    generator[1] = GEN_RANDOM;
+    wait_edges(150);
+    fork
+      core_reset(20);
+      begin
+        wait_edges(6);
+        cold_reset(6);
+      end
+    join
+    wait_ready();
+    wait_edges(150);
+    fork
+      cold_reset(20);
+      begin
+        wait_edges(4);
+        core_reset(6);
+      end
+    join
+    wait_ready();
+    wait_edges(150);
+    generator[0] = GEN_NONE;
+    generator[1] = GEN_NONE;
+    drain();
+    check_miss_count("after overlapping resets");
   endtask
 
   // a run whose first address phase is driven with the release of hresetn
@@ -2509,7 +2879,6 @@ module tex_l1_tb;
           @(posedge hclk);
           #(0.4 * attempt);
           rst_n = 1'b0;
-          flush_all();
         end
       join
       if (!bus[0].error)
@@ -2769,6 +3138,9 @@ module tex_l1_tb;
   initial begin
     int seed;
     real limit;
+    string test_list;
+    string tests[$];
+    int start;
     for (int lane = 0; lane < 2; lane++) begin
       req_valid[lane] = 1'b0;
       req_addr[lane] = '0;
@@ -2822,9 +3194,14 @@ module tex_l1_tb;
     epoch_value = 1'b0;
     l2_waiting = 1'b0;
     l2_change_edge = 0;
-    epoch_rule_waived = 1'b0;
-    epoch_rule_strict = $test$plusargs("epoch_rule=strict");
-    owed_known = 1'b1;
+    cold_seen = 1'b0;
+    reset_fall_edge = 0;
+    reset_rise_edge = 0;
+    init_owed = 0;
+    init_owed_edge = 0;
+    init_waits = 0;
+    for (int edge_number = 0; edge_number < 4; edge_number++)
+      reset_transfers[edge_number] = 0;
     owed_compared = 0;
     bist_seen_active = 1'b0;
     filter_percent = 50;
@@ -2855,18 +3232,28 @@ module tex_l1_tb;
     // the design's own assertions wait for the first reset too, since a gate-level run starts from random values
     $assertoff;
 
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "random";
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "random";
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
-    random_state = 64'h2545_F491_4F6C_DD1D ^ (64'(seed) << 20) ^ 64'(test_name.len());
-    for (int index = 0; index < test_name.len(); index++)
-      random_state = (random_state << 5) ^ (random_state >> 59) ^ 64'(test_name[index]);
+    random_state = 64'h2545_F491_4F6C_DD1D ^ (64'(seed) << 20) ^ 64'(test_list.len());
+    for (int index = 0; index < test_list.len(); index++)
+      random_state = (random_state << 5) ^ (random_state >> 59) ^ 64'(test_list[index]);
     if (random_state == 0)
       random_state = 64'h1;
     bench_ready = 1'b1;
 
-    limit = test_name == "bist" || test_name == "misses" ? 40000.0 : 20000.0;
+    // +test=a,b runs the tests in order, each after a cold reset
+    start = 0;
+    for (int index = 0; index <= test_list.len(); index++)
+      if (index == test_list.len() || test_list[index] == ",") begin
+        tests.push_back(test_list.substr(start, index - 1));
+        start = index + 1;
+      end
+    limit = 0.0;
+    foreach (tests[index])
+      limit += tests[index] == "bist" || tests[index] == "misses" ? 40000.0 : 20000.0;
+    test_name = tests[0];
     fork
       begin
         #(limit);
@@ -2875,23 +3262,31 @@ module tex_l1_tb;
     join_none
 
     power_up();
-    case (test_name)
-      "latency": test_latency();
-      "peak": test_peak();
-      "workload": test_workload();
-      "misses": test_misses();
-      "order": test_order();
-      "reset_core": test_reset_core();
-      "reset_ahb": test_reset_ahb();
-      "reset_tap": test_reset_tap();
-      "registers": test_registers();
-      "bist": test_bist();
-      "random": test_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    drain();
-    if (l2_pending.size() > 0)
-      wait_l2_owed();
+    foreach (tests[index]) begin
+      test_name = tests[index];
+      if (index > 0)
+        restart();
+      case (test_name)
+        "latency": test_latency();
+        "peak": test_peak();
+        "workload": test_workload();
+        "misses": test_misses();
+        "order": test_order();
+        "reset_core": test_reset_core();
+        "reset_ahb": test_reset_ahb();
+        "reset_tap": test_reset_tap();
+        "registers": test_registers();
+        "bist": test_bist();
+        "random": test_random();
+        "stale_fill": test_stale_fill();
+        "reset_ready": test_reset_ready();
+        "reset_cold": test_reset_cold();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      drain();
+      if (l2_pending.size() > 0)
+        wait_l2_owed();
+    end
     $display("note %0d edges, %0d and %0d requests returned, FILLS_OWED compared at %0d STATUS reads", cycle,
              returns[0], returns[1], owed_compared);
     $display("BENCH PASS");

@@ -11,6 +11,7 @@ module tex_l1_four_state_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic cold_rst_n = 1'b0;
   logic req0_valid = 1'b0;
   logic req0_ready;
   logic [ADDR_W-1:0] req0_addr = '0;
@@ -63,6 +64,7 @@ module tex_l1_four_state_tb;
   tex_l1 dut (
     .clk          (clk),
     .rst_n        (rst_n),
+    .cold_rst_n   (cold_rst_n),
     .req0_valid   (req0_valid),
     .req0_ready   (req0_ready),
     .req0_addr    (req0_addr),
@@ -155,7 +157,7 @@ module tex_l1_four_state_tb;
   logic tap_watch = 1'b0;
 
   always @(posedge clk) begin
-    core_edges = rst_n ? core_edges : core_edges + 1;
+    core_edges = rst_n && cold_rst_n ? core_edges : core_edges + 1;
     core_watch = core_watch || core_edges >= 5;
   end
 
@@ -326,19 +328,7 @@ module tex_l1_four_state_tb;
     tap_step(1'b0, 1'b0, bit_out);
   endtask
 
-  // a start value for the epoch flop, which has no reset, on +epoch=0 or +epoch=1
-  integer epoch_start;
-
-  initial begin
-    if ($value$plusargs("epoch=%d", epoch_start)) begin
-      force dut.u_core_ctrl.epoch = epoch_start[0];
-      #0.01;
-      release dut.u_core_ctrl.epoch;
-      $display("four-state: epoch flop started at %0d", epoch_start[0]);
-    end
-  end
-
-  // reset sequence: all three resets low from power-up, each released as its interface requires
+  // reset sequence: all resets low from power-up, each released as its interface requires
   logic [31:0] id_value;
   logic [31:0] status_value;
   logic [31:0] idcode_value;
@@ -349,7 +339,9 @@ module tex_l1_four_state_tb;
     fork
       begin
         repeat (8) @(posedge clk);
-        #0.2 rst_n = 1'b1;
+        #0.2;
+        rst_n = 1'b1;
+        cold_rst_n = 1'b1;
         repeat (100) @(negedge clk);
         for (int index = 0; index < REQUESTS; index++) begin
           request(index % 2, 48'h0000_1234_0000 | (48'(index) << 6), index);
