@@ -22,10 +22,12 @@ set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # crossings between clk, hclk and tck
+# In func the clocks are asynchronous and every crossing passes a two-flop synchronizer or a handshake, so only
+# the data's own delay is bounded and no edge relation exists for hold. In shift every crossing ends at a scan
+# flop, which takes its scan input, or at a tck flop out of scan, which the tester does not observe in a scan
+# test. Each capture cycle pulses one clock alone, so no edge launches and captures across clocks.
 foreach {from to} {clk hclk hclk clk clk tck tck clk hclk tck tck hclk} {
-  # the clocks are asynchronous and every crossing passes a two-flop synchronizer or a handshake, so only the data's own delay is bounded
   set_max_delay 1000 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
-  # no edge relation exists across asynchronous clocks, so hold does not apply
   set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
 }
 

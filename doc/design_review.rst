@@ -158,10 +158,11 @@ Second review
        takes entry 5, and the old fill matches and is written under the new tag. A
        BIST run cut short by ``trst_n`` does not flip the epoch, so a fill owed from
        before it matches too.
-     - Open. A fix needs a cold reset common to the cache and L2, which the port list
-       lacks. The interface requires L2 to deliver or drop owed fills before the next
-       release of ``rst_n`` and before a BIST run ends.
-     - none (bench run reset_core covers a single reset)
+     - Fixed. ``cold_rst_n``, the reset shared with L2, clears the epoch and two counts
+       of owed reads, one for each epoch value, which are kept across ``rst_n`` and
+       BIST. After a release of ``rst_n``, initialization waits until no read of the
+       current epoch is owed.
+     - bench runs stale_fill, reset_cold, reset_core
    * - S2
      - serious
      - A station with one holding register takes bank 1's return into it at edge *t*

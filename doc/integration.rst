@@ -7,7 +7,7 @@ bank partitions (``tex_l1_bank``) and 58 SRAM macros inside. It sits between the
 texture address unit on its west edge and the texture filter unit on its east edge,
 with L2 to the north and the fabric, test and clock pins to the south. It has one
 supply, VDD and VSS, which enters only through bumps over the die. It has three
-asynchronous clocks, three resets and an IEEE 1149.1 TAP, and full scan in 17 chains.
+asynchronous clocks, four resets and an IEEE 1149.1 TAP, and full scan in 17 chains.
 
 What is seen at the ports and registers is given in the interface specification, and
 the design behind it in the specification. These notes give what chip integration must
@@ -75,8 +75,8 @@ to its own stretch of an edge, set by ``scripts/floorplan.py`` and placed by
      - x 298.5 to 308.6
    * - south
      - M7
-     - 131
-     - ``clk``, ``rst_n``, AHB-Lite, TAP, ``scan_*``, ``test_mode``
+     - 132
+     - ``clk``, ``rst_n``, ``cold_rst_n``, AHB-Lite, TAP, ``scan_*``, ``test_mode``
      - x 272.8 to 332.8
      - x 272.9 to 332.7
 
@@ -130,11 +130,13 @@ Clocks
 The three clocks are asynchronous to each other, and integration need not relate them
 in frequency or phase. The periods above are the fastest at which the block is timed.
 Every crossing passes a two-flop synchronizer or a request and acknowledge handshake.
-The constraints bound each crossing to 1.0 ns of data delay with no hold check, in
-every mode. Setup uncertainty is 33 ps and hold uncertainty 8 ps on every clock. Cells
-and nets are derated by 5% early and late, and the SRAM macros by 10%.
+The constraints bound each crossing to 1.0 ns of data delay with no hold check, in every
+mode. In ``shift`` every crossing ends at a scan flop's scan input or at a ``tck`` flop
+out of scan, and in ``capture`` each cycle pulses one clock alone. Setup uncertainty is
+33 ps and hold uncertainty 8 ps on every clock. Cells and nets are derated by 5% early
+and late, and the SRAM macros by 10%.
 
-In ``shift`` and ``capture`` each clock runs at 10 ns from its own pin with one
+In ``shift`` and ``capture`` each clock is timed at 10 ns from its own pin with one
 waveform. No chain mixes clocks. The specification, sections Clocks and Modes, gives
 the clock gates and the mode settings.
 
@@ -201,7 +203,7 @@ every output as loaded with 5 fF.
      - 555 ps
      - 5 ns
      - half the ``clk`` period
-   * - ``rst_n``, ``trst_n``
+   * - ``rst_n``, ``cold_rst_n``, ``trst_n``
      - none
      - 1.0 ns maximum delay
      - 1.0 ns maximum delay
@@ -229,10 +231,10 @@ routed tree's mean arrival, written from the final database.
 Resets
 ======
 
-``rst_n`` and ``trst_n`` are asynchronous at their pins, and ``hresetn`` is synchronous
-to ``hclk``, as AHB-Lite has it. Each reset acts alone on its own domain. What each one
-does at the ports, and the first access after it, is given in the interface
-specification, section Resets. Integration must keep the rules below.
+``rst_n``, ``cold_rst_n`` and ``trst_n`` are asynchronous at their pins, and ``hresetn``
+is synchronous to ``hclk``, as AHB-Lite has it. Each reset acts alone on its own domain.
+What each one does at the ports, and the first access after it, is given in the
+interface specification, section Resets. Integration must keep the rules below.
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +247,12 @@ specification, section Resets. Integration must keep the rules below.
      - ``clk``
      - Low for at least four ``clk`` cycles. The filter unit must be reset by the same
        ``rst_n``, because the lanes restart with 8 credits and take its buffer as
-       empty. Asserted alone only while STATUS.FILLS_OWED reads 0 (below).
+       empty. It may be asserted alone at any time.
+   * - ``cold_rst_n``
+     - ``clk``
+     - Low for at least four ``clk`` cycles. Asserted at power-up together with
+       ``rst_n``, and whenever L2 is reset, and L2 drops every read that it owes while
+       it is low. The filter unit must be reset with it, as with ``rst_n``.
    * - ``hresetn``
      - ``hclk``
      - Released on a rising edge of ``hclk``, as AHB-Lite requires. The cache runs on
@@ -256,22 +263,17 @@ specification, section Resets. Integration must keep the rules below.
        no other reset. ``tms`` is held high across its release, so that the controller
        stays in Test-Logic-Reset whichever ``tck`` edge comes first.
 
-L2 is not reset with this cache and can still owe fills from before a reset. The cache
-tells fills of the previous reset apart by one epoch bit in ``l2_req_id`` and
-``l2_fill_id``, which flips at each release of ``rst_n``. One bit covers one reset
-only, so ``rst_n`` may be asserted alone only while STATUS.FILLS_OWED reads 0. The bit
-is 1 while any L2 read taken by L2 has not had its fill back. To reset the cache alone
-during operation, the address unit stops sending requests, the fabric reads STATUS
-until FILLS_OWED reads 0, and ``rst_n`` is then asserted. STATUS is answered on ``hclk``
-in every state of the core. Where the chip resets L2 together with the cache, L2 owes
-nothing after the reset and the wait is not needed.
+L2 is not reset with ``rst_n`` and can still owe fills from before it. The cache tells
+fills of an earlier reset apart by one epoch bit in ``l2_req_id`` and ``l2_fill_id``,
+which flips at each release of ``rst_n``, and it keeps a count of the reads owed for
+each value of the bit through ``rst_n`` and BIST. After a release it holds ready low
+until no read of the new epoch is owed, so no wait for owed fills is needed before
+``rst_n``. ``cold_rst_n`` clears the counts and the epoch, which is why it must go with
+every reset of L2. STATUS.FILLS_OWED shows whether any read is owed.
 
-BIST keeps the same rule by itself. When the BIST request reaches the core, the core
-holds ready low on both lanes, waits until both lanes are idle and no fill is owed,
-and only then starts BIST. A BIST run therefore never starts with a fill owed.
-
-The epoch flop has no reset and powers up at either value. At power-up L2 owes no
-fill, so its value does not matter.
+When the BIST request reaches the core, the core holds ready low on both lanes, waits
+until both lanes are idle and no fill is owed, and only then starts BIST. A BIST run
+therefore never starts with a fill owed.
 
 Power
 =====
@@ -330,7 +332,9 @@ Scan is full, except for the 76 flops on ``tck`` (TAP controller, instruction re
 TAP data registers and the synchronizer of the BIST done flag), which the tester reaches
 through the TAP. The 17 chains run from ``scan_in[c]`` to ``scan_out[c]``, and no chain
 mixes clocks. ``test_mode`` is 1 in ``shift`` and ``capture`` and tied to 0 in
-operation. ``scan_en`` is 1 in ``shift`` and 0 otherwise.
+operation. ``scan_en`` is 1 in ``shift`` and 0 otherwise. The tester's capture
+procedures must pulse one of ``clk``, ``hclk`` and ``tck`` per capture cycle, because
+the crossings between them have no hold check.
 
 .. list-table::
    :header-rows: 1
@@ -372,10 +376,12 @@ engine takes 2,560 ``clk`` cycles (2.85 us at 900 MHz). A run goes as follows:
    depends on the latency of L2, as well as the run itself. The interface
    specification, section TAP, gives the least wait.
 3. Load BIST_STATUS and shift out its 59 bits, done and one fail flag for each macro.
-   Loading it ends the request, and the core initializes again before ready rises.
+   Loading it clears the request. A run that has not completed ends early, and the
+   core initializes again before ready rises. After a completed run, ready has
+   already risen with BIST_START still loaded.
 
 Done reads 0 if BIST was cut short, and a fail flag reads 1 for a macro that returned a
-wrong word. ``trst_n`` or ``rst_n`` during a run stops it.
+wrong word. ``trst_n``, ``rst_n`` or ``cold_rst_n`` during a run stops it.
 
 Hand-off views
 ==============
@@ -414,7 +420,9 @@ The corners are slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast (F
 0.77 V, 0 C). ASAP7 has one set of extraction rules, so the three SPEF files hold the
 same parasitics and the corners differ in their cells alone. The top's views are timed
 with the partition's views of the same corner. The SRAM macros' Liberty is typical only
-and derated by 10% at every corner, so every timing view is an estimate.
+and derated by 10% at every corner, so every timing view is an estimate. The kit's
+fakeram Verilog models OR each write into the stored word. Simulate the block with the
+write corrected to replace the word, as the project's simulations do.
 
 Figures of the final run
 ========================

@@ -44,6 +44,13 @@ Clock and reset
      - none
      - 1.0 ns maximum delay
      - core reset, active low, asynchronous, synchronized inside on both edges
+   * - ``cold_rst_n``
+     - 1
+     - in
+     - none
+     - 1.0 ns maximum delay
+     - reset shared with L2, active low, asynchronous, synchronized inside on both
+       edges
 
 Requests
 --------
@@ -379,15 +386,19 @@ flop. Ready is low in a cycle if any of these holds:
 - the skid entry is full,
 - a bubble request of the lane is set, in alternate cycles.
 
-Otherwise ready is high. The skid entry fills when a request is taken while the input
+Otherwise ready is high. An offer on ``req{i}_valid`` may be withdrawn or changed before
+it is taken, and only the request present at a transfer edge is taken.
+The skid entry fills when a request is taken while the input
 register holds a request that cannot launch, and ready falls in the next cycle. No
 taken request is lost.
 
 A request launches when its bank has a credit for this lane and the lane has a free
 return buffer slot. A bank gives each lane four credits, one per entry of its input
-queue. A lane has 64 slots, so at most 64 of its requests are outstanding. Requests of
-one lane launch in the order in which they were taken, so a request that cannot launch
-holds back the requests behind it in its lane, whichever bank they address.
+queue. A lane has 64 slots, so at most 64 requests of a lane have launched and not
+returned, and with the input register and skid entry at most 66 have been taken and not
+returned. Requests of one lane launch in the order in which they were taken, so a
+request that cannot launch holds back the requests behind it in its lane, whichever
+bank they address.
 
 A bank serves one request per cycle from both lanes together. With the two lanes on
 different banks, and credits returned at the same rate, each lane returns one sector
@@ -420,20 +431,21 @@ exceed 8. Credit pulses while the core is held in ``rst_n`` are ignored. BIST do
 change the count, and credit pulses during BIST are counted. A return that BIST cuts
 before it reaches the port is not sent and keeps its credit.
 
-L2 ==
+L2
+==
 
 ``l2_req_valid``, ``l2_req_addr`` and ``l2_req_id`` come from the output register of
 the L2 request port, and ``l2_req_ready`` goes only to that port's own logic. The
 request port and the fill pin registers stand in the north ends of the channels
 below their pins, with a full ``clk`` cycle to the spine. Once ``l2_req_valid`` is high, it stays high
 with the same ``l2_req_addr`` and ``l2_req_id`` until the edge at which
-``l2_req_ready`` is high. Only ``rst_n`` withdraws it without a transfer, and L2 must
+``l2_req_ready`` is high. Only a reset withdraws it without a transfer, and L2 must
 accept that. While ``l2_req_ready`` stays high, one read can be taken at every edge.
 Reads are offered in the order in which the miss port chooses them. The request port
 adds one cycle between the miss port and ``l2_req_valid``, and misses have no latency
 bound. ``l2_req_addr`` is bits 47:5 of the address, {line tag, set, bank, sector}.
 ``l2_req_id`` is {epoch, bank, entry}. An id is not requested again until its fill has
-arrived, except across a reset or BIST, which free all entries.
+arrived, except after ``cold_rst_n``.
 
 L2 must answer each read with one fill that carries the read's id and the 32 bytes of
 its sector. Fills may come in any order and after any latency, at most one per cycle,
@@ -441,15 +453,26 @@ and are taken in each cycle with ``l2_fill_valid`` high, with no back-pressure. 
 is dropped when its epoch bit differs from the current epoch, when its entry is not
 waiting for a fill, or when it arrives while the core is in reset or BIST.
 
-The epoch flips at each release of ``rst_n``, and a fill owed from before one release
-is dropped. ``STATUS.FILLS_OWED`` shows whether any read taken by L2 still waits for
-its fill. ``rst_n`` may be asserted alone only while ``FILLS_OWED`` reads 0, with the
-requests stopped before it is read, because a miss still in the cache can send a
-read in the four edges after ``rst_n`` falls, which the field does not count. BIST
-waits for every owed fill before it starts (section TAP). A fill is then owed across
-at most one release of ``rst_n``, and the epoch tells it apart. A fill owed across two
-releases carries the current epoch and, if its entry waits again, is written under the
-wrong tag (the design review, row S1).
+The epoch is cleared to 0 while ``cold_rst_n`` is low and flips each time the core
+leaves a reset by ``rst_n`` or ``cold_rst_n``, once at the later release when both were
+low. The first reads after ``cold_rst_n`` therefore carry epoch 1. BIST does not flip
+it.
+
+The cache counts the reads that L2 takes at the pins in two counts, one for each value
+of the epoch bit of ``l2_req_id``, and each fill at the pins counts down the count of
+its own epoch bit. Reads taken in the edges after ``rst_n`` falls are counted until
+``l2_req_valid`` falls, and every fill is counted, in reset and BIST too. The counts
+are kept through ``rst_n`` and BIST and are cleared only by ``cold_rst_n``. L2 drops
+every read that it owes while ``cold_rst_n`` is low, and it must not deliver a fill for
+a read that it has not taken, which an RTL assertion checks. ``STATUS.FILLS_OWED`` is 1
+while either count is not zero.
+
+After a release of ``rst_n``, reads that carry the new current epoch can still be owed
+from before an earlier release. Initialization then does not end, and ready stays low,
+until all of them have been answered. Their fills are dropped because no entry waits
+for them. No fill owed from before a release of ``rst_n`` is therefore ever accepted,
+for any sequence of ``rst_n``. BIST starts only after every owed fill has arrived
+(section TAP), and a BIST run cut short by ``trst_n`` keeps the epoch and the counts.
 
 Registers
 =========
@@ -507,12 +530,15 @@ state and have no effect. All registers are 32 bits wide.
    * - field
      - behaviour
    * - CTRL.INVALIDATE
-     - A write of 1 starts an invalidation. The bit reads 1 until all sectors have
+     - A write of 1 starts an invalidation. Ready can still be high at the first two
+       ``clk`` edges after the write's OKAY, and requests taken then are returned with
+       data from before the invalidation. The bit reads 1 until all sectors have
        been invalidated and then clears. A write of 0, or of 1 while an invalidation
        runs, has no effect. The start of BIST clears it, because the initialization
        after BIST leaves all sectors invalid.
    * - STATUS.IDLE
-     - 1 when neither lane has a request outstanding, during BIST included.
+     - 1 when every request taken at the request pins of either lane has left at the
+       return pins or been flushed, during BIST included.
    * - STATUS.INVALIDATING
      - 1 while an invalidation runs, the same as CTRL.INVALIDATE.
    * - STATUS.BIST_ACTIVE
@@ -520,10 +546,10 @@ state and have no effect. All registers are 32 bits wide.
        engines complete or the request falls. It is 0 during the wait and the
        initialization after BIST.
    * - STATUS.FILLS_OWED
-     - 1 while the L2 reads taken at the pins (``l2_req_valid`` and ``l2_req_ready``
-       high) outnumber the fills received at the pins (``l2_fill_valid`` high), of
-       either epoch. The count is cleared by ``rst_n`` and kept through BIST. A fill
-       that would take it below zero leaves it at zero.
+     - 1 while, for either value of the epoch bit, the L2 reads taken at the pins
+       (``l2_req_valid`` and ``l2_req_ready`` high) outnumber the fills received at the
+       pins (``l2_fill_valid`` high). The counts are cleared by ``cold_rst_n`` alone
+       and kept through ``rst_n`` and BIST (section L2).
    * - HIT_COUNT
      - Adds each request of either lane that finds its sector valid at its tag lookup,
        up to two per cycle. Waiters and replays do not count. Any write clears it,
@@ -532,13 +558,15 @@ state and have no effect. All registers are 32 bits wide.
      - Adds each L2 read that a bank sends, further entries included. Any write clears
        it. Wraps at 2\ :sup:`32`.
 
-HIT_COUNT and MISS_COUNT are reset by ``rst_n`` alone, so BIST leaves them unchanged. CTRL
-is reset by ``rst_n`` and at the start of BIST.
+HIT_COUNT and MISS_COUNT are reset by ``rst_n`` and ``cold_rst_n`` only, so BIST leaves
+them unchanged. CTRL is reset by either reset and at the start of BIST.
 
 STATUS is read in ``hclk`` from synchronized copies of its fields, each field
-synchronized on its own. A field shows the core's state of at most three ``clk`` and
-four ``hclk`` cycles before the address phase, and one read can combine fields from
-different cycles. While ``rst_n`` is asserted STATUS reads its reset value, 0x1.
+synchronized on its own. IDLE and FILLS_OWED are defined by transfers at the pins, and
+they show the pins as they stood at most three ``clk`` and four ``hclk`` cycles before
+the address phase. INVALIDATING and BIST_ACTIVE show the core's state within the same
+bound. One read can combine fields from different cycles. While ``rst_n`` or
+``cold_rst_n`` is asserted STATUS reads its reset value, 0x1.
 
 .. list-table::
    :header-rows: 1
@@ -566,7 +594,10 @@ register write takes effect in the core before its OKAY is given.
 TAP
 ===
 
-The TAP follows IEEE 1149.1 on ``tck``. ``trst_n`` clears the controller to
+The TAP runs on ``tck`` and follows IEEE 1149.1 in its controller, instruction register
+and BYPASS and IDCODE registers. The block's ports are not chip pins, so it has no
+boundary-scan register. EXTEST, SAMPLE and PRELOAD belong to the chip's TAP, and their
+codes act as BYPASS here. ``trst_n`` clears the controller to
 Test-Logic-Reset and loads IDCODE into the instruction register, asynchronously. The
 instruction register is 4 bits and captures 4'b0001. Codes not in the table act as
 BYPASS.
@@ -601,7 +632,9 @@ loaded. It is cleared by ``trst_n``, by Test-Logic-Reset, or by Update-IR of ano
 instruction. At the rise of the request as seen in the core, ready falls on both lanes
 and the core waits until both lanes are idle and no fill is owed, and then 16 cycles
 more. BIST then starts and runs all engines to completion, which takes about 2,560
-``clk`` cycles (2.85 us), or stops early when the request falls. A request that falls
+``clk`` cycles (2.85 us), or stops early when the request falls. When all engines
+complete, the core initializes and ready rises, whether or not BIST_START is still
+loaded. BIST runs again only at the next rise of the request. A request that falls
 during the wait ends the wait, and BIST does not run. With no request outstanding and
 no fill owed the wait takes about 20 ``clk`` cycles. Otherwise it lasts until the
 filter unit has returned the credits and L2 the fills that the outstanding requests
@@ -681,8 +714,11 @@ Where requests meet
        written
      - It is returned once with the fill's data, either as a hit or as a waiter of the
        entry. Which of the two, and so whether it counts in HIT_COUNT, is free.
-   * - a stalled bank (no free miss entry, or no way of the set free of misses)
-     - The bank takes no request from its queues until a fill frees an entry or a way.
+   * - a stalled bank
+     - A bank stalls when a request misses, cannot join an entry and finds no free
+       entry, or finds all four ways of its set with a miss outstanding and its line
+       absent. Until then hits and requests that join an entry go on. The stalled bank
+       takes no request from its queues until a fill frees an entry or a way.
        Requests already queued wait, hits included. Fills and replays go on. Lane
        *i*'s ready falls once its input register holds a request for that bank with no
        lane *i* credit left and another request has been taken behind it. The other
@@ -720,8 +756,8 @@ Where requests meet
 Resets
 ======
 
-Each reset is given alone below. ``clk`` must run while ``rst_n`` is low, and ``hclk``
-while ``hresetn`` is low.
+Each reset is given alone below. ``clk`` must run while ``rst_n`` or ``cold_rst_n`` is
+low, and ``hclk`` while ``hresetn`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -731,18 +767,32 @@ while ``hresetn`` is low.
      - at the ports while asserted
      - first access after it ends
    * - ``rst_n``
-     - It must be low for at least four ``clk`` cycles. ``req*_ready``, ``ret*_valid``
-       and ``l2_req_valid`` are low from the fifth ``clk`` edge after the fall at the
-       latest. Requests taken up to the edge at which ready falls, and all requests
-       outstanding, are flushed and never returned. Fills and credit pulses are
-       ignored. ID and STATUS reads answer OKAY, STATUS reading 0x1, and the other
-       register accesses answer ERROR. The TAP works, and BIST results read 0. It may
-       be asserted only as section L2 allows.
+     - It must be low for at least four ``clk`` cycles, and it may be asserted at any
+       time. With ``rst_n`` falling between ``clk`` edges 0 and 1, ``req*_ready`` is
+       low from edge 3, and requests can be taken at edges 1 to 3. For a fall too
+       close to edge 1 for the reset synchronizer to take it there, both are one edge
+       later. ``ret*_valid`` and ``l2_req_valid`` are low from the fifth ``clk`` edge
+       after the fall at the latest. Returns can still leave until ``ret*_valid``
+       falls, and the filter unit, reset by the same ``rst_n``, discards them. Every
+       other outstanding request, including those taken at edges 1 to 3, is flushed
+       and never returned. Credit pulses are ignored, and fills are dropped but
+       counted (section L2). ID and STATUS reads answer OKAY, STATUS reading 0x1, and
+       the other register accesses answer ERROR. The TAP works, and BIST results
+       read 0.
      - The epoch has flipped, all sectors are invalid, the lanes hold 8 credits and
-       the registers hold their reset values, FILLS_OWED 0 included. Ready rises
-       within 64 ``clk`` cycles after ``rst_n`` rises, and a request taken at the
-       first edge with ready high is served as any other. Accesses to CTRL and the
-       counters answer ERROR until then. A fill of the previous epoch is dropped.
+       the registers other than STATUS hold their reset values. The counts of fills
+       owed are kept. Ready rises within 64 ``clk`` cycles after ``rst_n`` rises, or
+       after the last fill owed for a read that carries the new epoch arrives,
+       whichever is later. A request taken at the first edge with ready high is
+       served as any other. Accesses to CTRL and the counters answer ERROR until
+       then. Fills that arrive before ready rises are dropped.
+   * - ``cold_rst_n``
+     - It must be low for at least four ``clk`` cycles, and L2 drops every read that
+       it owes while it is low. The core is reset exactly as by ``rst_n``, with the
+       same edges at the ports, and in addition the counts of fills owed and the
+       epoch are cleared.
+     - As after ``rst_n``, with the epoch at 1 and FILLS_OWED at 0. Ready rises within
+       64 ``clk`` cycles after ``cold_rst_n`` rises.
    * - ``hresetn``
      - ``hreadyout`` is high and ``hresp`` OKAY, and no transfer is taken. The
        requests, returns, L2 ports, registers and TAP run on unchanged. A core
@@ -754,7 +804,7 @@ while ``hresetn`` is low.
    * - ``trst_n``
      - The TAP is in Test-Logic-Reset and the BIST request is clear. A BIST run stops
        early, and the core then initializes as after ``rst_n``, keeping the epoch, the
-       credits and the count of fills owed. A BIST request still waiting ends its wait
+       credits and the counts of fills owed. A BIST request still waiting ends its wait
        and ready rises. With no BIST running, the requests, returns, L2 ports and
        registers run on unchanged.
      - The controller leaves Test-Logic-Reset on the first ``tck`` edge with ``tms``

@@ -63,7 +63,7 @@ the filter unit returns credits at the same rate.
      - miss queue per bank, round-robin arbiter, send register and credits
    * - L2 request port
      - top, north edge
-     - ``l2_req_*`` output register, three waiting entries, count of fills owed
+     - ``l2_req_*`` output register, three waiting entries, counts of fills owed
    * - fill port
      - top, north edge and spine
      - fill register at the pins, epoch check, routing of each fill to its bank
@@ -180,9 +180,11 @@ request spine, about 300 um.
 Ordering
 ========
 
-Each lane has 64 return buffer slots and a completion table of 128 nodes. A request is
-taken only while its lane has a free slot. At most 64 requests are then outstanding
-per lane, and a return never lacks a buffer. Slots are allocated when the request is
+Each lane has 64 return buffer slots and a completion table of 128 nodes. A request
+launches only while its lane has a free slot, so at most 64 requests of a lane have
+launched and not returned, and with the input register and skid entry at most 66 have
+been taken and not returned. A return never lacks a buffer.
+Slots are allocated when the request is
 launched and not when its data arrives, because a slot that waited for data could
 deadlock behind a wave head whose data had no room.
 
@@ -226,10 +228,10 @@ the return rate.
 Credits follow the filter unit's buffer. The filter unit is reset by ``rst_n`` and its
 buffer is empty after that reset. After ``rst_n`` the lane holds ``RET_CREDITS`` (8)
 credits, spends one per return and gains one per cycle with ``ret*_credit`` high. The
-credit counter is reset by ``rst_n`` alone and ignores credit pulses while ``rst_n``
-holds it. BIST does not reset it, because the filter unit is not reset by BIST and
-keeps returning credits for sectors that it already holds. A return that was granted
-but is cut by BIST before it reaches the output register gives its credit back.
+credit counter is reset by ``rst_n`` and ``cold_rst_n`` only and ignores credit pulses
+while either holds it. BIST does not reset it, because the filter unit is not reset by
+BIST and keeps returning credits for sectors that it already holds. A return that was
+granted but is cut by BIST before it reaches the output register gives its credit back.
 
 Banks
 =====
@@ -274,8 +276,9 @@ A later request to a sector that is already outstanding joins the newest entry f
 that {set, way, sector} as a waiter. When that entry's waiter list is full, the
 request allocates a further entry for the same sector and way, which sends its own L2
 read. Older entries of a sector therefore always have full waiter lists, and only the
-newest can take a waiter. A bank stalls only when it has no free entry, or when all
-four ways of the set have a miss outstanding and the line is absent. A stalled bank
+newest can take a waiter. A bank stalls when a request misses, cannot join an entry
+and finds no free entry, or finds all four ways of its set with a miss outstanding and
+its line absent. Until then hits and requests that join an entry go on. A stalled bank
 takes no new request from its queues until a fill frees an entry or a way. Fills and
 replays go on during a stall. The effect at the request ports is per lane, as given in
 the interface specification, section Requests.
@@ -306,32 +309,36 @@ second register. The bank writes the sector into both data SRAMs, sets the secto
 valid, and then replays each waiter as a hit on the known set and way. The entry is
 freed on the edge at which its last replay is issued to the data array.
 
-Each entry has one L2 read outstanding and is freed only after its fill, so a fill of
-the current epoch names a waiting entry as long as the rules on owed fills below are
-kept. A fill for an entry that is not waiting is therefore an error of L2. The bank
-drops it.
+Each entry has one L2 read outstanding and is freed only after its fill. Once
+initialization has ended, a fill of the current epoch therefore names a waiting entry,
+and a fill for an entry that is not waiting is an error of L2. The bank drops it.
 
-The epoch bit flips at each release of ``rst_n``, because L2 is not reset with this
-cache and can still owe fills from before the reset. The epoch flop has no reset. BIST
-does not flip it. A single bit tells fills apart across one reset only, and two rules
-keep every owed fill within one reset:
+The epoch bit flips at each release of ``rst_n`` and of ``cold_rst_n``, once when both
+were low, because L2 is not reset with ``rst_n`` and can still owe fills from before it.
+The epoch flop is cleared by ``cold_rst_n``, the reset that this cache shares with L2,
+and BIST does not flip it.
 
-* ``rst_n`` is asserted alone only while ``STATUS.FILLS_OWED`` is 0 (the interface
-  specification, section L2),
-* BIST starts only after every owed fill has returned (section Test).
+The request port counts the reads that L2 takes at the pins in two counts, one for each
+value of the epoch bit of ``l2_req_id``. A read taken at edge *t* is registered in
+``taken`` at *t* and counted at *t* + 1, and reads taken in the edges after ``rst_n``
+falls are counted until ``l2_req_valid`` falls. Every fill at the pins counts down the
+count of its own epoch bit, in reset and BIST too, because the valid flop of the fill
+pin register is reset by ``cold_rst_n`` alone. The counts are kept through ``rst_n`` and
+BIST and are cleared only by ``cold_rst_n``, and L2 drops every read that it owes while
+``cold_rst_n`` is low. The counts have no floor at zero, since L2 must not deliver a
+fill for a read that it has not taken, and an RTL assertion checks this.
+``STATUS.FILLS_OWED`` is 1 while either count is not zero.
 
-The request port counts the reads that L2 takes at the pins less the fills received
-at the pins, of either epoch, and ``FILLS_OWED`` is 1 while the count is not zero. The
-count is cleared by ``rst_n`` alone and runs on through BIST. A fill that would take it
-below zero leaves it at zero.
-
-The epoch still does not cover reads that L2 takes after ``rst_n`` has fallen. The
-request port is withdrawn at the fourth ``clk`` edge after the fall and the count is
-cleared from the third, so up to four such reads are not counted. They are sent only
-when a miss was waiting as ``rst_n`` fell. Their fills carry the old epoch and are
-dropped, but a second ``rst_n`` before they arrive would give them the current epoch.
-The interface therefore has the requests stopped before ``FILLS_OWED`` is read for a
-reset.
+One epoch bit tells fills apart across one release only. After a release, a read that
+carries the new current epoch and is still owed was taken before an earlier release,
+and its fill would match a new miss with the same id. Initialization therefore does
+not end while the count of the current epoch is not zero. ``init_count`` in the core
+control reaches its last value, and ``core_running`` then waits for the registered
+flag of that count. Ready stays low meanwhile, and those fills are dropped because no
+entry waits for them. No fill owed from before a release of ``rst_n`` is therefore
+ever accepted, for any sequence of ``rst_n``. BIST starts only after every owed fill
+has arrived (section Test), and a run cut short by ``trst_n`` keeps the epoch and the
+counts.
 
 Invalidation
 ------------
@@ -371,8 +378,10 @@ edge     event
 =======  ==============================================================================
 t - 5    the spine middle register holds the lane's launch of edge *t* - 6, so the
          reservation of slot *t* is known
+t - 4    the station registers each bank's ``out*_pending``
 t - 3    the station's grant register loads, for an owned unreserved slot, one of its
-         two banks whose registered ``out*_pending`` is 1, alternating when both are
+         two banks whose ``out*_pending``, as registered at *t* - 4, is 1, alternating
+         when both are
 t - 2    the bank's ``grant_r`` loads ``out*_grant``
 t - 1    the bank's output register loads the head of its output queue (fresh = 0)
 t        the station register loads whichever bank presents a valid return
@@ -488,8 +497,10 @@ The macros draw about 39 mW in the workload, against 90.8 mW with each macro at 
 full-rate figure.
 
 The testbench's workload run reaches this peak: 2.00 returns, 1.00 fill and 1.00 L2
-read per cycle over its 2,000-cycle window. Each lane keeps to its own four banks,
-every other request misses, and L2 answers in 33 cycles. The rate depends on the L2
+read per cycle over its 2,000-cycle window. Counting each lane's requests from 0,
+request 2\ *k* + 1 of lane *i* misses in bank 4\ *i* + (*k* mod 4), and request 2\ *k*
+hits a loaded sector in bank 4\ *i* + ((*k* + 2) mod 4). Waves are random, and L2
+answers in 33 cycles. The rate depends on the L2
 latency, because a replay takes a return slot that no fresh hit has reserved and the
 bank pipeline serves fills, replays and tag writes ahead of new requests. At fixed
 latencies from 36 to 48 cycles the same traffic gives 1.70 to 1.76 returns per cycle,
@@ -602,16 +613,25 @@ BIST request are cleared directly by ``trst_n``, as IEEE 1149.1 requires, and ar
 out of scan for that reason. All other flops have a synchronous active-low reset or
 none (data registers need none), since ASAP7 scan flops have no asynchronous reset.
 
-``rst_n`` passes through ``tex_l1_reset_sync`` and therefore asserts and releases on
-``clk``. All outputs, ``req*_ready`` and ``l2_req_valid`` included, come from ``clk``
-flops and change only on ``clk``. Transfers taken up to the edge at which ready falls
-are flushed by the reset. The core reset inside is low while the synchronized
-``rst_n`` is low or BIST runs. The credit reset is the synchronized ``rst_n`` alone.
-It also clears the count of fills owed and the valid flop of the fill pin register,
-so that fills are counted during BIST.
-Partitions receive the synchronized ``rst_n`` as a registered synchronous reset from
-the top and register it once more inside. While its ``bist_run`` input is high, a bank
-holds its request, miss and fill logic as in reset.
+``rst_n`` and ``cold_rst_n`` each pass through a ``tex_l1_reset_sync`` of two flops and
+therefore assert and release on ``clk``. The two synchronized resets are combined into
+one. All outputs, ``req*_ready`` and ``l2_req_valid`` included, come from ``clk`` flops
+and change only on ``clk``. The core reset (``core_rst_n``) is low from the edge after
+the combined reset is low or BIST starts. The credit reset is the combined reset alone.
+The synchronized ``cold_rst_n`` alone clears the counts of fills owed, the valid flop of
+the fill pin register and the epoch, so that fills are counted through ``rst_n`` and
+BIST. Partitions receive the combined reset as a registered synchronous reset from the
+top and register it once more inside. While its ``bist_run`` input is high, a bank holds
+its request, miss and fill logic as in reset.
+
+The spine reset (``spine_rst_n``) falls with the core reset and rises two edges after
+it, and it resets the request input stage. Ready is a flop of that stage loaded from
+``spine_rst_next_n``, the value that the spine reset takes at the next edge, so it
+falls at the edge at which the stage enters reset. With ``rst_n`` falling between edges
+0 and 1, the synchronized reset is low from edge 2, the core reset and the spine reset
+from edge 3, and ready from edge 3. Requests taken at edges 1 to 3 are flushed when
+the stage is cleared from edge 4, and no request is taken at an edge at which the
+stage is already in reset.
 
 ``hresetn`` is used as a synchronous reset of the AHB slave without a synchronizer of
 its own. Because AHB-Lite releases it on a rising edge of ``hclk``, the slave is out
@@ -629,11 +649,15 @@ the state that blocks a new transfer.
    * - ``rst_n``
      - Flushes all requests, returns and misses, clears the sector valid bits, miss
        entries, free lists and credits toward the banks, sets the return credits to 8,
-       resets CTRL, HIT_COUNT, MISS_COUNT, the count of fills owed and the BIST
-       results, and stops BIST or the wait before it. Fills arriving in reset are
-       dropped. At the release the epoch flips and the core initializes, and ready
-       rises when that ends. The AHB slave runs on and answers STATUS, and the other
-       core register accesses answer ERROR until initialization ends. The TAP runs on.
+       resets CTRL, HIT_COUNT, MISS_COUNT and the BIST results, and stops BIST or the
+       wait before it. Fills arriving in reset are dropped but counted. At the release
+       the epoch flips and the core initializes, waiting for reads of the new epoch
+       that are still owed (section Fills and replay), and ready rises when that ends.
+       The AHB slave runs on and answers STATUS, and the other core register accesses
+       answer ERROR until initialization ends. The TAP runs on.
+   * - ``cold_rst_n``
+     - Does what ``rst_n`` does, and in addition clears the counts of fills owed and
+       the epoch. L2 is reset with it and drops every read that it owes.
    * - ``hresetn``
      - Resets the AHB slave. The cache runs on with its settings and counts. A core
        register access that had crossed completes in the core with its own address and
@@ -641,7 +665,7 @@ the state that blocks a new transfer.
    * - ``trst_n``
      - Resets the TAP to Test-Logic-Reset with IDCODE selected, and clears the BIST
        request. A BIST run stops early, and the core then initializes as after
-       ``rst_n``, except that the epoch, the return credits and the count of fills
+       ``rst_n``, except that the epoch, the return credits and the counts of fills
        owed are kept. A BIST request that is still waiting is withdrawn, and ready
        rises again. With no BIST running or waiting, the cache is not affected.
 
@@ -665,8 +689,11 @@ Modes
      - ``clk``, ``hclk`` and ``tck`` at 10 ns, each from its own pin
      - ``test_mode`` 1, ``scan_en`` 0
 
-In ``shift`` and ``capture`` the three clocks have one waveform and are timed as
-related clocks.
+In ``shift`` the three clocks run with one waveform, and every crossing ends at a scan
+flop, which takes its scan input, or at a ``tck`` flop out of scan, which a scan test
+does not observe. Each capture cycle pulses one of ``clk``, ``hclk`` and ``tck`` alone,
+so no path between two clocks is captured in a test mode. In every mode the crossings
+keep their 1.0 ns bound and have no hold check.
 
 Test
 ====
@@ -719,13 +746,14 @@ at once. The longest engine, on the data macros, takes 10 x 256 = 2,560 cycles, 
 us.
 
 The TAP has a 4-bit instruction register with IDCODE (selected after reset),
-BIST_START, BIST_STATUS and BYPASS. BIST runs while BIST_START stays loaded after the
-TAP has reached Run-Test/Idle, and its done flag and one fail flag for each of the 58
-macros are read through BIST_STATUS. Codes, data registers and the flag order are in
+BIST_START, BIST_STATUS and BYPASS. BIST is requested while BIST_START stays loaded
+after the TAP has reached Run-Test/Idle, and runs once at each rise of the request. Its
+done flag and one fail flag for each of the 58 macros are read through BIST_STATUS.
+Codes, data registers and the flag order are in
 the interface specification, section TAP.
 
 The BIST request crosses into ``clk`` through a synchronizer held clear while
-``trst_n`` or ``rst_n`` is asserted. At the rise of its output the core holds ready low
+``trst_n``, ``rst_n`` or ``cold_rst_n`` is asserted. At the rise of its output the core holds ready low
 on both lanes and waits, as an invalidation drains, until both lanes are idle and no
 fill is owed, and then 16 cycles more. The requests already taken are returned during
 the wait, which needs the filter unit's credits and L2's fills. If the request falls
@@ -734,7 +762,8 @@ nothing owed the wait takes about 20 cycles.
 
 BIST then takes the core as ``rst_n`` does. No request, miss or L2 read is left to
 flush, and AHB accesses other than ID and STATUS answer ERROR. When BIST ends, by
-completion or early, the core initializes again before ready rises.
+completion or early, the core initializes again before ready rises, whether or not the
+request is still set.
 
 Size
 ====
@@ -976,7 +1005,7 @@ most of the difference from the first plan's 16,000.
      - 221
      - waiting
      - The ``l2_req_*`` output register and three waiting entries of 53 bits, and the
-       count of fills owed.
+       counts of fills owed.
    * - fill port
      - 1,088
      - 537
@@ -1232,7 +1261,7 @@ fF. The budget of each port is listed in the interface specification, section Po
      - 1.0 ns
      - asynchronous both ways, because the TAP has registers on both ``tck`` edges and a
        release timed as recovery on ``tck`` cannot be met against both
-   * - ``rst_n``
+   * - ``rst_n``, ``cold_rst_n``
      - none
      - 1.0 ns maximum delay
      - 1.0 ns
@@ -1269,7 +1298,10 @@ edge by edge from the input queue to the data array. Each model checks ownership
 both as a state with no move and as a state from which no idle state can be reached.
 Five further runs each switch off one rule (the epoch check, the rule on owed fills,
 the compare with the second node, the table bypass and the tag forwarding) and must
-report a counterexample.
+report a counterexample. The message model still asserts ``rst_n`` only with no fill
+owed, a rule that the design no longer needs. The counts of owed reads by epoch and the
+wait for them at initialization are not modelled and are covered by the bench runs
+``stale_fill`` and ``reset_cold`` alone.
 
 .. list-table::
    :header-rows: 1
@@ -1310,11 +1342,4 @@ reason from a report, a review or a failing test, given in its commit.
 Open items
 ==========
 
-The one-bit epoch relies on ``rst_n`` being asserted only while no fill is owed, and
-BIST waits for owed fills itself (section Fills and replay). Reads that L2 takes in the
-four edges after ``rst_n`` falls are not counted in ``FILLS_OWED``, and a second
-``rst_n`` before their fills arrive would let those fills in under the current epoch.
-The interface closes this by having requests stopped before ``FILLS_OWED`` is read. A
-fix in the design needs a cold reset common to this cache and L2, which the port list
-lacks.
-
+No item is open.

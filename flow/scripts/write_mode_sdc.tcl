@@ -13,6 +13,10 @@ set source [open $::env(SDC_OUT).tmp r]
 set sdc [open $::env(SDC_OUT) w]
 puts $sdc "# mode $::env(SDC_MODE) of constraints/[file tail $::env(SDC_PROJECT)] on [file tail $::env(SDC_SOURCE)],\
   written by flow/scripts/write_mode_sdc.tcl"
+if {$::env(SDC_MODE) in {shift capture} && [file tail $::env(SDC_PROJECT)] eq "tex_l1.sdc"} {
+  puts $sdc "# crossings between clocks have no hold check: in shift each ends at a scan flop's scan input or at a\
+    tck flop out of scan, and each capture cycle pulses one clock alone"
+}
 fcopy $source $sdc
 close $source
 close $sdc

@@ -74,7 +74,7 @@ Slack that rests on the typical-only SRAM models is an estimate.
 | hold at every corner | met | partition +2.5 ps (R16); top -298.6 ps at 1,298 endpoints (fast) and -263.3 ps at 657 (slow), lane 1's output registers behind a detoured clock (R18) | sign-off |
 | hit latency, pin to pin | at most 12 cycles | 12 | bench run latency, 910752e |
 | hit throughput | at least 62 bytes per cycle | 64.0 | bench run peak, 910752e |
-| peak workload | every bank hitting, a fill each cycle, both lanes busy | 2.00 returns, 1.00 fill and 1.00 L2 read per cycle | bench run workload, 910752e |
+| peak workload | every bank hitting, a fill each cycle, both lanes busy. Counting each lane's requests from 0, request 2*k* + 1 of lane *i* misses in bank 4*i* + (*k* mod 4), and request 2*k* hits a loaded sector in bank 4*i* + ((*k* + 2) mod 4). Waves are random. | 2.00 returns, 1.00 fill and 1.00 L2 read per cycle | bench run workload, 910752e |
 | coverage | 90% of lines and branches | 100% and 99.8% (top), 100% and 100% (partition) | coverage, 0bb4de9 |
 | mutants caught | 26 of 30 and 14 of 20 | 28 and 20 (top), 29 and 17 (partition) | mutants, 176196e |
 | gate-level simulation | every bench run on both netlists | all runs pass at both levels, BIST included, from random and all-ones starts | sign-off gatesim, partition R16, top R18 |
@@ -152,7 +152,7 @@ through placement, the top's synthesis, the early sign-off run of each level, an
 | `make signoff` | rebuilds both levels to GDS with their ECOs and hand-off views, then runs the whole sign-off of each level and the checks of `make own-checks`. Work that does not depend on other work runs beside it on fixed thread counts, and each item's log and exit status go to `build/release` |
 | `make own-checks` | scan shift simulation of each level, the four-state simulation, flat timing and `make measure` |
 | `make four-state`, `make scan-sim`, `make flat-timing`, `make measure` | the project's own checks, each first seen to fail on its case in `tests/cases/` |
-| `make bench-cases` | runs the testbench's reset run on `tests/cases/bench_reset_with_fills_owed.args`, which asserts `rst_n` with fills owed, and requires its epoch rule monitor to fail it |
+| `make bench-cases` | runs the testbench's `stale_fill` run on a copy of the RTL patched by `tests/cases/bench_stale_fill_no_wait.patch`, whose initialization no longer waits for stale reads, and requires the run to fail |
 
 `build/` holds every generated file and is not committed.
 
