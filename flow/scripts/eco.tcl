@@ -427,9 +427,12 @@ if {!$incremental} {
 # The router can stop on a pin without an access point (DRT-1231), on a net that the ECO did not touch (run R20's
 # ECO: u_lane1.ret_tag[4] SI, in its third iteration). The wires of the nets of that pin's cell go, and the router starts
 # again, at most four times.
+# The ECO's routing stops after iteration 5, ahead of the stubborn-tile iterations (run R21's ECO was killed in
+# iteration 6 at 25 GB, with 58 markers left after iterations 4 and 5).
+set eco_end_iteration [expr {min($::env(DETAILED_ROUTE_END_ITERATION), 5)}]
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]} {
+      -droute_end_iter $eco_end_iteration -verbose 1} message]} {
     break
   }
   # the error carries only its code; the pin is named in the session's log
