@@ -333,6 +333,26 @@ typical only and derated by 10%, so every slack here is an estimate.
      - 0 after 7 extra iterations; 1 net detoured
      - 51 after iteration 7 (the bound; the first run's stubborn-tile iteration 8 was killed at 49 GB)
      - not counted
+   * - R21
+     - ``tex_l1_bank``
+     - ea8b1c4
+     - rebuilt from an empty build, synthesis to GDS and views; whole sign-off run, SIGNOFF PASS with power over the peak window
+     - +23.1 (sign-off)
+     - 0
+     - +2.5
+     - 0 (global route)
+     - 0
+     - not counted
+   * - R21
+     - ``tex_l1``
+     - ea8b1c4, ECO 947ef41
+     - reset shared with L2 and counts of owed reads by epoch; synthesis to detailed routing; finish and GDS before the ECO as a variant, with sign-off's whole run on it; the first ECO killed in routing iteration 6, the second bounded at iteration 5
+     - -62.7 (slow, sign-off, before the ECO)
+     - -1,127 (slow, 55 endpoints, before the ECO)
+     - -25.5 (fast, 145 endpoints, before the ECO)
+     - 0 after 11 extra iterations
+     - 52 after iteration 7 (the bound)
+     - not counted
 
 Records of the runs that decided something:
 
@@ -373,6 +393,9 @@ Records of the runs that decided something:
 - ``route_r8.rst``: runs R8 to R14, which decided the scan chains' stitching after the L2
   port registers move, the keep-outs of the north strip and the channels, the moves off
   the partitions ahead of legalisation and the clock taps for late port registers.
+- ``route_r21.rst``: both levels laid out again with the reset shared with L2, the
+  partition signed off, the top's whole sign-off run before its ECO, and the ECO's
+  routing bounded at iteration 5.
 - ``route_r20.rst``: both levels rebuilt on a new machine, the clock taps aimed at
   sign-off's mean, which passed port skew, the top's drop within its share, and the
   bound on detailed routing at iteration 7.

@@ -20,15 +20,15 @@ tex_l1_bank,bench_hit_bytes_per_cycle,64
 tex_l1_bank,bench_hit_latency_cycles,12
 tex_l1_bank,bench_workload_end_ns,2731.39
 tex_l1_bank,bench_workload_start_ns,509.393
-tex_l1_bank,cell_area_um2,3877.22
+tex_l1_bank,cell_area_um2,3847.38
 tex_l1_bank,core_area_um2,11907.8
 tex_l1_bank,die_area_um2,12420
 tex_l1_bank,excepted_endpoints,4
 tex_l1_bank,exceptions,7
-tex_l1_bank,hold_slack_ns,0.004333
+tex_l1_bank,hold_slack_ns,0.002507
 tex_l1_bank,period_ns,1.111
-tex_l1_bank,power_mw,21.2993
-tex_l1_bank,setup_slack_ns,0.019163
+tex_l1_bank,power_mw,21.3418
+tex_l1_bank,setup_slack_ns,0.023138
 tex_l1_bank,synth_cells,21126
 tex_l1_bank,timed_endpoints,37316
-tex_l1_bank,wire_length_um,222134
+tex_l1_bank,wire_length_um,221285
