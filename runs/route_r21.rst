@@ -106,5 +106,43 @@ The project's own checks on the same databases:
    * - ``make four-state``
      - FOUR STATE PASS on the RTL, its case caught first
 
-Not run on R21: ``make bist-gatesim``, ``make size-table``, the hand-off views, the
-bump table and the IR maps, which stay R18's and R20's.
+The layout pictures ``tex_l1_route.png`` and ``tex_l1_route_small.png`` are redrawn
+from the same database. Not run on R21: ``make bist-gatesim``, ``make size-table``, the
+hand-off views, the bump table and the IR maps, which stay R18's and R20's.
+
+ECO
+---
+
+The first ECO found 267 setup and 145 hold endpoints and 330 slew pins, inserted 1,130
+hold buffers, resized the drivers of 12 slow clock pins and buffered 26 more, buffered
+``scan_out[16]`` and routed 2,895 nets again: 12,742, 705, 410, 82, 58 and 58 markers in
+iterations 0 to 5. Its stubborn-tile iteration 6 grew to 25 GB beside the sign-off run
+above and was killed. The ECO's routing now ends after iteration 5 (commit 947ef41).
+
+The second ECO repeated the counts to iteration 5 and wrote its database in 53
+minutes. Its own session after routing read::
+
+   worst slack max -2318.0
+   worst slack min -23.5
+   [INFO FLW-0050] ECO: 190 setup and 13 hold endpoints, 175 slew and 31 capacitance violations, 14 clock pins over 65.0 ps, 0 ports without a buffer, 6 port registers over 45.0 ps before their mean
+
+Sign-off's slack, clocks, electrical and LVS classes alone on its final database agree::
+
+   fail setup/func/SS: -2.3193 ns (at least 0), l2_fill_id[6] to u_fill_port.pin_id[6]$_DFF_P_/D; 105 of 23061 endpoints miss, by 24 ns in all
+   fail output_setup/func/SS: -1.4932 ns (at least 0), u_l2_req_port.l2_req_addr[31]$_DFFE_PP_/QN to l2_req_addr[31]; 21 of 645 endpoints miss, by 16.9 ns in all
+   fail slew/func/SS: 175 pins over; worst hold30790/A 3.425 ns (at most 0.32), hold30786/A 3.086 ns (at most 0.32)
+   fail capacitance/func/SS: 31 pins over; worst hold31931/Y 101.1 fF (at most 23.04), u_l2_req_port.g_skid[2].stored[3]$_DFFE_PP_/QN 119.8 fF (at most 46.08)
+   fail port_skew/func/SS/clk: 0.067224 ns (at most 0.05555), u_lane1.arrival_data[154]$_DFF_P_/CLK at 0.6293, mean 0.6965; 4 of 1154 port registers over
+   fail slew/func/TT: 89.729 ps (at most 60), u_tap.data_shift[56]$_DFFE_PP_/CLK; 14 of 9640 pins over
+   fail shorts: 1 shorts: VDD to VSS to _00049_ to _00067_
+
+Hold repair put chains of ``HB4xp67`` delay cells on the L2 fill and request pins in
+the north middle channel, for example ``l2_fill_id[9]`` through ``hold31931`` at
+(301.0, 245.2) um and ``hold30786`` at (299.4, 254.6) um to ``input937``, where the
+router's markers also sit. After routing, those chains and the request port's skid
+outputs carry slews of up to 3.4 ns. Clock slew fell from 132.6 ps to 89.7 ps, but
+the ECO's database is worse than the routed one in every other class read, and it adds
+a short between VDD and VSS. It is therefore not R21's result. The figures in the
+README and ``signoff/pending`` are those of the routed database before the ECO. Not
+examined: why the repair chose delay cells for input hold at these pins, and whether
+the chains were routed around the markers' area.

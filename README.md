@@ -26,9 +26,10 @@ with its figure in `signoff/pending`:
 
 Two more failed for the way the run was named, not for the design: `levels` did not
 find the partition's run, which stood in another folder, and `record` had no row for
-the run's name. The ECO, which repairs timing, slew and clock slew and routes the
-markers' nets again, ran out of memory in its first run and was started again with its
-routing bounded at iteration 5. The figures below are R21's unless a row names another
+the run's name. The ECO ran out of memory in its first run. Its second run, with
+its routing bounded at iteration 5, gave a database that reads far worse (setup
+-2.32 ns behind chains of hold cells at the L2 pins, and a short between VDD and VSS),
+so R21's result is the routed database before the ECO. The figures below are R21's unless a row names another
 run. The RTL was frozen at commit 8ee7702 (specification, section RTL freeze), and the
 top's RTL has changed since with reasons in its commits. The die is 641.0 x 262.0 um
 (167,942 um2) and a partition 135 x 92 um.
